@@ -1,0 +1,115 @@
+module culion_l2
+  import l2_pkg::*;
+(
+  // clock, reset, test
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [72:0]  scan_in,
+  output logic [72:0]  scan_out,
+
+  // core port 0
+  input  logic         core0_req_valid,
+  output logic         core0_req_ready,
+  input  logic [1:0]   core0_req_op,
+  input  logic [3:0]   core0_req_id,
+  input  logic [39:0]  core0_req_addr,
+  input  logic [127:0] core0_req_data,
+  input  logic         core0_req_last,
+  output logic         core0_rsp_valid,
+  input  logic         core0_rsp_ready,
+  output logic [3:0]   core0_rsp_id,
+  output logic [127:0] core0_rsp_data,
+  output logic         core0_rsp_last,
+  output logic         core0_rsp_err,
+
+  // core port 1
+  input  logic         core1_req_valid,
+  output logic         core1_req_ready,
+  input  logic [1:0]   core1_req_op,
+  input  logic [3:0]   core1_req_id,
+  input  logic [39:0]  core1_req_addr,
+  input  logic [127:0] core1_req_data,
+  input  logic         core1_req_last,
+  output logic         core1_rsp_valid,
+  input  logic         core1_rsp_ready,
+  output logic [3:0]   core1_rsp_id,
+  output logic [127:0] core1_rsp_data,
+  output logic         core1_rsp_last,
+  output logic         core1_rsp_err,
+
+  // core port 2
+  input  logic         core2_req_valid,
+  output logic         core2_req_ready,
+  input  logic [1:0]   core2_req_op,
+  input  logic [3:0]   core2_req_id,
+  input  logic [39:0]  core2_req_addr,
+  input  logic [127:0] core2_req_data,
+  input  logic         core2_req_last,
+  output logic         core2_rsp_valid,
+  input  logic         core2_rsp_ready,
+  output logic [3:0]   core2_rsp_id,
+  output logic [127:0] core2_rsp_data,
+  output logic         core2_rsp_last,
+  output logic         core2_rsp_err,
+
+  // core port 3
+  input  logic         core3_req_valid,
+  output logic         core3_req_ready,
+  input  logic [1:0]   core3_req_op,
+  input  logic [3:0]   core3_req_id,
+  input  logic [39:0]  core3_req_addr,
+  input  logic [127:0] core3_req_data,
+  input  logic         core3_req_last,
+  output logic         core3_rsp_valid,
+  input  logic         core3_rsp_ready,
+  output logic [3:0]   core3_rsp_id,
+  output logic [127:0] core3_rsp_data,
+  output logic         core3_rsp_last,
+  output logic         core3_rsp_err,
+
+  // memory side
+  output logic         mem_req_valid,
+  input  logic         mem_req_ready,
+  output logic [1:0]   mem_req_op,
+  output logic [4:0]   mem_req_id,
+  output logic [39:0]  mem_req_addr,
+  output logic [127:0] mem_req_data,
+  output logic         mem_req_last,
+  input  logic         mem_rsp_valid,
+  output logic         mem_rsp_ready,
+  input  logic [4:0]   mem_rsp_id,
+  input  logic [127:0] mem_rsp_data,
+  input  logic         mem_rsp_last,
+  input  logic         mem_rsp_excl,
+  input  logic         mem_rsp_err,
+
+  // snoop
+  input  logic         snp_req_valid,
+  output logic         snp_req_ready,
+  input  logic [1:0]   snp_req_op,
+  input  logic [3:0]   snp_req_id,
+  input  logic [39:0]  snp_req_addr,
+  output logic         snp_rsp_valid,
+  input  logic         snp_rsp_ready,
+  output logic [3:0]   snp_rsp_id,
+  output logic         snp_rsp_hit,
+  output logic         snp_rsp_dirty,
+  output logic         snp_rsp_err,
+  output logic [127:0] snp_rsp_data,
+  output logic         snp_rsp_last,
+
+  // APB
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr
+);
+
+endmodule
