@@ -1,0 +1,138 @@
+Culion-L2 design review
+=======================
+
+The architecture was reviewed before any design work by readers who had no
+part in it and were given only the customer's requirements and the
+architecture. They worked concrete cases through it step by step (areas and
+pin counts against the floorplan, budgets across boundaries and corners, the
+clock tree, the power grid and the hazards of the design itself) and reported
+only faults they could show with a failing case. The findings below were fixed
+in the architecture before the RTL, and the *Culion-L2 specification*
+describes the result. Later changes to the architecture get the same review.
+
+Bench runs are named by their ``test=`` argument. The Murphi models are
+``formal/l2_messages.m`` and ``formal/l2_pipeline.m``, run by ``make model``.
+Layout runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All subarrays of a bank sleep after an idle period. A READ miss picks a
+       sleeping way as victim, and the fill writes into a deselected,
+       clock-gated macro while the tag says valid, so a later hit returns old
+       data. A dirty victim or a snooped M line in a sleeping way gives stale
+       data too.
+     - high
+     - Every user of a data subarray (fill, victim read, snoop data read,
+       replay, hit) passes the T1 wake check and raises a demand wake. No
+       subarray sleeps while a line buffer names it.
+     - ``test=miss`` (clean and dirty sleeping victims, a victim whose decay
+       expires during the fill, eight banks filling at once),
+       ``test=snoop`` (M line in a sleeping way)
+   * - R2
+     - At ``HOLD_DEPTH`` 2, misses A and B take both entries and both fill
+       buffers, and miss C stalls T1. Fill A needs the tag port to install
+       and A's replay needs T0, both behind C, so the bank deadlocks.
+     - high
+     - An input entry and its credit are released only once T1 has placed the
+       request. A request that needs a full queue stays in its input buffer
+       and retries. T0 takes fill installs, replays and snoops ahead of new
+       core requests.
+     - ``test=hold`` (five misses to one bank from four ports at depth 2,
+       with fills and snoops completing while the queue is full), deadlock
+       check of ``formal/l2_pipeline.m``
+   * - R3
+     - A bank holds a hint request for one way, then a READ stalls on another
+       sleeping way. At the hint grant the bank loads the demand, the request
+       line never drops, and a scheduler that waits for a drop never grants
+       again. A READ behind its own HINT waited on a hint-class request, which
+       a demand-first scheduler serves last.
+     - high
+     - The scheduler ignores a granted bank's request for the two cycles in
+       which the old value is in flight. The class is demand whenever an
+       access waits. The bank picks the subarray at grant time, a waiting
+       demand first. An access to a waking subarray waits for that wake.
+     - ``test=sleep`` (HINT then a demand to another way, HINT then READ of
+       the same line before the grant, back-to-back requests, eight banks at
+       once), RTL assertion on the grant bound
+   * - R4
+     - With one response register per bank at the top, the credit returns
+       four cycles after the beat leaves the bank, so a stream runs at a
+       quarter of a beat a cycle.
+     - medium
+     - A response buffer of five beats per bank at the top, sized to the
+       credit loop and counted in the top's cells.
+     - ``test=workload`` (``beats_per_port_cycle`` at least 1.0), top cell
+       count at the first synthesis
+   * - R5
+     - Nothing cleared the tag macros. A gate-level start from all ones gives
+       every way a valid line with passing parity, and the first miss writes
+       garbage back. After ``rst_n`` alone an outstanding fill's id is reused.
+       After either reset alone the ``clk`` copy of the configuration and the
+       APB registers disagree.
+     - high
+     - A 64-cycle tag clear after ``rst_n`` with all readies low. The memory
+       and snoop sides reset with ``rst_n``. Each reset release starts a
+       configuration transfer, and sleep stays off until it lands.
+     - ``test=reset_core``, ``test=reset_apb`` (each reset alone in
+       mid-traffic, an access in the first cycle after it ends), gate-level
+       runs from random and all-ones states
+   * - R6
+     - Line X is in M and one tag bit flips. A READ misses and returns
+       memory's stale copy with no error, and a snoop answers miss.
+     - medium
+     - The way is invalidated without write-back, counted, and flagged on the
+       response that found it (``coreN_rsp_err``, ``snp_rsp_err``). The
+       specification states the loss. An APB control injects the error.
+     - ``test=parity``
+   * - R7
+     - Line L is in S. Port 0 sends WRITE L, which is held for ownership,
+       then READ L, which hits and returns the old data first.
+     - medium
+     - T0 compares each request's line with the hold queue and the line
+       buffers, and a match waits behind them.
+     - ``test=hold`` (WRITE then READ of an S line from one port and from
+       two), order check of ``formal/l2_pipeline.m``
+   * - R8
+     - The power estimate left out the macros' Liberty clock energy, 1.345 pJ
+       an edge or about 2.7 mW a clocked macro. The eight ungated tag macros
+       alone draw about 22 mW a bank, more than the whole bank was given.
+     - high
+     - About 40 mW a bank and 350 mW in all, about 1 W/mm2, with feed points
+       about 30 um apart on M9 and dense straps over the tag macros, keeping
+       the 1% and 2% shares of the drop.
+     - sign-off power and ir checks at both levels
+   * - R9
+     - Spare groups on a 28 um grid, one column in a 36 um macro channel,
+       leave a cell at the macro pins about 23 um from the nearest group.
+     - medium
+     - Groups placed by region at a pitch of at most 20 um, two columns to a
+       wide channel, and a script that measures every placed cell and adds
+       groups where needed.
+     - spare-distance script on both levels
+   * - R10
+     - A 70 um link spine between the two bank rows is a channel, which may
+       be at most 12 um. 12 um holds about 750 tracks against about 1,800 link
+       wires.
+     - high
+     - The hub and link corridor became a band along the south edge. The
+       rows are 12 um apart, every bank is R0 with its link pins south, and
+       the north row's links pass over the south-row banks on M7.
+     - global route of the top with bank abstracts and its congestion map,
+       channel widths in ``scripts/check_floorplan.py``
+   * - R11
+     - The link wire count left out 31 address bits, status and scan. A link
+       then has about 360 wires, filling 84 to 95% of the M4 and M6 tracks at
+       the hub.
+     - medium
+     - The address travels as a header beat on the 128-bit lane and status
+       reads as internal requests, about 300 wires a link, and the band is
+       80 um tall.
+     - the same global route, read at the hub's east edge

@@ -1,0 +1,820 @@
+Culion-L2 specification
+=======================
+
+Culion-L2 is the 256 KB second-level cache of the efficiency cluster. It is
+built on ASAP7 for a 1.0 GHz core clock and has eight banks of eight ways with
+64-byte lines, four core ports, a memory-side port, a snoop port and an APB
+slave for its registers.
+
+Access is sequential. A request reads the eight tags of its set first, and
+only the data subarray of the way that hits is enabled in the next cycle. A
+subarray that has been idle for a programmed time is deselected and its clock
+is gated. Its supply stays on, so it keeps its contents and a hit to it is
+still a hit. The hit is only later, because the bank must first get a wake
+token from the top and then wait the programmed wake time.
+
+Everything seen at the pins (ports, operations, registers, reset behaviour and
+the cases where requests meet) is defined in the *Culion-L2 interface*. This
+document explains how the design delivers it and does not repeat those tables.
+
+Organisation
+------------
+
+=================  ===========================================================
+Item               Value
+=================  ===========================================================
+Banks              8, one hardened partition (``l2_bank``) placed as
+                   ``u_bank0`` to ``u_bank7``
+Sets, ways         64 sets of 8 ways a bank
+Line               64 bytes, four 128-bit beats
+Capacity           8 banks x 64 sets x 8 ways x 64 bytes = 256 KB
+Tag macro          one ``fakeram7_64x28`` a way, one word a set (25-bit tag,
+                   2-bit MESI state, even parity bit)
+Data subarray      one ``fakeram_256x128`` a way, word address
+                   ``set * 4 + beat``
+Replacement        tree pseudo-LRU, 7 bits a set in flip-flops
+Macros             64 tag and 64 data, 128 in all
+=================  ===========================================================
+
+Address bits 8:6 select the bank, so consecutive lines go to consecutive banks
+and a streaming core spreads its traffic over all eight. Bits 14:9 are the set
+and bits 39:15 the tag. For example, address ``0x00_8001_2A40`` is beat 0 of
+set 21 in bank 1 with tag ``0x10002``, and the next line, ``0x00_8001_2A80``,
+is set 21 of bank 2.
+
+The design has two levels. The top (``culion_l2``) runs on ``clk`` at 1.0 GHz
+and ``pclk`` at 100 MHz, asynchronous to each other. The bank (``l2_bank``)
+runs on ``clk`` only. Both have a functional mode (func) and a scan shift mode
+(shift). The top holds everything between the pins and the banks.
+
+=====================  =======================================================
+Unit                   Job
+=====================  =======================================================
+Core ingress, egress   one per port next to its pins, with a two-entry skid
+                       buffer so that ``coreN_req_ready`` comes from a
+                       register, and the response output register
+Request crossbar       one per bank, round-robin over the four ports. A WRITE
+                       holds its bank until its last beat.
+Response crossbar      one per port, round-robin over the banks at line
+                       boundaries, fed from a five-beat buffer per bank
+Memory and snoop       round-robin over the banks' memory requests and snoop
+muxes                  responses. Fills are routed by ``mem_rsp_id``, snoops
+                       by address bits 8:6.
+Wake-token scheduler   grants wake tokens to the banks (see Sleep and wake)
+APB registers          configuration, its crossing to ``clk``, status reads
+=====================  =======================================================
+
+Operations and coherence
+------------------------
+
+Cores send READ, WRITE and HINT. A READ returns the whole line in four beats.
+A WRITE carries a whole line and is acknowledged with one beat once the line is
+written in the cache. A HINT only probes the tags and has no response. On the
+memory side a miss sends READ_SHARED (READ_UNIQUE for a WRITE), and a dirty
+victim is written back with WRITE_BACK. The snoop port takes SNP_SHARED and
+SNP_INVALID and answers with four data beats when the line was M, else with one
+beat.
+
+Each line in the cache is in one MESI state, held in its tag word. The table
+gives all transitions. Requests that wait in the hold queue appear with their
+final effect, and the waiting itself is described in the next sections.
+
+=======  =============  =========  ============================================
+State    Event          Next       Action
+=======  =============  =========  ============================================
+I        READ           E or S     Miss. The request is held and READ_SHARED is
+                                   sent. The fill installs E when
+                                   ``mem_rsp_excl`` is set, else S, and the
+                                   replayed READ returns four beats.
+I        WRITE          M          Miss. The request is held and READ_UNIQUE is
+                                   sent. The fill installs E, and the replayed
+                                   WRITE writes the line, makes it M and
+                                   acknowledges.
+I        HINT           I          Nothing.
+I        snoop          I          Miss, one beat.
+S, E, M  READ           unchanged  Hit, four beats.
+S, E, M  HINT           unchanged  A sleeping subarray gets a hint wake and its
+                                   hint-pending flag is set.
+S        WRITE          M          The request is held and READ_UNIQUE is sent.
+                                   The fill installs E and the replayed WRITE
+                                   makes it M.
+E, M     WRITE          M          Hit. The line is written and acknowledged
+                                   with no memory request.
+S, E     SNP_SHARED     S          Hit, one beat.
+M        SNP_SHARED     S          Hit, dirty, the line in four beats.
+S, E     SNP_INVALID    I          Hit, one beat.
+M        SNP_INVALID    I          Hit, dirty, the line in four beats.
+S, E     victim         I          Overwritten by the fill, no write-back.
+M        victim         I          Read into an eviction buffer before the fill
+                                   overwrites it and written back. The buffer is
+                                   freed at the acknowledge.
+any      parity error   I          Written I without write-back, counted and
+                                   flagged on the response (see Errors).
+=======  =============  =========  ============================================
+
+A held WRITE to an S line can lose its copy to a snoop while READ_UNIQUE is
+outstanding. That does not change the outcome, because the memory side orders
+the snoop before the fill and the fill still installs E.
+
+Bank pipeline
+-------------
+
+A bank has two tag stages, T0 and T1, and a data stage.
+
+T0
+   picks the next request, compares its line with the hold queue and the
+   line buffers, and drives the set to the eight tag macros. It picks in this
+   order: fill installs, replays from the hold queue, snoops, new core
+   requests. Fills, replays and snoops therefore do not wait behind a core
+   request that cannot be placed.
+
+T1
+   works on the registered tag read. In one cycle it compares all eight ways,
+   checks parity and state, checks the wake state of the way it will use,
+   drives that data macro's enable and address, and stalls the bank when the
+   way is not awake.
+
+Data stage
+   performs four single-port reads or writes of one subarray, one beat a
+   cycle, and passes read beats through the way mux to the output register.
+
+The data stage is busy for four cycles with each line, so T1 starts at most
+one data access every four cycles. Tag-only work (a HINT, a snoop of a clean
+line, a miss) goes through T0 and T1 while the data stage is busy. Status
+requests from the top do not enter the tag pipeline. The bank answers them
+from its sleep controllers and its parity counter.
+
+The T1 loop
+~~~~~~~~~~~
+
+The path from the tag macros' outputs to the data macro's enable is the
+tightest in the bank. We budget it at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV.
+
+=================================================================  =====
+Part                                                               ps
+=================================================================  =====
+Tag macro clock to output (240 with the 10% derate of a
+typical-only view)                                                 218
+Compare of eight ways, parity                                      150
+Wake check and enable                                              80
+Wire to the farthest data macro                                    100
+Data macro setup                                                   55
+Setup uncertainty                                                  30
+Total (655 with the derate), of a 1000 ps cycle                    633
+=================================================================  =====
+
+The stall takes the same path up to the wake check and then holds T0, which
+drives the same set to the tag macros again. During a stall T1 therefore works
+on a live registered tag read, and no tag value is held in flops. The tag macro
+timing comes from a typical-only model, so these figures are estimates until
+the first placed timing.
+
+Misses, victims and the hold queue
+----------------------------------
+
+The hold queue has ``HOLD_DEPTH`` entries (a parameter of ``l2_bank``, 2 to 8,
+4 in A0). Each entry holds a whole request with a line of write data. A request
+enters it when it misses, when its line matches a held request or a line
+buffer, or when it is a WRITE that waits for ownership. Held requests replay
+through T0 in arrival order per line, and a replayed request keeps its entry
+until it completes, so a replay does not wait for an entry. Hits never enter the
+queue, which is why its depth does not change the hit rate while it has room.
+
+A request that needs an entry when the queue is full stays in its input buffer
+and is retried. Its input entry and credit are released only once T1 has
+placed it. Fill installs, replays and snoops still go ahead of it in T0, so the
+queue always drains.
+
+Each bank has two fill buffers and two eviction buffers, each holding a line
+with its address and state. A miss takes a fill buffer and sends its memory
+read with the buffer number in ``mem_req_id``. A miss that finds both fill
+buffers busy is held and sends its read when one is freed. Fill beats go
+straight into their buffer. After the last beat the fill install goes through
+T0 and T1 like any other access to the victim way.
+
+The victim is an invalid way of the set if there is one, else the pseudo-LRU
+way. Its way is named by the fill buffer, so it cannot start to sleep while the
+fill is outstanding. A dirty victim is read into an eviction buffer before the
+fill's writes, and its WRITE_BACK goes out from there. A request or snoop to a
+line in an eviction buffer waits until the write-back is acknowledged.
+
+T0 compares each core request's line with the hold queue and the line
+buffers, and a match waits behind them. Without this a READ could hit on an S
+line and overtake an earlier WRITE to that line that is still waiting for
+ownership.
+
+Snoops are not compared with the hold queue. A snoop waits in its input entry
+only for a fill of its line whose first beat has arrived, or for an eviction
+buffer that holds its line. Otherwise it answers from the tags, even while a
+core request to the line is held, because the memory side orders such a snoop
+before the fill.
+
+Sleep and wake
+--------------
+
+Decay
+~~~~~
+
+Each bank runs the decay scheme of 'A leakage-aware L2 cache management
+technique for producer-consumer sharing in low-power chip multiprocessors',
+section 3.3, at the size of a data subarray instead of a cache block. A
+bank-wide counter gives a tick each DECAY_TICK cycles. At a tick the 4-bit
+idle count of each awake subarray that was not accessed since the last tick
+grows by one, and any access clears it. With the reset values (DECAY_TICK
+1024, DECAY_LIMIT 8) a subarray sleeps after 8,192 to 9,216 idle cycles.
+
+The reference schemes switch the supply of a decayed block off, which loses
+its data. The ASAP7 library has no header switches, so we deselect the macro
+(``ce_in`` low) and close its clock gate instead. The contents stay, the
+leakage stays, and the saving is the macro's clock energy (see Power and IR
+drop). As in 'Replication-Aware Leakage Management Technique in Embedded
+Multiprocessors with Private L2 Caches', section II, the tags do not sleep, so
+snoops and lookups always see the true state.
+
+=========  ===========================================================  ========
+From       Condition                                                    To
+=========  ===========================================================  ========
+awake      idle count reaches DECAY_LIMIT, CTRL.SLEEP_EN is 1, and      sleeping
+           nothing blocks sleep
+sleeping   the bank takes a wake grant and picks this subarray          waking
+waking     WAKE_TIME cycles after the grant                             awake
+=========  ===========================================================  ========
+
+Sleep is blocked while T1 has scheduled the subarray, while its data stage is
+busy, and while a line buffer names it. Until the first configuration transfer
+after ``rst_n`` has landed, SLEEP_EN is taken as 0. Clearing SLEEP_EN stops
+further subarrays from sleeping, and those that sleep stay asleep until an
+access wakes them.
+
+All users of a data subarray pass the T1 wake check: READ and WRITE hits,
+fill installs, victim reads, snoops that must return an M line, and replays.
+A sleeping target raises a demand wake and stalls the bank until the subarray
+is awake. An access to a waking subarray waits for that wake and raises
+nothing new. A stall lasts at most the grant wait plus the wake time, so snoops
+and fills wait at most that long and do not wait on the hold queue.
+
+Hints
+~~~~~
+
+A HINT probes the tags only. When it hits a sleeping subarray, that
+subarray's hint-pending flag is set, a hint wake is requested, and the bank goes
+on without a stall. The flag clears at the next demand access to the
+subarray. In A0 the flag is reported in BANK_STATUS and has no effect on sleep,
+so a subarray woken by a hint decays again like any other if its demand access
+does not come. B0 blocks sleep while the flag is set.
+
+Wake tokens
+~~~~~~~~~~~
+
+Each bank has one registered wake request line to the top with a class bit.
+The line is high while a subarray waits for a demand wake or a sleeping
+subarray has its hint-pending flag set. The class is demand whenever an access
+waits on a wake, else hint. The bank picks the subarray when the grant arrives,
+a waiting demand first, so each grant wakes one subarray and the wake time
+counts from that grant.
+
+The scheduler sits in the middle of the hub band. It grants at most two banks
+a cycle. Each wake starts a macro's clock and adds about 2.7 mW in one cycle,
+and two a cycle keep the current step to about 5.4 mW. A0 grants in strict
+round-robin order over the banks, regardless of class. The class still reaches
+the scheduler, where it selects the WAKE_DEMAND or WAKE_HINT counter.
+
+After a grant the scheduler ignores that bank's request for two cycles,
+because its input register still holds the old value. The bank can therefore
+raise a new request at once, with no gap.
+
+======  ==================================================
+Edge    Wake round trip
+======  ==================================================
+0       bank wake request register
+1       scheduler input register
+2       grant register
+3       the bank takes the grant (limit 3)
+======  ==================================================
+
+This is the wake grant delay ``G`` = 3 when no other wake is pending. When all
+eight banks ask at once, round-robin at two a cycle grants the last of them
+three cycles later, so ``G`` is at most 6. An assertion in the RTL holds that
+bound.
+
+A READ hit to a sleeping subarray returns its first beat ``G + WAKE_TIME + 1``
+cycles later than a hit to an awake one. T1 finds the way asleep in the cycle
+where it would have enabled the macro, and the wake request register loads at
+the edge where the macro would have captured its address. The grant arrives
+``G`` edges later, the subarray is awake ``WAKE_TIME`` edges after that, and
+one more T1 cycle finds it awake and enables it. With the reset values and no
+other traffic the first beat comes at edge 8 + 3 + 8 + 1 = 20.
+
+Bank link and flow control
+--------------------------
+
+Each bank is joined to the top by one link, defined signal by signal in the
+*Culion-L2 interface*, section Bank link. The address travels as a header
+beat on the 128-bit lane, and a WRITE follows its header with four data beats.
+Status reads use the same link as internal requests. Bank ports are registered
+at the bank edge and all top-side signals are driven from a register in the
+hub, so the link is one cycle of wire. The top is given 650 ps of the cycle
+and the bank 350 ps.
+
+Both directions use credits. A bank's data stage delivers one beat a cycle,
+and the outbound credit loop must not slow it. A beat spends a credit when it
+leaves the bank, and the credit comes back as follows.
+
+======  ================================================================
+Edge    Outbound credit loop
+======  ================================================================
+k       the bank output register loads a beat and spends a credit
+k + 1   the beat is written into the bank's response buffer at the top
+k + 2   it leaves the buffer for the port output register, and the top
+        registers the ``out_credit`` pulse
+k + 3   the bank's link input register captures the pulse
+k + 4   the bank's credit count grows by one
+k + 5   the next beat can spend that credit
+======  ================================================================
+
+A credit is away for five cycles, so five credits (and five buffer slots a
+bank at the top) carry one beat a cycle, where a single slot would carry one
+beat in five. The buffer also lets a port's response crossbar switch banks at
+a line boundary without a bubble, because the next bank's beats are already
+waiting.
+
+Inbound, a bank has two core entries and two snoop entries, each released when
+T1 places its request.
+
+======  ================================================================
+Edge    Inbound core credit loop
+======  ================================================================
+j       the top's link register sends a READ header, spending a credit
+j + 1   the bank input register writes it into a core entry
+j + 2   T0 picks it and the tag macros capture the set
+j + 3   T1 places it, the entry is freed and ``in_credit[0]`` is registered
+j + 4   the top's link register captures the pulse
+j + 5   the top's credit count grows by one
+j + 6   the next header can spend that credit
+======  ================================================================
+
+Two credits let a bank take a READ every three cycles. A READ keeps the data
+stage busy for four cycles, so a bank needs at most one READ in four cycles,
+and two core entries are enough. Fill beats and status requests need no
+credit, because their buffers are reserved before they are asked for.
+
+Hit latency
+-----------
+
+A READ hit to an awake subarray with no other traffic returns its first beat
+at edge 8, against a limit of 10. Beats 1 to 3 follow on the next three edges.
+
+======  =======================================  ===========================
+Edge    Register                                 Work in the cycle before
+======  =======================================  ===========================
+0       request transfer at the port             the core drives the request
+1       request crossbar register                bank from address bits 8:6
+2       bank input register                      link wire
+3       tag macros capture the set               T0
+4       data macro captures the beat 0 address   T1
+5       bank output register                     data read, way mux
+6       top response buffer                      link wire
+7       port output register                     response crossbar
+8       first beat transfers at the port         the core takes it
+======  =======================================  ===========================
+
+Configuration and status
+------------------------
+
+The APB registers are listed in the *Culion-L2 interface*, section Registers.
+CTRL, DECAY_TICK, DECAY_LIMIT, WAKE_TIME and PARITY_INJECT live on ``pclk`` and
+are copied to the ``clk`` side by a configuration transfer. The transfer is a
+four-phase request/acknowledge handshake, and each flag passes a two-flop
+synchronizer. The ``pclk`` side loads a holding register and then raises the
+request. The ``clk`` side sees the request, loads its configuration from the
+holding register and raises the acknowledge. The ``pclk`` side then drops the
+request, and the ``clk`` side drops the acknowledge. The data are loaded only
+while the request says they are stable, and the holding register changes only
+while both flags are low.
+
+The transfer ends when the ``pclk`` side sees the acknowledge low, about seven
+``pclk`` cycles after it started (CFG_STATUS.BUSY). The ``clk`` side turns each
+PARITY_INJECT bit into a one-cycle ``cfg_inject`` pulse for its bank.
+
+A transfer starts after each write to one of these registers, after the
+release of ``presetn``, and whenever the ``pclk`` side sees CFG_STATUS.CURRENT
+at 0, which is the case after ``rst_n``. The constraints bound the data paths of
+the crossing to one ``clk`` period, so the data are settled long before the
+synchronized flag arrives.
+
+WAKE_DEMAND, WAKE_HINT, BANK_STATUS and BANK_PARITY live on ``clk``. A read of
+one of them crosses with the same kind of handshake. For a bank register the
+top sends a status request over the bank link, the bank answers with a status
+beat, and the value is held in a register until the ``pclk`` side has taken it.
+A status read takes about ten ``pclk`` cycles, during which ``apb_pready`` is
+low.
+
+Reset
+-----
+
+``rst_n`` resets the whole ``clk`` domain, the memory and snoop sides
+included, and ``presetn`` resets the APB domain. Both are asserted
+asynchronously and released through a two-flop synchronizer at the top, and
+both are synchronous everywhere else, because ASAP7 scan flops have no reset
+pin. The banks see only the synchronized ``rst_n``. No port accepts a transfer
+while the logic behind it is in reset, and each ready is gated by its reset so
+that it falls as soon as the reset is asserted.
+
+``rst_n`` alone
+   All transfers in flight on the core, memory and snoop ports are dropped,
+   and the tags, data, replacement state and counters are lost. After the
+   release each bank writes I with correct parity to all 64 sets of its tags,
+   which takes 64 cycles, and all readies stay low until all banks have
+   finished. Without this clear a gate-level start from all ones gives each
+   way a valid line with passing parity, and the first miss writes garbage
+   back. The APB registers keep their values. CFG_STATUS.CURRENT falls, so a
+   configuration transfer follows, and sleep stays disabled until it lands.
+   A status read that arrives meanwhile waits and returns the value after
+   reset.
+
+``presetn`` alone
+   ``apb_pready`` falls and the APB registers take their reset values. The
+   ``clk`` side keeps running with its last configuration. A transfer in
+   flight is abandoned. Its request drops with the reset, the ``clk`` side then
+   drops its acknowledge, and the next transfer starts only once the
+   acknowledge is low. After the release that transfer copies the reset
+   values, so the cache returns to the reset configuration with sleep
+   disabled. The counters and the cache contents are kept.
+
+A reset must follow each scan test, because the tags then hold random values.
+
+Errors
+------
+
+Each tag word carries even parity over its 25 tag bits and 2 state bits. When
+a request or snoop reads a set and finds a parity error in any way, that way is
+written I with correct parity and without write-back, BANK_PARITY counts it,
+and the request is looked up again. Its response carries ``coreN_rsp_err`` or
+``snp_rsp_err``. A HINT that finds an error has no response, so only the count
+shows it.
+
+==========  ==================================================================
+Way state   What a parity error loses
+==========  ==================================================================
+I           nothing
+S or E      nothing, the line is fetched again on its next use
+M           the modified data. The request that found the error misses and
+            returns memory's older copy with the error bit, and the cache
+            does not report which line was lost.
+==========  ==================================================================
+
+A fill that ends with ``mem_rsp_err`` installs its line as usual, and only
+the core responses served from that fill carry the error bit. PARITY_INJECT
+makes the next tag write of a bank store an inverted parity bit, for test.
+
+Clocking
+--------
+
+``clk`` runs at 1.0 GHz in func and 10 ns in shift, and reaches all registers
+and macros except the APB block. ``pclk`` runs at 100 MHz, asynchronous to
+``clk``, and clocks only the APB block and its synchronizers. There is no
+divided or generated clock.
+
+``clk`` enters on the south edge into the hub band, where a trunk runs east with
+branches to the top's registers and up to each bank's ``clk`` pin. Each bank's
+``clk`` pin is clocked early by the bank's insertion delay, as its timing
+views give it, so that bank and top registers line up at the link. Inside a
+bank each data macro's clock passes its sleep clock gate, an integrated clock
+gate whose test enable is ``scan_en``. The tag macros sit on the ungated tree.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is an L of two bank rows above a hub band along the south edge, with
+the notch for the cluster's power-management block at the northeast corner.
+All banks are placed R0 with their link pins on the south edge. The south row
+(``u_bank0`` to ``u_bank4``) faces the band directly. The north row
+(``u_bank5`` to ``u_bank7``) sits over ``u_bank0`` to ``u_bank2``, and its links
+cross the 12 um channel and then pass over the bank below on M7.
+
+.. code-block:: text
+
+   +------+-------+-------+-------+
+   |      |  b5   |  b6   |  b7   |    notch, no pins
+   | west +-------+-------+-------+-----------+-----------+
+   | band |  b0   |  b1   |  b2   |    b3     |    b4     |
+   |      +-------+-------+-------+-----------+-----------+
+   |      | hub band: crossbars, muxes, scheduler, APB   |
+   +------+-----------------------------------------------+
+      memory, snoop, APB, clock, reset and scan pins on the south edge
+
+The positions below are first estimates in um, with the origin at the
+southwest corner.
+
+=============================  =========================  ==========
+Item                           x                          y
+=============================  =========================  ==========
+Hub band                       0 to 780                   0 to 80
+West band                      0 to 30                    80 to 535
+South row, ``b`` = 0 to 4      30 + 152 b, 140 wide       80 to 300
+North row, ``b`` = 5 to 7      30 + 152 (b - 5)           312 to 532
+Notch                          486 to 780                 312 to 535
+=============================  =========================  ==========
+
+The width follows from the south row, 30 + 5 x 140 + 4 x 12 = 778 um, and the
+height from the band and two rows, 80 + 220 + 12 + 220 = 532 um, rounded up to
+780 and 535 um. The die is 780 x 535 um less the notch of about 294 x 223 um,
+about 0.35 mm2, of which the banks take 70%.
+
+The hub sits at the west end of the band, below ``u_bank0`` and next to the
+core pins. Pins are placed by edge.
+
+=====================  ======================================  ========
+Edge                   Pins                                    Layers
+=====================  ======================================  ========
+West                   the four core ports, 1,252 pins within  M4, M6
+                       about 300 um of the south edge
+South                  memory side, snoop, APB, clock, reset,  M5, M7
+                       ``scan_en`` and 73 scan chains, 734
+                       pins
+North, east, notch     none
+=====================  ======================================  ========
+
+The core pins take 626 per layer over 300 um, one each 0.48 um, which is
+one in ten M4 tracks or one in seven M6 tracks. From the west band they reach
+the hub on M3, M5 and M7.
+
+The top routes signals on M2 to M7. Over a bank only M7 is free, so the north
+row's links and other vertical wires cross banks on M7, and horizontal wires
+stay in the band. M8 and M9 carry only the top's supply mesh.
+
+Wires against tracks
+~~~~~~~~~~~~~~~~~~~~
+
+A bank link has 300 wires that belong to it alone.
+
+======================================  =====
+Group                                   Wires
+======================================  =====
+Inbound beat and credit (``in_*``)      138
+Outbound beat and credit (``out_*``)    142
+Wake request, class and grant           3
+``init_done``                           1
+Scan in and out, eight chains           16
+Total a bank                            300
+======================================  =====
+
+The configuration bus, ``rst_n`` and ``scan_en`` (30 wires) are common to all
+banks and run once along the band. Six links pass east of the hub, so the
+band's cross-section at the hub's east edge carries about 1,830 wires. The
+80 um band has 1,666 M4 tracks (48 nm pitch) and 1,250 M6 tracks (64 nm),
+2,916 in all, so the links take 63% of them and M2 is left for local wiring.
+A 12 um channel holds only about 750 horizontal tracks on M2, M4 and M6, which
+is why no link runs in a channel.
+
+The farthest link, to ``u_bank4``, is about 700 um long. At the slow corner
+that is about 300 ps of repeated M4 or M6 wire, which fits the top's 650 ps
+share of the link cycle.
+
+Bank
+~~~~
+
+The bank is a 140 x 220 um rectangle at 52% utilization, counting macros and
+cells over the core area. It routes on M1 to M6 and has its supply pins on M6.
+
+==========================================  ===================================
+Item                                        Area (um2)
+==========================================  ===================================
+Eight data macros, 16.72 x 84.0 um each     8 x 1,404.5 = 11,236
+Eight tag macros, 14.63 x 6.0 um each       8 x 87.8 = 702
+22,000 cells (first estimate)               3,500 to 4,500
+Total at 4,000 um2 of cells                 15,938
+Outline at 52%                              30,650, built as 140 x 220 = 30,800
+==========================================  ===================================
+
+The logic band runs along the south edge, next to the link pins, and holds the
+tag macros, the pipeline, the hold queue and the line buffers. The eight tag
+macros fit in one row of 117 um. Behind the band are two rows of four data
+macros, each row 84 um tall, which leaves about 52 um for the band. The
+``fakeram`` pins are all on one long edge (west at R0), so each pair of macros
+is mirrored to face one logic channel between them. A row then has two such
+channels, about 30 um wide each, in the 73 um that its four macros leave. The
+T1 budget allows 100 ps for the wire from the band to the pins of the
+farthest data macro, about 170 um away.
+
+Power and IR drop
+-----------------
+
+The macros dominate the power. The Liberty charges 1.345 pJ at each clock edge,
+rising and falling, which is 2.7 mW for each macro clocked at 1 GHz whether or
+not it is enabled. The eight tag macros are not gated and draw 21.5 mW a
+bank. Sign-off adds 1.0 mW to each data macro and 0.2 mW to each tag macro
+on top of the Liberty's figures, and counts all data macros as enabled.
+That bounds any single enabled one, because drop only grows with current.
+
+The bank estimate at the typical corner, in mW, is as follows.
+
+==========================================  ===============  =========
+Part                                        one awake        all awake
+==========================================  ===============  =========
+Tag macros, clock                           21.5             21.5
+Data macros, clock                          2.7              21.5
+Macro leakage, 16 x 0.129                   2.1              2.1
+Sign-off adders, 8 x 1.0 + 8 x 0.2          9.6              9.6
+Logic and clock tree                        about 5          about 5
+Bank                                        about 40         about 60
+==========================================  ===============  =========
+
+With about 30 mW at the top, the die draws about 350 mW with one subarray a
+bank awake, about 1 W/mm2. The reset configuration has sleep disabled, so all
+data macros are clocked until software enables sleep. We therefore size the grid
+for the all-awake case, about 500 mW.
+
+The static IR-drop limit is 3% per rail. Drops at the two levels add, so the
+limit is split into 1% inside a bank (7 mV at 0.7 V) and 2% at the top (14 mV).
+The top's M8 and M9 mesh is fed at points about 30 um apart on M9, which stand
+for the chip grid. Each point then feeds about 900 um2, about 1.3 mA at
+1 W/mm2. Inside a bank dense M5 and M6 straps run over the logic band, where
+the tag macros draw half of the bank's current.
+
+Timing budgets and constraints
+------------------------------
+
+Setup is closed at SS, 0.63 V, 100 C and hold at both the slow and the fast
+corner, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. At most 35% of the
+cells may be SLVT. The first placed timing at the slow corner, with scan flops,
+clock gates, OCV and uncertainty, must be within about 5% of the period. Long
+paths are fixed in the RTL while that is cheap.
+
+=====================  =====================================================
+Clock or interface     Budget
+=====================  =====================================================
+``clk``                1000 ps in func, 10 ns in shift
+``pclk``               10 ns, asynchronous to ``clk``
+Core ports             400 ps outside, input and output
+Memory side            500 ps outside
+Snoop                  550 ps outside
+APB                    4 ns outside, on ``pclk``
+Bank link              650 ps for the top, 350 ps for the bank, both ways
+=====================  =====================================================
+
+Each port register sits next to its pins. The core ingress and egress
+registers are in the west band, and the memory-side, snoop and APB registers
+are at the south edge of the hub.
+
+There are no multicycle paths. The only exceptions are at the crossings
+between ``clk`` and ``pclk`` and at the reset inputs. Their data paths are
+bounded to one ``clk`` period instead of being cut, and hold is not checked
+between unrelated edges. Each exception carries its reason in the constraints.
+
+Test
+----
+
+Scan is mux-D with SDFH flops. Chains hold at most 1,000 flops, do not mix
+clock domains, and are stitched by location after the first global placement.
+The reset synchronizer flops stay off the chains. During shift ``scan_en``
+opens all clock gates through their test enables, so the data macros are clocked
+and may be written with random data. The reset that follows a test clears the
+tags, so none of that data can be read.
+
+===================  ===========  =============================================
+Chains               Domain       Flops (estimate from the storage widths)
+===================  ===========  =============================================
+0 to 63, 8 a bank    ``clk``      about 6,800 a bank at ``HOLD_DEPTH`` 4, room
+                                  for 8,000
+64 to 71             ``clk``      about 9,400 at the top, room for 8,000
+72                   ``pclk``     about 150, room for 1,000
+===================  ===========  =============================================
+
+Two of these estimates press on the chain count. A bank holds about 560 flops
+per hold-queue entry, so eight chains take ``HOLD_DEPTH`` up to about 6. The
+top's five-beat response buffers alone are 5,600 flops, and with the ingress
+skid buffers (1,400), the link registers (1,090), the port output registers
+(540) and the memory-side and snoop registers (about 500) its ``clk`` flops
+come to about 9,400. The first synthesis settles both
+counts. If the top exceeds 8,000 flops it needs more chains, and the scan
+ports in the *Culion-L2 interface* change with it.
+
+Spare cells and the B0 stepping
+-------------------------------
+
+Spare groups mix gates (NAND2, NOR2, AOI22, OAI22, INV, BUF and XOR2, inputs
+tied) with scan flops that sit on existing clock leaves and scan chains. They
+take at least 2% of each level's cell area and are placed by region at a pitch
+of at most 20 um, so that each placed cell lies within 20 um of a group. A
+macro channel wider than 20 um gets two columns of groups. A bank's 18,900 um2
+outside its macros needs about 47 groups at that pitch. A script measures the
+distance from each placed cell to its nearest group and adds groups where it
+fails.
+
+A0 tapes out with the spares. B0, the next stepping, is metal-only. Every layer
+below M1 and all placement stay as in A0, and each change uses at most 30 spare
+gates and flops. A0 already carries, as real functions, what B0 needs: the
+class of each wake request at the scheduler, where it drives the wake counters,
+and the hint-pending flag of each subarray, which BANK_STATUS reports.
+
+=================================  ============  =============================
+B0 change                          Where         Estimate
+=================================  ============  =============================
+The scheduler grants demand wakes  top           about 23 gates. Requests are
+before hint wakes, replacing                     masked to demand ones while
+strict round-robin between them                  any demand is present (7 for
+                                                 that test, 2 a bank for the
+                                                 mask).
+A subarray whose hint-pending      bank master,  one or two gates a subarray,
+flag is set may not sleep          all eight     at most 16 a bank
+                                   instances
+=================================  ============  =============================
+
+Each change is a script on the A0 routed database. The RTL change is a patch
+that the build applies to a copy, the changed netlist is proved equivalent to
+it, and B0 has its own sign-off configuration with the same locked limits and
+a frozen table. A layer comparison shows that the front end has not changed.
+
+Verification
+------------
+
+The top testbench is self-checking and is written from this document and the
+*Culion-L2 interface* by someone other than the RTL's author. A reference model
+predicts each response and the final memory image, and the bench compares
+them beat by beat. The bench prints three figures, which the sign-off goals
+read.
+
+===============================  ========================================  =====
+Line                             Meaning                                   Bound
+===============================  ========================================  =====
+``FIGURE beats_per_port_cycle``  response beats per port per cycle over    >= 1
+                                 the steady window of the workload run,
+                                 all four ports streaming READ hits to
+                                 awake subarrays in four different banks
+``FIGURE hit_latency_cycles``    edges from a READ's request transfer to   <= 10
+                                 its first response transfer, hit to an
+                                 awake subarray, no other traffic
+``FIGURE wake_grant_cycles``     extra latency of a demand READ to a       <= 3
+                                 sleeping subarray with no other wake
+                                 pending, less WAKE_TIME and the one T1
+                                 cycle
+===============================  ========================================  =====
+
+=====================  ========================================================
+Bench run              Covers
+=====================  ========================================================
+``test=workload``      the sustained stream above, and the activity for power
+``test=latency``       the awake and sleeping hit latencies
+``test=miss``          clean and dirty victims, sleeping victims, a victim
+                       whose decay expires during the fill, eight banks filling
+                       at once, ``mem_rsp_err``
+``test=snoop``         both snoops in each state, an M line in a sleeping way,
+                       snoops against fills, eviction buffers and held requests
+``test=sleep``         decay timing and what blocks it, HINT then a demand to
+                       another sleeping way, HINT then READ of the same line
+                       before the grant, back-to-back wake requests, all eight
+                       banks waking at once
+``test=hold``          ``HOLD_DEPTH`` 2 with five misses to one bank from four
+                       ports while fills and snoops complete, WRITE then READ
+                       of an S line from one port and from two
+``test=reset_core``    ``rst_n`` alone in mid-traffic, and an access in the
+                       first cycle after the readies rise
+``test=reset_apb``     ``presetn`` alone in mid-traffic and during a transfer,
+                       and an access in the first cycle after it ends
+``test=apb``           all registers, errors on bad addresses, transfers and
+                       status reads
+``test=parity``        an injected error under an M line, then a READ and a
+                       snoop of it
+``test=random``        a random mix of all operations on all ports, seeds 1
+                       and 2
+=====================  ========================================================
+
+The bench also runs on the netlists. A four-state simulation checks that no
+control output is unknown after reset, gate-level runs start from random and
+all-ones states, and a scan shift simulation passes a pattern through each
+chain.
+
+The protocol is model-checked in Murphi at the smallest size where requests
+collide. ``formal/l2_messages.m`` models the messages against the MESI state,
+and ``formal/l2_pipeline.m`` models the bank pipeline cycle by cycle with its
+hold queue, line buffers and wake stalls. Both check ownership, data, order
+and deadlock, and ``make model`` runs them outside CI. What they find, what
+their writer had to decide, and what they leave out are kept in the protocol
+models document. Each counterexample becomes a bench test.
+
+Sizes
+-----
+
+The cell counts below are first estimates. The measured figures come from the
+first synthesis and placement and are kept in runs/.
+
+=====================================  =============================  ===========
+Item                                   Planned                        Measured
+=====================================  =============================  ===========
+Bank cells                             22,000                         see runs/
+Top cells, own logic                   15,000                         see runs/
+Placed cells, 8 banks and the top      191,000                        see runs/
+Bank outline                           140 x 220 um, 52%              see runs/
+Die                                    780 x 535 um less the notch    see runs/
+=====================================  =============================  ===========
+
+``HOLD_DEPTH`` moves the bank's size most, about 560 flops and their muxes an
+entry, and may be set anywhere from 2 to 8 after trial synthesis without
+changing the rate. At the top, the response buffers and the link repeaters that
+placement adds are likely to take the cell count above 15,000. The locked
+ceiling is 30,000.
