@@ -33,11 +33,11 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional operation.
-   * - ``scan_in[72:0]``, ``scan_out[72:0]``
+   * - ``scan_in[76:0]``, ``scan_out[76:0]``
      - in, out
      - Scan chains: chains 0 to 63 run through the banks (eight a bank,
-       bank ``b`` owns chains ``8b`` to ``8b+7``), 64 to 71 through the top's
-       ``clk`` registers and 72 through its ``pclk`` registers. A reset must
+       bank ``b`` owns chains ``8b`` to ``8b+7``), 64 to 75 through the top's
+       ``clk`` registers and 76 through its ``pclk`` registers. A reset must
        follow every scan test.
 
 Address
@@ -362,14 +362,17 @@ Registers
      - RW
      - 0
      - [7:0] one bit a bank. Writing 1 arms the bank: the next tag write
-       of that bank stores an inverted parity bit. A bit reads 1 until the
-       configuration transfer that carries it has been acknowledged.
+       of that bank stores an inverted parity bit. Writing 0 leaves a bit
+       unchanged. A bit reads 1 until the configuration transfer that
+       carries it has been acknowledged.
    * - 0x014
      - CFG_STATUS
      - RO
      - 0
      - [0] BUSY: a configuration transfer is in flight; [1] CURRENT: the
-       ``clk`` side holds the APB configuration
+       ``clk`` side holds the APB configuration. CURRENT is 0 from a
+       configuration write, or from a reset of either domain, until the
+       transfer that follows has been acknowledged.
    * - 0x020
      - WAKE_DEMAND
      - RO
@@ -398,7 +401,9 @@ A transfer starts after every write to one of them, after the release of
 ``presetn``, and after the release of ``rst_n`` (seen through
 CFG_STATUS.CURRENT = 0). A write that arrives while a transfer is in
 flight waits, with ``apb_pready`` low, until that transfer ends, and then
-starts the next. Until the first transfer after ``rst_n`` has landed, the
+starts the next. A write that arrives while ``rst_n`` is asserted or the tag
+clear runs waits in the same way until the transfer that follows the reset
+has landed. Until the first transfer after ``rst_n`` has landed, the
 ``clk`` side uses the reset values with sleep disabled.
 
 WAKE_DEMAND, WAKE_HINT, BANK_STATUS and BANK_PARITY live in the ``clk``

@@ -1,0 +1,274 @@
+// Inbound link of one bank.
+// Core and snoop headers land straight in their entries at the bank edge, so
+// that T0 can take a READ in the cycle after it arrives. Data beats of core
+// WRITEs and memory responses pass one staging register first. Entries leave
+// in arrival order, and each freed entry returns one credit to the top.
+module l2_in_buffer
+  import l2_pkg::*;
+#(
+  localparam int LINE_ADDR_W = ADDR_W - BANK_LSB
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   enable,
+
+  // link
+  input  logic                                   in_valid,
+  input  logic [1:0]                             in_class,
+  input  logic                                   in_last,
+  input  logic [3:0]                             in_info,
+  input  logic [DATA_W-1:0]                      in_data,
+  output logic [1:0]                             in_credit,
+
+  // staged memory responses
+  output logic                                   stage_valid,
+  output logic [1:0]                             stage_class,
+  output logic [3:0]                             stage_info,
+  output logic [DATA_W-1:0]                      stage_data,
+
+  // head core request
+  output logic                                   core_valid,
+  output logic                                   core_entry,
+  output logic [1:0]                             core_port,
+  output logic [3:0]                             core_id,
+  output logic [1:0]                             core_op,
+  output logic [LINE_ADDR_W-1:0]                 core_line,
+  output logic                                   core_error,
+
+  // head snoop
+  output logic                                   snoop_valid,
+  output logic [3:0]                             snoop_id,
+  output logic [1:0]                             snoop_op,
+  output logic [LINE_ADDR_W-1:0]                 snoop_line,
+  output logic                                   snoop_error,
+
+  // T1 outcomes
+  input  logic                                   core_place,
+  input  logic                                   core_park,
+  input  logic                                   core_mark_error,
+  input  logic                                   snoop_place,
+  input  logic                                   snoop_park,
+  input  logic                                   snoop_mark_error,
+  input  logic                                   retry_event,
+
+  // write data of core entries
+  input  logic                                   read_entry,
+  input  logic [1:0]                             read_beat,
+  output logic [DATA_W-1:0]                      read_data,
+  input  logic                                   copy_entry,
+  output logic [BEATS-1:0][DATA_W-1:0]           copy_data,
+
+  // status requests
+  output logic                                   status_request,
+  input  logic                                   status_sent
+);
+
+  logic beat_in;
+  logic core_in;
+  logic snoop_in;
+
+  assign beat_in = enable & in_valid;
+  assign core_in = beat_in & (in_class == IN_CORE);
+  assign snoop_in = beat_in & (in_class == IN_SNOOP);
+
+  // staging register
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= beat_in;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_class <= in_class;
+    stage_info <= in_info;
+    stage_data <= in_data;
+  end
+
+  // core entries
+  logic [CORE_ENTRIES-1:0]                       core_ready;
+  logic [CORE_ENTRIES-1:0]                       core_errors;
+  logic [CORE_ENTRIES-1:0][1:0]                  core_ports;
+  logic [CORE_ENTRIES-1:0][3:0]                  core_ids;
+  logic [CORE_ENTRIES-1:0][1:0]                  core_ops;
+  logic [CORE_ENTRIES-1:0][LINE_ADDR_W-1:0]      core_lines;
+  logic [CORE_ENTRIES-1:0][BEATS-1:0][DATA_W-1:0] core_data;
+  logic                                          core_head;
+  logic                                          core_tail;
+  logic                                          core_parked;
+  logic                                          receiving;
+  logic [1:0]                                    receive_beat;
+  logic                                          header_in;
+  logic                                          data_in;
+  logic                                          stage_core;
+  logic                                          stage_core_entry;
+  logic [1:0]                                    stage_core_beat;
+  logic                                          stage_core_last;
+
+  assign header_in = core_in & ~receiving;
+  assign data_in = core_in & receiving;
+
+  // reception of one core message
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+      receive_beat <= 2'd0;
+      core_tail <= 1'b0;
+      stage_core <= 1'b0;
+      stage_core_last <= 1'b0;
+    end else begin
+      stage_core <= data_in;
+      stage_core_last <= data_in & in_last;
+      if (header_in) begin
+        receiving <= ~in_last;
+        receive_beat <= 2'd0;
+        core_tail <= core_tail ^ in_last;
+      end else if (data_in) begin
+        receiving <= ~in_last;
+        receive_beat <= receive_beat + 2'd1;
+        core_tail <= core_tail ^ in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_core_entry <= core_tail;
+    stage_core_beat <= receive_beat;
+  end
+
+  for (genvar entry = 0; entry < CORE_ENTRIES; entry++) begin : g_core
+    logic header_here;
+    logic last_here;
+    logic leave;
+
+    assign header_here = header_in & (core_tail == entry);
+    assign last_here = header_here & in_last | stage_core_last & (stage_core_entry == entry);
+    assign leave = core_place & (core_head == entry);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        core_ready[entry] <= 1'b0;
+        core_errors[entry] <= 1'b0;
+      end else begin
+        core_ready[entry] <= last_here | (core_ready[entry] & ~leave);
+        if (header_here)
+          core_errors[entry] <= 1'b0;
+        else if (core_mark_error & (core_head == entry))
+          core_errors[entry] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (header_here) begin
+        core_ports[entry] <= in_data[47:46];
+        core_ids[entry] <= in_data[45:42];
+        core_ops[entry] <= in_data[41:40];
+        core_lines[entry] <= in_data[ADDR_W-1:BANK_LSB];
+      end
+    end
+
+    for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+      always_ff @(posedge clk) begin
+        if (stage_core & (stage_core_entry == entry) & (stage_core_beat == beat))
+          core_data[entry][beat] <= stage_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_head <= 1'b0;
+      core_parked <= 1'b0;
+    end else begin
+      core_head <= core_head ^ core_place;
+      core_parked <= (core_parked | core_park) & ~retry_event & ~core_place;
+    end
+  end
+
+  assign core_valid = core_ready[core_head] & ~core_parked;
+  assign core_entry = core_head;
+  assign core_port = core_ports[core_head];
+  assign core_id = core_ids[core_head];
+  assign core_op = core_ops[core_head];
+  assign core_line = core_lines[core_head];
+  assign core_error = core_errors[core_head];
+
+  assign read_data = core_data[read_entry][read_beat];
+  assign copy_data = core_data[copy_entry];
+
+  // snoop entries
+  logic [SNOOP_ENTRIES-1:0]                  snoop_ready;
+  logic [SNOOP_ENTRIES-1:0]                  snoop_errors;
+  logic [SNOOP_ENTRIES-1:0][3:0]             snoop_ids;
+  logic [SNOOP_ENTRIES-1:0][1:0]             snoop_ops;
+  logic [SNOOP_ENTRIES-1:0][LINE_ADDR_W-1:0] snoop_lines;
+  logic                                      snoop_head;
+  logic                                      snoop_tail;
+  logic                                      snoop_parked;
+
+  for (genvar entry = 0; entry < SNOOP_ENTRIES; entry++) begin : g_snoop
+    logic arrive;
+    logic leave;
+
+    assign arrive = snoop_in & (snoop_tail == entry);
+    assign leave = snoop_place & (snoop_head == entry);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        snoop_ready[entry] <= 1'b0;
+        snoop_errors[entry] <= 1'b0;
+      end else begin
+        snoop_ready[entry] <= arrive | (snoop_ready[entry] & ~leave);
+        if (arrive)
+          snoop_errors[entry] <= 1'b0;
+        else if (snoop_mark_error & (snoop_head == entry))
+          snoop_errors[entry] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive) begin
+        snoop_ids[entry] <= in_data[45:42];
+        snoop_ops[entry] <= in_data[41:40];
+        snoop_lines[entry] <= in_data[ADDR_W-1:BANK_LSB];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_tail <= 1'b0;
+      snoop_head <= 1'b0;
+      snoop_parked <= 1'b0;
+    end else begin
+      snoop_tail <= snoop_tail ^ snoop_in;
+      snoop_head <= snoop_head ^ snoop_place;
+      snoop_parked <= (snoop_parked | snoop_park) & ~retry_event & ~snoop_place;
+    end
+  end
+
+  assign snoop_valid = snoop_ready[snoop_head] & ~snoop_parked;
+  assign snoop_id = snoop_ids[snoop_head];
+  assign snoop_op = snoop_ops[snoop_head];
+  assign snoop_line = snoop_lines[snoop_head];
+  assign snoop_error = snoop_errors[snoop_head];
+
+  // credits back to the top
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_credit <= 2'b00;
+    else
+      in_credit <= {snoop_place, core_place};
+  end
+
+  // status requests, one outstanding
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_request <= 1'b0;
+    else if (stage_valid & (stage_class == IN_STATUS))
+      status_request <= 1'b1;
+    else if (status_sent)
+      status_request <= 1'b0;
+  end
+
+endmodule

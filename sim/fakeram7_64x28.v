@@ -1,0 +1,23 @@
+// Simulation model of the 64x28 tag macro, read-first, unknown output after an idle edge
+module fakeram7_64x28 (
+  output reg  [27:0] rd_out,
+  input  wire [5:0]  addr_in,
+  input  wire        we_in,
+  input  wire [27:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [27:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 28'bx;
+    end
+  end
+
+endmodule
