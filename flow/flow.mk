@@ -1,0 +1,75 @@
+# Bank partition: synthesis, floorplan, power grid, placement, report and
+# the views that the top is placed with
+
+BANK_DIR := $(BUILD)/l2_bank
+BANK_SDC := constraints/l2_bank.func.sdc
+BANK_DESIGN := designs/l2_bank.json
+BANK_RTL ?= $(if $(wildcard $(BANK_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN)),$(BANK_DESIGN))
+BANK_MACROS := fakeram_256x128 fakeram7_64x28
+BANK_MACRO_LEFS := $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+BANK_MACRO_LIBS := $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+BANK_VIEW_STAGE ?= 3_place
+
+# settings of the layout stages
+BANK_LAYOUT_ENV = DESIGN_NAME=l2_bank RESULTS_DIR=$(BANK_DIR) REPORTS_DIR=$(BANK_DIR)/reports \
+  SYNTH_NETLIST=$(BANK_DIR)/synth/l2_bank.v SDC_FILE=$(BANK_SDC) \
+  MACRO_LEFS='$(BANK_MACRO_LEFS)' MACRO_LIBS='$(BANK_MACRO_LIBS)' \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+  PLACE_DENSITY=0.60 SCAN_DOMAINS='clk {0 8}'
+BANK_LOAD := flow/load.tcl $(BANK_SDC)
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-views bank-picture bank-equivalence
+
+bank-synth: $(BANK_DIR)/synth/l2_bank.v
+
+$(BANK_DIR)/synth/l2_bank.v: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
+	$(call synthesize,l2_bank,$(BANK_DIR)/synth,$(BANK_RTL),$(BANK_SDC),$(BANK_MACRO_LIBS))
+
+bank-floorplan: $(BANK_DIR)/1_floorplan.odb
+
+$(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/synth/l2_bank.v flow/l2_bank/floorplan.tcl $(BANK_LOAD)
+	$(call layout,flow/l2_bank/floorplan.tcl,$(BANK_DIR)/logs/1_floorplan.log,$(BANK_LAYOUT_ENV))
+
+bank-pdn: $(BANK_DIR)/2_pdn.odb
+
+$(BANK_DIR)/2_pdn.odb: $(BANK_DIR)/1_floorplan.odb flow/l2_bank/pdn.tcl $(BANK_LOAD)
+	$(call layout,flow/l2_bank/pdn.tcl,$(BANK_DIR)/logs/2_pdn.log,$(BANK_LAYOUT_ENV))
+
+bank-place: $(BANK_DIR)/3_place.odb $(BANK_DIR)/reports/3_place.rpt
+
+$(BANK_DIR)/3_place.odb: $(BANK_DIR)/2_pdn.odb flow/place.tcl $(BANK_LOAD)
+	$(call layout,flow/place.tcl,$(BANK_DIR)/logs/3_place.log,$(BANK_LAYOUT_ENV))
+
+$(BANK_DIR)/reports/%.rpt: $(BANK_DIR)/%.odb flow/report.tcl $(BANK_LOAD)
+	mkdir -p $(BANK_DIR)/reports
+	$(call layout,flow/report.tcl,$(BANK_DIR)/logs/$*.report.log,$(BANK_LAYOUT_ENV) REPORT_STAGE=$*)
+	cat $(BANK_DIR)/reports/$*.summary
+
+# views
+# One corner a session, from the functional constraints without the port
+# drivers. The abstract comes with the slow corner's model.
+bank-views: $(BANK_DIR)/views/l2_bank.lef $(foreach corner,ss tt ff,$(BANK_DIR)/views/l2_bank_$(corner).lib)
+
+$(BANK_DIR)/views/l2_bank.views.sdc: $(BANK_SDC)
+	mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(BANK_DIR)/views/l2_bank_%.lib: $(BANK_DIR)/$(BANK_VIEW_STAGE).odb $(BANK_DIR)/views/l2_bank.views.sdc flow/l2_bank/views.tcl $(BANK_LOAD)
+	$(call layout,flow/l2_bank/views.tcl,$(BANK_DIR)/logs/views_$*.log,$(BANK_LAYOUT_ENV) \
+	  SDC_FILE=$(BANK_DIR)/views/l2_bank.views.sdc VIEW_STAGE=$(BANK_VIEW_STAGE) \
+	  LIB_CORNER=$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))))
+
+$(BANK_DIR)/views/l2_bank.lef: $(BANK_DIR)/views/l2_bank_ss.lib
+	test -f $@
+
+# picture of the placed bank, drawn by OpenROAD
+bank-picture: $(BANK_DIR)/reports/3_place.png
+
+$(BANK_DIR)/reports/%.png: $(BANK_DIR)/%.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' VT_TAGS='$(VT_TAGS)' \
+	  MACRO_LEFS='$(BANK_MACRO_LEFS)' PICTURE_DEF=$(BANK_DIR)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+	  openroad -no_init -exit flow/picture.tcl > $(BANK_DIR)/logs/$*.picture.log 2>&1
+
+# synthesized netlist against the RTL
+bank-equivalence: $(BANK_DIR)/synth/l2_bank.v
+	$(call equivalence,$(BANK_DIR),l2_bank,clk,$(BANK_MACRO_LIBS))

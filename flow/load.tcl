@@ -1,0 +1,60 @@
+# Libraries of one corner, the stage's input and the constraints
+# The stage sets flow_input: a netlist for the floorplan, else the
+# checkpoint that it starts from. The corner is the slow one unless
+# LIB_CORNER names another (TT, FF).
+
+set platform $::env(PLATFORM_DIR)
+set corner SS
+if {[info exists ::env(LIB_CORNER)]} {
+  set corner $::env(LIB_CORNER)
+}
+foreach vt $::env(VT_TAGS) {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+    if {![string match *FAKE* $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+if {[file extension $flow_input] eq ".odb"} {
+  read_db $flow_input
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(VT_TAGS) {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $flow_input
+  link_design $::env(DESIGN_NAME)
+}
+
+read_sdc $::env(SDC_FILE)
+
+# wires
+# The kit's fitted clock resistance is about three times that of M5, on
+# which the tree is routed.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# routing layers, once the tracks exist
+if {[file extension $flow_input] eq ".odb"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# cells kept out
+# DFFHQx4 and DFFLQx4 have no scan twin, and the small xp and x1p cells
+# are left out as in synthesis.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# tool hooks
+if {[info exists ::env(FLOW_HOOKS)]} {
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
