@@ -69,11 +69,11 @@ set_output_delay {*}$apb_clock -max 4000 [get_ports -filter "direction == output
 set_output_delay {*}$apb_clock -min 0 [get_ports -filter "direction == output" apb_*]
 
 # scan ports, south edge
-# Chains 0 to 71 run on clk and chain 72 on pclk. They carry nothing in
+# Chains 0 to 75 run on clk and chain 76 on pclk. They carry nothing in
 # functional operation and get the memory side's budget and the APB's.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 72} {incr chain} {
+for {set chain 0} {$chain < 76} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -81,7 +81,7 @@ set_input_delay {*}$core_clock -max 500 [get_ports [list scan_en {*}$clk_scan_in
 set_input_delay {*}$core_clock -min 0 [get_ports [list scan_en {*}$clk_scan_in]]
 set_output_delay {*}$core_clock -max 500 [get_ports $clk_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[72]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[72]}]
-set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[72]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[72]}]
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[76]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[76]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[76]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[76]}]

@@ -104,8 +104,7 @@
   "flow": {
     "config": "flow/culion_l2/top.mk",
     "sdc": [
-      "constraints/culion_l2.func.sdc",
-      "constraints/culion_l2.shift.sdc"
+      "constraints/culion_l2.func.sdc"
     ]
   },
   "goal": {

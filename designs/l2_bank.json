@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/l2_bank.func.sdc",
-      "constraints/l2_bank.shift.sdc"
+      "constraints/l2_bank.func.sdc"
     ]
   },
   "goal": {

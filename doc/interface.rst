@@ -132,8 +132,9 @@ Operations:
    * - HINT
      - 1, ``last`` = 1
      - none
-     - Probes the tags. A hit to a sleeping subarray starts an early wake
-       of that subarray (a hint wake) and sets its hint-pending flag. A miss
+     - Probes the tags as they are when it reaches the bank's pipeline and
+       never waits. A hit to a sleeping subarray starts an early wake of
+       that subarray (a hint wake) and sets its hint-pending flag. A miss
        or a hit to an awake subarray does nothing. No line is fetched.
    * - reserved (3)
      - 1, ``last`` = 1
@@ -363,7 +364,8 @@ Registers
      - 0
      - [7:0] one bit a bank. Writing 1 arms the bank: the next tag write
        of that bank stores an inverted parity bit. Writing 0 leaves a bit
-       unchanged. A bit reads 1 until the configuration transfer that
+       unchanged. The tag clear after ``rst_n`` does not use an armed
+       injection. A bit reads 1 until the configuration transfer that
        carries it has been acknowledged.
    * - 0x014
      - CFG_STATUS
@@ -574,9 +576,12 @@ Inbound, top to bank:
        status requests need no credit.
 
 Beats of different classes may interleave. Beats of one class are never
-interleaved with another message of that class.
+interleaved with another message of that class. The top sends a bank at
+most one status request until its answer has returned.
 
-Outbound, bank to top:
+Outbound, bank to top. The beats of one message are sent in order, with no
+beat of another message between them, and idle cycles may occur between
+them.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +617,9 @@ Other bank signals:
      - Bank wake request, registered; class 1 demand, 0 hint.
    * - ``wake_grant``
      - One-cycle grant from the top's scheduler. The top ignores the
-       bank's request for the two cycles after a grant.
+       bank's request for the two cycles after a grant. The bank acts on the
+       grant at the edge where it arrives, so its ``wake_req`` registered at
+       that edge already reflects the grant.
    * - ``cfg_sleep_en``, ``cfg_tick_interval[15:0]``,
        ``cfg_decay_limit[3:0]``, ``cfg_wake_time[5:0]``
      - Configuration, static between transfers.

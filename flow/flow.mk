@@ -18,7 +18,7 @@ BANK_LAYOUT_ENV = DESIGN_NAME=l2_bank RESULTS_DIR=$(BANK_DIR) REPORTS_DIR=$(BANK
   PLACE_DENSITY=0.60 SCAN_DOMAINS='clk {0 8}'
 BANK_LOAD := flow/load.tcl $(BANK_SDC)
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-views bank-picture bank-equivalence
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-views bank-picture bank-equivalence bank-checks bank-checks-fails
 
 bank-synth: $(BANK_DIR)/synth/l2_bank.v
 
@@ -73,3 +73,53 @@ $(BANK_DIR)/reports/%.png: $(BANK_DIR)/%.odb flow/picture.tcl
 # synthesized netlist against the RTL
 bank-equivalence: $(BANK_DIR)/synth/l2_bank.v
 	$(call equivalence,$(BANK_DIR),l2_bank,clk,$(BANK_MACRO_LIBS))
+
+# landing checks on the placed bank
+bank-checks: $(BANK_DIR)/reports/3_place.checks
+
+$(BANK_DIR)/reports/%.checks: $(BANK_DIR)/%.odb flow/checks.tcl $(BANK_LOAD)
+	mkdir -p $(BANK_DIR)/reports
+	$(call layout,flow/checks.tcl,$(BANK_DIR)/logs/$*.checks.log,$(BANK_LAYOUT_ENV) CHECK_STAGE=$*)
+	$(call clean_constraints,$(BANK_DIR)/logs/$*.checks.log)
+	grep "^CHECK" $(BANK_DIR)/logs/$*.checks.log > $@
+
+# The landing checks, seen to fail: the constraints lose their output
+# delays and gain a port name that matches nothing.
+bank-checks-fails: $(BANK_DIR)/3_place.odb
+	mkdir -p $(BANK_DIR)/bad
+	sed -e '/^set_output_delay/d' $(BANK_SDC) > $(BANK_DIR)/bad/l2_bank.func.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(BANK_DIR)/bad/l2_bank.func.sdc
+	! $(MAKE) --no-print-directory bank-checks-bad
+	grep -q "CHECK FAIL constraints" $(BANK_DIR)/bad/checks.log
+	! ( $(call clean_constraints,$(BANK_DIR)/bad/checks.log) )
+	@echo "bank-checks-fails: the checks failed on bad constraints, as they must"
+
+bank-checks-bad:
+	$(call layout,flow/checks.tcl,$(BANK_DIR)/bad/checks.log,$(BANK_LAYOUT_ENV) CHECK_STAGE=3_place SDC_FILE=$(BANK_DIR)/bad/l2_bank.func.sdc)
+
+# netlist of the placed bank, scan chains included
+BANK_NETLIST_STAGES := 3_place
+
+$(foreach stage,$(BANK_NETLIST_STAGES),$(BANK_DIR)/$(stage).v): $(BANK_DIR)/%.v: $(BANK_DIR)/%.odb flow/netlist.tcl $(BANK_LOAD)
+	$(call layout,flow/netlist.tcl,$(BANK_DIR)/logs/$*.netlist.log,$(BANK_LAYOUT_ENV) NETLIST_STAGE=$*)
+
+# placed netlist against the RTL, scan held off
+bank-placed-equivalence: $(BANK_DIR)/3_place.v
+	$(call scan_equivalence,$(BANK_DIR),placed,$<,l2_bank,$(BANK_RTL),clk,$(BANK_MACRO_LIBS),scan_en,scan_out)
+
+# The placed check, seen to fail: the first AO21 of a copy of the netlist
+# has its inputs A1 and B swapped.
+bank-placed-equivalence-fails: $(BANK_DIR)/3_place.v
+	mkdir -p $(BANK_DIR)/placed_bad
+	awk '/^ AO21x/ && !done {inst = 1} inst && sub(/\.A1\(/, ".B(") {print; next} inst && sub(/\.B\(/, ".A1(") {inst = 0; done = 1} {print}' \
+	  $< > $(BANK_DIR)/placed_bad/3_place.v
+	diff $< $(BANK_DIR)/placed_bad/3_place.v || true
+	! cmp -s $< $(BANK_DIR)/placed_bad/3_place.v
+	! $(MAKE) --no-print-directory bank-placed-equivalence-bad
+	$(call equivalence_refuted,$(BANK_DIR)/placed_bad/equivalence.log)
+	@echo "bank-placed-equivalence-fails: the check failed on a netlist with two inputs swapped, as it must"
+
+bank-placed-equivalence-bad:
+	$(call scan_equivalence,$(BANK_DIR),placed_bad,$(BANK_DIR)/placed_bad/3_place.v,l2_bank,$(BANK_RTL),clk,$(BANK_MACRO_LIBS),scan_en,scan_out)
+
+.PHONY: bank-placed-equivalence bank-placed-equivalence-fails bank-placed-equivalence-bad

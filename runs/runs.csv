@@ -4,3 +4,14 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 003,l2_bank,place,-0.101,-0.879,0.002,0,,4797,,layout tool's sign-off aim on; plain timing +0.040; aim not adopted
 004,l2_bank,place,0.000,0.000,0.007,0,,4731,,scan chains turned back to the south edge; worst slack +0.042
 005,l2_bank,place,0.000,0.000,0.008,0,,3978,,committed RTL with hold depth 2; worst slack +0.051; views for the top
+100,culion_l2,groute,-0.819,-90.833,,2,,,42f32be,working-tree RTL; common placement alone; placed WNS -0.667
+101,culion_l2,groute,-0.049,-0.382,0.021,0,,7155,42f32be,working-tree RTL; setup repair in the top's placement; scan ports under each bank; placed WNS -0.177
+102,culion_l2,groute,-0.063,-0.202,0.020,0,,7149,42f32be,working-tree RTL; core ports in 45 um stretches; placed WNS -0.115
+103,culion_l2,groute,-0.045,-0.223,0.021,0,,7148,b79ea98,committed RTL and bank run 005 views; 8 top chains of 1335 flops; placed WNS -0.007
+104,culion_l2,groute,-3.066,-6.119,0.016,0,,7063,b79ea98,12 top clk chains; constraints still time chain 72 on pclk; placed WNS -3.065
+105,culion_l2,groute,0.008,0.000,,0,,,b79ea98,constraints' chains moved in a copy; placed WNS -0.034; 25 slew violations at the north row
+106,culion_l2,groute,0.058,0.000,,0,,,b79ea98,repair on global routes; 21 slew violations
+107,culion_l2,groute,0.065,0.000,0.021,0,,,b79ea98,north-row broadcast drivers; placed WNS -0.035; 4 slew violations
+108,culion_l2,groute,-0.018,-0.018,0.021,0,,7229,b79ea98,drivers on every north-row input; placed WNS -0.095; not kept
+109,culion_l2,groute,-3.066,-6.103,0.016,0,,7073,b79ea98,run 107's flow on the committed constraints; clk group placed WNS -0.052
+110,culion_l2,groute,0.080,0.000,0.021,0,,7168,b79ea98,placement density 0.35 trial; placed WNS -0.000; not kept
