@@ -78,3 +78,51 @@ comma := ,
 define simulate
 $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# constraints that match nothing
+# $(call clean_constraints,LOG) fails when the layout tool, reading the SDC,
+# found a name that matches nothing.
+define clean_constraints
+! grep -E "STA-0(366|367|368|369|370|371|372)\]|not found\.$$" $(1)
+endef
+
+# equivalence of a netlist with scan chains
+# $(call scan_equivalence,FOLDER,WORK,NETLIST,TOP,RTL,CLOCKS,MACRO_LIBS,SCAN_ENABLE,SCAN_OUTPUTS)
+# proves NETLIST against the RTL in the folder FOLDER/WORK, with the scan
+# enable held at 0 and the scan outputs taken off both sides, since the RTL
+# ties them to 0 and the netlist drives them from its chains. The reference
+# is written anew for each check, which takes a second.
+define scan_equivalence
+mkdir -p $(1)/$(2)
+$(GATESYN) ref --top $(4) $(foreach lib,$(EQCHECK_LIBS) $(7),--lib $(lib)) $(foreach dir,$(SYNTH_INCLUDE),-I $(dir)) \
+  $(foreach port,$(9),--remove-port $(port)) --findings $(1)/$(2)/reference.found -o $(1)/$(2)/reference.v $(5) \
+  > $(1)/$(2)/reference.log 2>&1 || { tail -30 $(1)/$(2)/reference.log; exit 1; }
+sed -z ${foreach port,${9},-e 's/\n *${port},\n/\n/' -e 's/,\n *${port});/);/' -e 's/\n\( *\)output\( [^;\n]*\)\? ${port};/\n\1wire\2 ${port};/'} \
+  $(3) > $(1)/$(2)/netlist.v
+! grep -E "^ *output.* ($(subst $(space),|,$(strip $(9))));" $(1)/$(2)/netlist.v
+cd $(realpath $(1)) && printf '%s\n' \
+  "input_paths:" \
+  "  - ['$(2)/reference.v', '$(2)/reference.v.boxes']" \
+  "  - ['$(2)/netlist.v', '$(2)/reference.v.boxes']" \
+  "verilog_design1_top: '$(4)'" \
+  "verilog_design2_top: '$(4)'" \
+  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQCHECK_LIBS) $(7),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(6),'$(clock)'))]" \
+  "constants: {$(subst @,$(space),$(subst $(space),$(comma)$(space),$(addsuffix :@0,$(8))))}" \
+  "hints: ['synth/stages']" \
+  "budget_wall_s: $(EQCHECK_WALL)" \
+  "threads: $(THREADS)" \
+  "report_json: '$(2)/equivalence.json'" \
+  > $(2)/equivalence.yaml && \
+  $(EQCHECK) --config $(2)/equivalence.yaml > $(2)/equivalence.log 2>&1 || { tail -30 $(2)/equivalence.log; exit 1; }
+grep -h "Verdict" $(1)/$(2)/equivalence.log
+endef
+
+# $(call equivalence_refuted,LOG) passes only where the check found a
+# difference, not where it ran out of budget or refused an input.
+define equivalence_refuted
+grep -h "Verdict: NOT-EQUIVALENT (exit 1)" $(1)
+endef
