@@ -15,3 +15,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 108,culion_l2,groute,-0.018,-0.018,0.021,0,,7229,b79ea98,drivers on every north-row input; placed WNS -0.095; not kept
 109,culion_l2,groute,-3.066,-6.103,0.016,0,,7073,b79ea98,run 107's flow on the committed constraints; clk group placed WNS -0.052
 110,culion_l2,groute,0.080,0.000,0.021,0,,7168,b79ea98,placement density 0.35 trial; placed WNS -0.000; not kept
+111,culion_l2,groute,0.065,0.000,0.021,0,,7146,ac972fc,constraints with chains 0 to 75 on clk and 76 on pclk; placed WNS -0.035 TNS -0.283
