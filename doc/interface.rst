@@ -231,6 +231,10 @@ cache depends:
 - A snoop to a line that is sent before the first beat of this cache's
   fill of that line is ordered before the fill. The fill's data already
   takes that snoop into account.
+- Once it has sent a fill of a line to this cache, it sends a snoop of that
+  line only after the fill's first beat has transferred.
+- It answers a read of a line only after it has received the response to
+  every earlier snoop of that line that it sent to this cache.
 - It resets with ``rst_n``: after a reset no response arrives for a
   request from before it.
 
