@@ -91,7 +91,8 @@
       "+test=parity",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/l2_model_pkg.sv",

@@ -308,7 +308,9 @@ APB slave
 ---------
 
 An AMBA APB slave on ``pclk`` with 12-bit addresses and 32-bit data.
-``apb_pready`` may be held low to add wait states. An access to an address
+``apb_pready`` may be held low to add wait states. Its value outside the
+access phase has no meaning. ``pclk`` may be stopped while no APB transfer
+is in flight; a configuration transfer then waits until it runs again. An access to an address
 not in the table below, or a write to a read-only register, completes with
 ``apb_pslverr`` = 1, writes nothing and reads 0.
 
@@ -383,7 +385,10 @@ Registers
      - WAKE_DEMAND
      - RO
      - 0
-     - [31:0] demand wakes granted since ``rst_n``, wrapping
+     - [31:0] demand wakes granted since ``rst_n``, wrapping. A wake is
+       counted by the class that the scheduler sees when it grants, so a
+       hint wake that a demand joins within two cycles of the grant counts
+       as a hint.
    * - 0x024
      - WAKE_HINT
      - RO
@@ -513,8 +518,12 @@ Where requests meet
        then is served in arrival order.
    * - Snoop and core request to one line, both waiting in the bank
      - The snoop goes first. A core request already served, or held in the
-       hold queue, is not affected: a held WRITE that loses its S copy to a
-       snoop gains ownership again when replayed.
+       hold queue, is not affected.
+   * - WRITE to a line in S, then a snoop of that line before the
+       READ_UNIQUE fill
+     - The S copy is dropped (written I) when the WRITE starts its
+       READ_UNIQUE, so the snoop answers miss. The WRITE completes when its
+       fill arrives.
    * - Snoop to a line whose fill has its first beat in the bank
      - Waits until the fill is installed, then answers from the new state.
    * - Snoop to a line whose fill request is outstanding with no beat yet

@@ -1,0 +1,305 @@
+// Memory-side responder with the backing memory image
+class l2_mem_agent;
+  virtual l2_mem_if vif;
+  virtual l2_ctrl_if ctrl;
+  l2_scoreboard scoreboard;
+  l2_model model;
+
+  line_data_t image[line_t];
+
+  // knobs
+  int ready_percent;
+  int latency_min;
+  int latency_max;
+  int writeback_latency_min;
+  int writeback_latency_max;
+  int excl_mode;              // 0 never, 1 always, 2 random
+  int beat_gap_percent;
+  bit interleave;
+  bit hold_fills;
+  int line_latency[line_t];
+  int line_excl[line_t];
+  bit line_err[line_t];
+  int line_beat_gap[line_t];
+
+  l2_mem_txn live[32];
+  l2_mem_txn presented;
+  l2_mem_txn active;
+  l2_mem_txn writebacks_seen[$];
+  longint cycle;
+
+  // last sampled request, for the hold rule
+  bit last_stalled;
+  logic [1:0] last_op;
+  logic [4:0] last_id;
+  logic [39:0] last_addr;
+  logic [127:0] last_data;
+  logic last_last;
+
+  function new(virtual l2_mem_if vif, virtual l2_ctrl_if ctrl, l2_scoreboard scoreboard, l2_model model);
+    this.vif = vif;
+    this.ctrl = ctrl;
+    this.scoreboard = scoreboard;
+    this.model = model;
+    ready_percent = 100;
+    latency_min = 10;
+    latency_max = 10;
+    writeback_latency_min = 4;
+    writeback_latency_max = 4;
+    excl_mode = 2;
+    beat_gap_percent = 0;
+    interleave = 0;
+    hold_fills = 0;
+  endfunction
+
+  function line_data_t read_line(line_t line);
+    if (image.exists(line))
+      return image[line];
+    return model.initial_value(line);
+  endfunction
+
+  function void write_line(line_t line, line_data_t data);
+    image[line] = data;
+  endfunction
+
+  function bit idle();
+    foreach (live[i]) begin
+      if (live[i] != null)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // The memory side resets with rst_n and answers nothing from before it.
+  function void abort();
+    foreach (live[i])
+      live[i] = null;
+    if (presented != null && presented.is_read() && presented.beats_out == 0)
+      scoreboard.fill_presented.delete(presented.line());
+    presented = null;
+    active = null;
+    last_stalled = 0;
+    vif.rsp_valid <= 0;
+  endfunction
+
+  function void drive_reset_values();
+    vif.req_ready <= 0;
+    vif.rsp_valid <= 0;
+    drive_idle_payload();
+  endfunction
+
+  // what transferred at the clk edge
+  function void sample();
+    cycle++;
+    if (ctrl.rst_n) begin
+      sample_request();
+      sample_response();
+    end
+  endfunction
+
+  // the next cycle's response beat and req_ready
+  function void drive();
+    if (ctrl.rst_n)
+      drive_response();
+    vif.req_ready <= ($urandom_range(99) < ready_percent);
+  endfunction
+
+  local function void drive_idle_payload();
+    vif.rsp_id <= 5'($urandom);
+    vif.rsp_data <= {$urandom, $urandom, $urandom, $urandom};
+    vif.rsp_last <= 1'($urandom);
+    vif.rsp_excl <= 1'($urandom);
+    vif.rsp_err <= 1'($urandom);
+  endfunction
+
+  local function int pick(int low, int high);
+    if (high <= low)
+      return low;
+    return int'($urandom_range(high, low));
+  endfunction
+
+  local function void sample_request();
+    l2_mem_txn request;
+    int buffer;
+    if (last_stalled) begin
+      if (!vif.req_valid)
+        fail("mem_req_valid was withdrawn before the transfer");
+      else if (vif.req_op !== last_op || vif.req_id !== last_id || vif.req_addr !== last_addr
+               || vif.req_data !== last_data || vif.req_last !== last_last)
+        fail("the memory-side request payload changed before the transfer");
+    end
+    last_stalled = vif.req_valid && !vif.req_ready;
+    last_op = vif.req_op;
+    last_id = vif.req_id;
+    last_addr = vif.req_addr;
+    last_data = vif.req_data;
+    last_last = vif.req_last;
+    if (!(vif.req_valid && vif.req_ready))
+      return;
+    scoreboard.transfers++;
+
+    // id and address rules
+    buffer = int'(vif.req_id[1:0]);
+    if (vif.req_op == 2'd3)
+      fail($sformatf("memory-side request with op 3, id %0d", vif.req_id));
+    if (vif.req_addr[BANK_LSB-1:0] != '0)
+      fail($sformatf("memory-side address %010h is not line aligned", vif.req_addr));
+    if (vif.req_id[4:2] != vif.req_addr[BANK_LSB +: BANK_W])
+      fail($sformatf("memory-side id %0d does not name the bank of address %010h", vif.req_id, vif.req_addr));
+    if (vif.req_op != MEM_WRITE_BACK && buffer >= FILL_BUFFERS)
+      fail($sformatf("read with id %0d uses an eviction buffer", vif.req_id));
+    if (vif.req_op == MEM_WRITE_BACK && buffer < FILL_BUFFERS)
+      fail($sformatf("write-back with id %0d uses a fill buffer", vif.req_id));
+
+    request = live[vif.req_id];
+    if (request != null && (request.is_read() || request.beats_in == BEATS)) begin
+      fail($sformatf("memory-side id %0d reused before its response ended (%s)", vif.req_id, request.describe()));
+      return;
+    end
+    if (request == null) begin
+      request = new();
+      request.op = vif.req_op;
+      request.id = vif.req_id;
+      request.addr = vif.req_addr;
+      request.request_time = $realtime;
+      live[vif.req_id] = request;
+    end
+    else if (vif.req_op != request.op || vif.req_addr != request.addr)
+      fail($sformatf("write-back id %0d changed op or address between beats", vif.req_id));
+
+    if (request.is_read()) begin
+      if (!vif.req_last)
+        fail($sformatf("%s has no last on its only beat", request.describe()));
+      if (vif.req_data != '0)
+        fail($sformatf("%s carries non-zero data", request.describe()));
+      if (line_latency.exists(request.line()))
+        request.due_cycle = cycle + longint'(line_latency[request.line()]);
+      else
+        request.due_cycle = cycle + longint'(pick(latency_min, latency_max));
+      scoreboard.mem_read(request);
+      return;
+    end
+
+    request.data[request.beats_in*DATA_W +: DATA_W] = vif.req_data;
+    request.beats_in++;
+    if (vif.req_last != (request.beats_in == BEATS))
+      fail($sformatf("%s has last on beat %0d", request.describe(), request.beats_in - 1));
+    if (request.beats_in == BEATS) begin
+      request.due_cycle = cycle + longint'(pick(writeback_latency_min, writeback_latency_max));
+      scoreboard.writeback(request);
+      write_line(request.line(), request.data);
+      writebacks_seen.push_back(request);
+    end
+  endfunction
+
+  local function void sample_response();
+    if (presented == null || !(vif.rsp_valid && vif.rsp_ready))
+      return;
+    scoreboard.transfers++;
+    if (presented.beats_out == 0) begin
+      presented.started = 1;
+      if (presented.is_read())
+        scoreboard.fill_first(presented);
+    end
+    presented.beats_out++;
+    if (presented.beats_out == presented.response_beats()) begin
+      presented.done = 1;
+      presented.done_time = $realtime;
+      live[presented.id] = null;
+      if (presented.is_read())
+        scoreboard.fill_done(presented);
+      else
+        scoreboard.writeback_ack(presented);
+      if (active == presented)
+        active = null;
+    end
+    else
+      active = presented;
+    presented = null;
+  endfunction
+
+  local function bit eligible(l2_mem_txn request);
+    if (request == null || request.done)
+      return 0;
+    if (!request.is_read() && request.beats_in != BEATS)
+      return 0;
+    if (cycle < request.due_cycle)
+      return 0;
+    if (request.is_read() && request.beats_out == 0) begin
+      // a snoop to the line sent before the first beat is ordered first
+      if (hold_fills)
+        return 0;
+      if (scoreboard.snoop_busy.exists(request.line()) && scoreboard.snoop_busy[request.line()] > 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  local function void drive_response();
+    l2_mem_txn choices[$];
+    l2_mem_txn next;
+    if (presented != null)
+      return;
+    if (active != null && !interleave) begin
+      if (eligible(active))
+        choices.push_back(active);
+    end
+    else begin
+      foreach (live[i]) begin
+        if (eligible(live[i]))
+          choices.push_back(live[i]);
+      end
+    end
+    if (choices.size() == 0) begin
+      vif.rsp_valid <= 0;
+      drive_idle_payload();
+      return;
+    end
+    next = choices[$urandom_range(choices.size() - 1)];
+    if (next.beats_out > 0) begin
+      if (line_beat_gap.exists(next.line())
+          && cycle < next.due_cycle + longint'(next.beats_out) * (longint'(line_beat_gap[next.line()]) + 1)) begin
+        vif.rsp_valid <= 0;
+        drive_idle_payload();
+        return;
+      end
+      if ($urandom_range(99) < beat_gap_percent) begin
+        vif.rsp_valid <= 0;
+        drive_idle_payload();
+        return;
+      end
+    end
+    if (next.beats_out == 0 && next.is_read()) begin
+      next.fill_data = read_line(next.line());
+      if (next.op == MEM_READ_UNIQUE)
+        next.excl = 1;
+      else if (line_excl.exists(next.line()))
+        next.excl = line_excl[next.line()][0];
+      else if (excl_mode == 2)
+        next.excl = 1'($urandom);
+      else
+        next.excl = excl_mode[0];
+      next.err = line_err.exists(next.line()) ? line_err[next.line()] : 0;
+      line_err.delete(next.line());
+      scoreboard.fill_presented[next.line()] = 1;
+      next.due_cycle = cycle;
+    end
+    presented = next;
+    vif.rsp_valid <= 1;
+    vif.rsp_id <= next.id;
+    vif.rsp_last <= (next.beats_out == next.response_beats() - 1);
+    if (next.is_read())
+      vif.rsp_data <= next.fill_data[next.beats_out*DATA_W +: DATA_W];
+    else
+      vif.rsp_data <= {$urandom, $urandom, $urandom, $urandom};
+    // excl and err count on the first beat only
+    if (next.beats_out == 0) begin
+      vif.rsp_excl <= next.excl;
+      vif.rsp_err <= next.err;
+    end
+    else begin
+      vif.rsp_excl <= 1'($urandom);
+      vif.rsp_err <= 1'($urandom);
+    end
+  endfunction
+endclass

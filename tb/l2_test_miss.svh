@@ -1,0 +1,163 @@
+// Misses with clean and dirty victims, asleep or decaying, and fill errors
+class l2_test_miss extends l2_env;
+  // fill one set with eight lines, clean (READ) or dirty (WRITE)
+  task fill_set(int bank, int set, bit dirty);
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      if (dirty)
+        void'(send(tag % PORTS, OP_WRITE, addr_of(bank, set, tag), random_line()));
+      else
+        void'(send(tag % PORTS, OP_READ, addr_of(bank, set, tag)));
+    end
+    wait_quiet();
+  endtask
+
+  // every line of the set, the ninth included, reads its coherent value
+  task read_set(int bank, int set);
+    for (int tag = 1; tag <= WAYS + 1; tag++)
+      void'(send(tag % PORTS, OP_READ, addr_of(bank, set, tag)));
+    wait_quiet();
+  endtask
+
+  task check_demand(logic [31:0] start_count, int least, string what);
+    logic [31:0] demand;
+    logic [31:0] hint_count;
+    wake_counters(demand, hint_count);
+    if (demand < start_count + least)
+      fail($sformatf("%s: WAKE_DEMAND grew by %0d, want at least %0d", what, demand - start_count, least));
+  endtask
+
+  task body();
+    l2_core_txn txn;
+    l2_core_txn pair[2];
+    logic [31:0] demand;
+    logic [31:0] hint_count;
+    int writebacks;
+    int fills;
+    line_data_t data;
+
+    memory.latency_min = 4;
+    memory.latency_max = 20;
+
+    // operations and their memory requests
+    preload(0, addr_of(7, 40, 1), 1);
+    fills = scoreboard.fill_count;
+    write(1, addr_of(7, 40, 1), random_line(), txn);
+    if (scoreboard.fill_count != fills)
+      fail("a WRITE to an E line sent a memory request");
+    preload(0, addr_of(7, 41, 1), 0);
+    fills = scoreboard.fill_count;
+    write(2, addr_of(7, 41, 1), random_line(), txn);
+    if (scoreboard.fill_count != fills + 1 || !txn.fetch_seen)
+      fail("a WRITE to an S line did not gain ownership with READ_UNIQUE");
+    fills = scoreboard.fill_count;
+    write(3, addr_of(7, 42, 1), random_line(), txn);
+    if (scoreboard.fill_count != fills + 1 || !txn.fetch_seen)
+      fail("a WRITE miss did not send READ_UNIQUE");
+    fills = scoreboard.fill_count;
+    void'(send(0, OP_HINT, addr_of(7, 43, 1)));
+    void'(send(1, OP_RESERVED, addr_of(7, 44, 1)));
+    void'(send(2, OP_RESERVED, addr_of(7, 40, 1)));
+    cycles(60);
+    if (scoreboard.fill_count != fills)
+      fail("a HINT or a reserved op to a missing line sent a memory request");
+    expect_read(3, addr_of(7, 40, 1), coherent(addr_of(7, 40, 1)), "reserved op left the line alone", txn);
+
+    // a WRITE with idle cycles between its beats
+    data = random_line();
+    core[1].beat_gap_cycles = 2;
+    write(1, addr_of(7, 45, 1), data, txn);
+    core[1].beat_gap_cycles = 0;
+    expect_read(2, addr_of(7, 45, 1), data, "WRITE with idle cycles between beats", txn);
+
+    // the cache does not compare ids
+    pair[0] = make(0, OP_READ, addr_of(6, 44, 1));
+    pair[1] = make(0, OP_READ, addr_of(5, 44, 1));
+    pair[1].id = pair[0].id;
+    core[0].push(pair[0]);
+    core[0].push(pair[1]);
+    wait_done(pair[0]);
+    wait_done(pair[1]);
+
+    // R1: a clean victim in a sleeping subarray
+    configure(1, 4, 2, 8);
+    fill_set(1, 5, 0);
+    wait_asleep(1, 8'hff);
+    wake_counters(demand, hint_count);
+    writebacks = scoreboard.writeback_count;
+    read(0, addr_of(1, 5, WAYS + 1), txn);
+    if (scoreboard.writeback_count != writebacks)
+      fail("a clean victim was written back");
+    wait_asleep(1, 8'hff);
+    expect_read(1, addr_of(1, 5, WAYS + 1), memory_value(addr_of(1, 5, WAYS + 1)),
+                "line filled into a sleeping victim", txn);
+    check_demand(demand, 2, "fill into a sleeping victim and its next hit");
+    read_set(1, 5);
+
+    // R1: a dirty victim in a sleeping subarray
+    fill_set(2, 9, 1);
+    wait_asleep(2, 8'hff);
+    wake_counters(demand, hint_count);
+    writebacks = scoreboard.writeback_count;
+    read(2, addr_of(2, 9, WAYS + 1), txn);
+    wait_quiet();
+    if (scoreboard.writeback_count != writebacks + 1)
+      fail("a dirty victim was not written back exactly once");
+    check_demand(demand, 1, "dirty victim in a sleeping subarray");
+    wait_asleep(2, 8'hff);
+    read_set(2, 9);
+
+    // R1: victims whose decay expires while the fill is outstanding
+    configure(1, 2, 1, 8);
+    fill_set(4, 12, 1);
+    fill_set(5, 13, 0);
+    read_set(4, 12);
+    memory.line_latency[line_of(addr_of(4, 12, WAYS + 2))] = 150;
+    memory.line_latency[line_of(addr_of(5, 13, WAYS + 2))] = 150;
+    void'(send(0, OP_READ, addr_of(4, 12, WAYS + 2)));
+    void'(send(1, OP_READ, addr_of(5, 13, WAYS + 2)));
+    wait_quiet();
+    cycles(40);
+    for (int tag = 1; tag <= WAYS + 2; tag++) begin
+      void'(send(2, OP_READ, addr_of(4, 12, tag)));
+      void'(send(3, OP_READ, addr_of(5, 13, tag)));
+    end
+    wait_quiet();
+
+    // R1: eight banks fill at once, each evicting a dirty line of a sleeping set
+    configure(1, 4, 2, 8);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int tag = 1; tag <= WAYS; tag++)
+        void'(send(bank % PORTS, OP_WRITE, addr_of(bank, 20, tag), random_line()));
+    end
+    wait_quiet();
+    for (int bank = 0; bank < BANKS; bank++)
+      wait_asleep(bank, 8'hff);
+    wake_counters(demand, hint_count);
+    writebacks = scoreboard.writeback_count;
+    memory.latency_min = 20;
+    memory.latency_max = 20;
+    for (int bank = 0; bank < BANKS; bank++)
+      void'(send(bank % PORTS, OP_READ, addr_of(bank, 20, WAYS + 1)));
+    wait_quiet();
+    if (scoreboard.writeback_count != writebacks + BANKS)
+      fail($sformatf("eight dirty victims gave %0d write-backs", scoreboard.writeback_count - writebacks));
+    check_demand(demand, BANKS, "eight banks filling at once");
+    for (int bank = 0; bank < BANKS; bank++)
+      read_set(bank, 20);
+
+    // a fill that ends with mem_rsp_err flags only the responses it serves
+    memory.latency_min = 4;
+    memory.latency_max = 20;
+    memory.line_err[line_of(addr_of(6, 30, 1))] = 1;
+    read(1, addr_of(6, 30, 1), txn);
+    if (!txn.err)
+      fail("the READ served from a fill with mem_rsp_err has no rsp_err");
+    data = memory_value(addr_of(6, 30, 1));
+    if (txn.read_data !== data)
+      fail("the fill with mem_rsp_err was not installed as usual");
+    read(2, addr_of(6, 30, 1), txn);
+    if (txn.err)
+      fail("a later hit to a line filled with mem_rsp_err carries rsp_err");
+    configure(0, 1024, 8, 8);
+  endtask
+endclass
