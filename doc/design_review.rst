@@ -1,18 +1,18 @@
 Culion-L2 design review
 =======================
 
-The architecture was reviewed before any design work by readers who had no
-part in it and were given only the customer's requirements and the
-architecture. They worked concrete cases through it step by step (areas and
-pin counts against the floorplan, budgets across boundaries and corners, the
-clock tree, the power grid and the hazards of the design itself) and reported
-only faults they could show with a failing case. The findings below were fixed
-in the architecture before the RTL, and the *Culion-L2 specification*
-describes the result. Later changes to the architecture get the same review.
+Each finding below is a concrete case that failed in the architecture as
+first drawn, worked step by step against the customer's requirements (areas
+and pin counts against the floorplan, budgets across boundaries and corners,
+the clock tree, the power grid and the hazards of the design itself). Every
+finding was fixed in the architecture before the RTL, and the *Culion-L2
+specification* describes the result. Later changes to the architecture are
+checked the same way.
 
-Bench runs are named by their ``test=`` argument. The Murphi models are
-``formal/l2_messages.m`` and ``formal/l2_pipeline.m``, run by ``make model``.
-Layout runs are recorded in runs/.
+Bench runs are named by their ``test=`` argument, as listed in
+``tb/runs.txt``. The Murphi models are described in the *Culion-L2 protocol
+models* and run by ``make model``. Layout runs are named by their number and
+recorded in runs/. A check marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,8 @@ Layout runs are recorded in runs/.
        and retries. T0 takes fill installs, replays and snoops ahead of new
        core requests.
      - ``test=hold`` (five misses to one bank from four ports at depth 2,
-       with fills and snoops completing while the queue is full), deadlock
-       check of ``formal/l2_pipeline.m``
+       the shipped depth since run 050, with fills and snoops completing
+       while the queue is full), deadlock check of the Murphi models
    * - R3
      - A bank holds a hint request for one way, then a READ stalls on another
        sleeping way. At the hint grant the bank loads the demand, the request
@@ -61,7 +61,7 @@ Layout runs are recorded in runs/.
        demand first. An access to a waking subarray waits for that wake.
      - ``test=sleep`` (HINT then a demand to another way, HINT then READ of
        the same line before the grant, back-to-back requests, eight banks at
-       once), RTL assertion on the grant bound
+       once), grant-bound assertions in the scheduler's RTL
    * - R4
      - With one response register per bank at the top, the credit returns
        four cycles after the beat leaves the bank, so a stream runs at a
@@ -69,8 +69,8 @@ Layout runs are recorded in runs/.
      - medium
      - A response buffer of five beats per bank at the top, sized to the
        credit loop and counted in the top's cells.
-     - ``test=workload`` (``beats_per_port_cycle`` at least 1.0), top cell
-       count at the first synthesis
+     - ``test=workload`` (``beats_per_port_cycle`` at least 1.0), the top's
+       cell count at synthesis (run 103)
    * - R5
      - Nothing cleared the tag macros. A gate-level start from all ones gives
        every way a valid line with passing parity, and the first miss writes
@@ -82,8 +82,8 @@ Layout runs are recorded in runs/.
        and snoop sides reset with ``rst_n``. Each reset release starts a
        configuration transfer, and sleep stays off until it lands.
      - ``test=reset_core``, ``test=reset_apb`` (each reset alone in
-       mid-traffic, an access in the first cycle after it ends), gate-level
-       runs from random and all-ones states
+       mid-traffic, an access in the first cycle after it ends). Gate-level
+       runs from random and all-ones states are planned.
    * - R6
      - Line X is in M and one tag bit flips. A READ misses and returns
        memory's stale copy with no error, and a snoop answers miss.
@@ -99,7 +99,7 @@ Layout runs are recorded in runs/.
      - T0 compares each request's line with the hold queue and the line
        buffers, and a match waits behind them.
      - ``test=hold`` (WRITE then READ of an S line from one port and from
-       two), order check of ``formal/l2_pipeline.m``
+       two), order check of the Murphi models
    * - R8
      - The power estimate left out the macros' Liberty clock energy, 1.345 pJ
        an edge or about 2.7 mW a clocked macro. The eight ungated tag macros
@@ -108,7 +108,8 @@ Layout runs are recorded in runs/.
      - About 40 mW a bank and 350 mW in all, about 1 W/mm2, with feed points
        about 30 um apart on M9 and dense straps over the tag macros, keeping
        the 1% and 2% shares of the drop.
-     - sign-off power and ir checks at both levels
+     - planned: the sign-off power and IR checks at both levels, in the
+       first full sign-off pass
    * - R9
      - Spare groups on a 28 um grid, one column in a 36 um macro channel,
        leave a cell at the macro pins about 23 um from the nearest group.
@@ -116,7 +117,8 @@ Layout runs are recorded in runs/.
      - Groups placed by region at a pitch of at most 20 um, two columns to a
        wide channel, and a script that measures every placed cell and adds
        groups where needed.
-     - spare-distance script on both levels
+     - planned: the spare-distance script on both levels, in the first
+       full sign-off pass
    * - R10
      - A 70 um link spine between the two bank rows is a channel, which may
        be at most 12 um. 12 um holds about 750 tracks against about 1,800 link
@@ -125,8 +127,9 @@ Layout runs are recorded in runs/.
      - The hub and link corridor became a band along the south edge. The
        rows are 12 um apart, every bank is R0 with its link pins south, and
        the north row's links pass over the south-row banks on M7.
-     - global route of the top with bank abstracts and its congestion map,
-       channel widths in ``scripts/check_floorplan.py``
+     - bank placement with every pin on the south edge (run 005), global
+       route of the top with no overflow (run 111), channel widths and pin
+       sides in ``scripts/check_floorplan.py``
    * - R11
      - The link wire count left out 31 address bits, status and scan. A link
        then has about 360 wires, filling 84 to 95% of the M4 and M6 tracks at
@@ -135,4 +138,4 @@ Layout runs are recorded in runs/.
      - The address travels as a header beat on the 128-bit lane and status
        reads as internal requests, about 300 wires a link, and the band is
        80 um tall.
-     - the same global route, read at the hub's east edge
+     - the global route of run 111, read at the hub's east edge

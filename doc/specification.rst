@@ -50,16 +50,19 @@ runs on ``clk`` only. Both have a functional mode (func) and a scan shift mode
 =====================  =======================================================
 Unit                   Job
 =====================  =======================================================
-Core ingress, egress   one per port next to its pins, with a two-entry skid
-                       buffer so that ``coreN_req_ready`` comes from a
-                       register, and the response output register
-Request crossbar       one per bank, round-robin over the four ports. A WRITE
-                       holds its bank until its last beat.
+Core ingress, egress   one per port next to its pins, each with a two-entry
+                       skid buffer. A reserved op is dropped here.
+Request crossbar       one per bank with its inbound link register. Memory
+                       response beats go first, then snoops, status requests
+                       and core beats, the four ports in round-robin order. A
+                       WRITE holds the core side until its last beat.
 Response crossbar      one per port, round-robin over the banks at line
                        boundaries, fed from a five-beat buffer per bank
 Memory and snoop       round-robin over the banks' memory requests and snoop
-muxes                  responses. Fills are routed by ``mem_rsp_id``, snoops
-                       by address bits 8:6.
+muxes                  responses, each port driven from a skid buffer. Memory
+                       responses enter through one register with a registered
+                       ready and are routed by ``mem_rsp_id``, snoops by
+                       address bits 8:6.
 Wake-token scheduler   grants wake tokens to the banks (see Sleep and wake)
 APB registers          configuration, its crossing to ``clk``, status reads
 =====================  =======================================================
@@ -68,12 +71,12 @@ Operations and coherence
 ------------------------
 
 Cores send READ, WRITE and HINT. A READ returns the whole line in four beats.
-A WRITE carries a whole line and is acknowledged with one beat once the line is
-written in the cache. A HINT only probes the tags and has no response. On the
-memory side a miss sends READ_SHARED (READ_UNIQUE for a WRITE), and a dirty
-victim is written back with WRITE_BACK. The snoop port takes SNP_SHARED and
-SNP_INVALID and answers with four data beats when the line was M, else with one
-beat.
+A WRITE carries a whole line and is acknowledged with one beat, which leaves
+with the write of the last beat into the cache. A HINT only probes the tags
+and has no response. On the memory side a miss sends READ_SHARED (READ_UNIQUE
+for a WRITE), and a dirty victim is written back with WRITE_BACK. The snoop
+port takes SNP_SHARED and SNP_INVALID and answers with four data beats when
+the line was M, else with one beat.
 
 Each line in the cache is in one MESI state, held in its tag word. The table
 gives all transitions. Requests that wait in the hold queue appear with their
@@ -93,56 +96,64 @@ I        WRITE          M          Miss. The request is held and READ_UNIQUE is
 I        HINT           I          Nothing.
 I        snoop          I          Miss, one beat.
 S, E, M  READ           unchanged  Hit, four beats.
-S, E, M  HINT           unchanged  A sleeping subarray gets a hint wake and its
-                                   hint-pending flag is set.
-S        WRITE          M          The request is held and READ_UNIQUE is sent.
-                                   The fill installs E and the replayed WRITE
-                                   makes it M.
+S, E, M  HINT           unchanged  A sleeping subarray gets a hint wake request
+                                   and its hint-pending flag is set.
+S        WRITE          M          A miss whose victim is its own way. The way
+                                   is set I, READ_UNIQUE is sent, the fill
+                                   installs E and the replayed WRITE makes it M.
 E, M     WRITE          M          Hit. The line is written and acknowledged
                                    with no memory request.
 S, E     SNP_SHARED     S          Hit, one beat.
 M        SNP_SHARED     S          Hit, dirty, the line in four beats.
 S, E     SNP_INVALID    I          Hit, one beat.
 M        SNP_INVALID    I          Hit, dirty, the line in four beats.
-S, E     victim         I          Overwritten by the fill, no write-back.
-M        victim         I          Read into an eviction buffer before the fill
-                                   overwrites it and written back. The buffer is
-                                   freed at the acknowledge.
+S, E     victim         I          Set I when the miss is placed, no
+                                   write-back.
+M        victim         I          Set I when the miss is placed, then read
+                                   into an eviction buffer and written back.
+                                   The buffer is freed at the acknowledge.
 any      parity error   I          Written I without write-back, counted and
                                    flagged on the response (see Errors).
 =======  =============  =========  ============================================
 
-A held WRITE to an S line can lose its copy to a snoop while READ_UNIQUE is
-outstanding. That does not change the outcome, because the memory side orders
-the snoop before the fill and the fill still installs E.
+A WRITE to an S line gives up its copy when it misses, so a snoop of that line
+while READ_UNIQUE is outstanding answers miss. The memory side orders such a
+snoop before the fill, and the fill still installs E.
 
 Bank pipeline
 -------------
 
-A bank has two tag stages, T0 and T1, and a data stage.
+A bank has three tag stages, T0, T1 and T2, and a data stage.
 
 T0
-   picks the next request, compares its line with the hold queue and the
-   line buffers, and drives the set to the eight tag macros. It picks in this
-   order: fill installs, replays from the hold queue, snoops, new core
-   requests. Fills, replays and snoops therefore do not wait behind a core
-   request that cannot be placed.
+   picks the next request in this order: eviction reads, fill installs,
+   replays from the hold queue, snoops, new core requests. It compares the
+   line with the hold queue and the line buffers, registers the raw equality
+   bits, and drives the set to the eight tag macros.
 
 T1
    works on the registered tag read. In one cycle it compares all eight ways,
-   checks parity and state, checks the wake state of the way it will use,
-   drives that data macro's enable and address, and stalls the bank when the
-   way is not awake.
+   checks parity and state, masks T0's equality bits with the present state of
+   the queue and the buffers, and checks the wake state of the way it will
+   use. It then starts a data-stage job, places the request, or stalls.
+
+T2
+   writes the tag word and the pseudo-LRU bits.
 
 Data stage
    performs four single-port reads or writes of one subarray, one beat a
    cycle, and passes read beats through the way mux to the output register.
+   T1 drives beat 0 itself.
 
-The data stage is busy for four cycles with each line, so T1 starts at most
-one data access every four cycles. Tag-only work (a HINT, a snoop of a clean
-line, a miss) goes through T0 and T1 while the data stage is busy. Status
-requests from the top do not enter the tag pipeline. The bank answers them
-from its sleep controllers and its parity counter.
+T0 picks only while T1 is empty, T2 is not writing, and the data stage will
+be free by the time the request reaches T1. The tag macros have one port, and
+a pick beside a busy T1 would work from state that T1 is about to change (the
+*Culion-L2 protocol models*, findings 4 and 5). A READ hit holds the data stage
+for four cycles and the next request reaches T1 as its last beat is read, so
+back-to-back hits still give one beat a cycle.
+
+Status requests from the top do not enter the tag pipeline. The bank answers
+them from its sleep controllers and its parity counter.
 
 The T1 loop
 ~~~~~~~~~~~
@@ -164,51 +175,59 @@ Setup uncertainty                                                  30
 Total (655 with the derate), of a 1000 ps cycle                    633
 =================================================================  =====
 
-The stall takes the same path up to the wake check and then holds T0, which
-drives the same set to the tag macros again. During a stall T1 therefore works
-on a live registered tag read, and no tag value is held in flops. The tag macro
-timing comes from a typical-only model, so these figures are estimates until
-the first placed timing.
+The hold-queue and line-buffer compares stay out of the loop, because T0
+registers them and T1 only masks them. During a stall T1 re-reads its own
+set, so it always works on a live tag read and no tag value is held in flops.
+At placement the loop ends 110 ps early at the enable of way 5 (run 005). The
+tag macro timing comes from a typical-only model, so these figures are
+estimates.
 
 Misses, victims and the hold queue
 ----------------------------------
 
-The hold queue has ``HOLD_DEPTH`` entries (a parameter of ``l2_bank``, 2 to 8,
-4 in A0). Each entry holds a whole request with a line of write data. A request
-enters it when it misses, when its line matches a held request or a line
-buffer, or when it is a WRITE that waits for ownership. Held requests replay
-through T0 in arrival order per line, and a replayed request keeps its entry
-until it completes, so a replay does not wait for an entry. Hits never enter the
-queue, which is why its depth does not change the hit rate while it has room.
+Core and snoop input entries are strict FIFOs. A WRITE is eligible only once
+all four data beats are in. An entry and its credit are released only once T1
+has placed the request. A head that T1 cannot place waits in its entry until
+a queue or buffer changes, and is then tried again. T1's own changes reach the
+queue and the input buffers one cycle late, which is still before the next
+request can reach T1. A HINT never waits and is never held.
 
-A request that needs an entry when the queue is full stays in its input buffer
-and is retried. Its input entry and credit are released only once T1 has
-placed it. Fill installs, replays and snoops still go ahead of it in T0, so the
-queue always drains.
+The hold queue has ``HOLD_DEPTH`` entries, a parameter of ``l2_bank`` (2 to
+8) that is 2 by default (see Sizes). Each entry holds a whole request with a
+line of write data. A core request enters it when it misses or when its line
+matches a held request or a line buffer. Without the match a READ could hit
+on an S line ahead of an earlier WRITE to it that waits for ownership. The
+oldest ready replay is offered to T0 from registers, and the offer is
+withheld for one cycle after any change of the queue, so a served or waiting
+entry is never replayed. A replay whose line still has a line buffer or an
+older held request is marked not ready by T1 and offered again after the next
+change. It keeps its entry until it completes. Hits never enter the queue,
+which is why its depth does not change the hit rate while it has room.
 
 Each bank has two fill buffers and two eviction buffers, each holding a line
-with its address and state. A miss takes a fill buffer and sends its memory
-read with the buffer number in ``mem_req_id``. A miss that finds both fill
-buffers busy is held and sends its read when one is freed. Fill beats go
-straight into their buffer. After the last beat the fill install goes through
-T0 and T1 like any other access to the victim way.
+with its address and state. A miss chooses its victim in T1 and takes a fill
+buffer, and an eviction buffer as well when the victim is M. T2 then sets the
+victim's tag I, and the read goes out with the buffer number in
+``mem_req_id``. A core miss that finds no fill buffer (or no eviction buffer
+for an M victim, or a full hold queue) stays in its input buffer and retries,
+and a replay in the same case keeps its entry. Fills, replays and snoops go
+ahead of new core requests in T0, so the queue always drains.
 
-The victim is an invalid way of the set if there is one, else the pseudo-LRU
-way. Its way is named by the fill buffer, so it cannot start to sleep while the
-fill is outstanding. A dirty victim is read into an eviction buffer before the
-fill's writes, and its WRITE_BACK goes out from there. A request or snoop to a
+The victim is the first invalid way that no open fill of the set has reserved,
+else the pseudo-LRU tree's way, whose walk turns away from a side with every
+way reserved. A dirty victim is read into its eviction buffer in a separate
+pass through T0 and T1, and its WRITE_BACK goes out from there. Fill beats go
+straight into their buffer, and after the last beat the install goes through
+T0 and T1 like any other access to the victim way. A request or snoop to a
 line in an eviction buffer waits until the write-back is acknowledged.
-
-T0 compares each core request's line with the hold queue and the line
-buffers, and a match waits behind them. Without this a READ could hit on an S
-line and overtake an earlier WRITE to that line that is still waiting for
-ownership.
 
 Snoops are not compared with the hold queue. A snoop waits in its input entry
 only for a fill of its line whose first beat has arrived, or for an eviction
 buffer that holds its line. Otherwise it answers from the tags, even while a
 core request to the line is held, because the memory side orders such a snoop
-before the fill.
+before the fill. Every snoop answer goes through the data stage in order. An
+M line is read in four beats, and any other answer is a one-beat job without
+a macro access.
 
 Sleep and wake
 --------------
@@ -220,9 +239,10 @@ Each bank runs the decay scheme of 'A leakage-aware L2 cache management
 technique for producer-consumer sharing in low-power chip multiprocessors',
 section 3.3, at the size of a data subarray instead of a cache block. A
 bank-wide counter gives a tick each DECAY_TICK cycles. At a tick the 4-bit
-idle count of each awake subarray that was not accessed since the last tick
-grows by one, and any access clears it. With the reset values (DECAY_TICK
-1024, DECAY_LIMIT 8) a subarray sleeps after 8,192 to 9,216 idle cycles.
+idle count of each awake subarray grows by one if the subarray was not
+accessed since the previous tick, and any access clears it. The count
+saturates at 15. With the reset values (DECAY_TICK 1024, DECAY_LIMIT 8) a
+subarray sleeps after 8,192 to 9,216 idle cycles.
 
 The reference schemes switch the supply of a decayed block off, which loses
 its data. The ASAP7 library has no header switches, so we deselect the macro
@@ -235,17 +255,19 @@ snoops and lookups always see the true state.
 =========  ===========================================================  ========
 From       Condition                                                    To
 =========  ===========================================================  ========
-awake      idle count reaches DECAY_LIMIT, CTRL.SLEEP_EN is 1, and      sleeping
+awake      idle count at least DECAY_LIMIT, CTRL.SLEEP_EN is 1, and     sleeping
            nothing blocks sleep
 sleeping   the bank takes a wake grant and picks this subarray          waking
 waking     WAKE_TIME cycles after the grant                             awake
 =========  ===========================================================  ========
 
-Sleep is blocked while T1 has scheduled the subarray, while its data stage is
-busy, and while a line buffer names it. Until the first configuration transfer
-after ``rst_n`` has landed, SLEEP_EN is taken as 0. Clearing SLEEP_EN stops
-further subarrays from sleeping, and those that sleep stay asleep until an
-access wakes them.
+Sleep is blocked while T1 schedules the subarray, while its data stage is
+busy, and while a line buffer names it. A line buffer names a fill's target
+way, and an eviction's source way until its read is done. The clock gate is
+open while the subarray wakes, and with WAKE_TIME 0 it is awake at the grant
+edge. Until the first configuration transfer after ``rst_n`` has landed,
+SLEEP_EN is taken as 0. Clearing SLEEP_EN stops further subarrays from
+sleeping, and those that sleep stay asleep until an access wakes them.
 
 All users of a data subarray pass the T1 wake check: READ and WRITE hits,
 fill installs, victim reads, snoops that must return an M line, and replays.
@@ -262,17 +284,19 @@ subarray's hint-pending flag is set, a hint wake is requested, and the bank goes
 on without a stall. The flag clears at the next demand access to the
 subarray. In A0 the flag is reported in BANK_STATUS and has no effect on sleep,
 so a subarray woken by a hint decays again like any other if its demand access
-does not come. B0 blocks sleep while the flag is set.
+does not come. B0 blocks sleep while the flag is set. The hint wake request is
+kept apart from the flag and clears when the subarray wakes, so a hinted
+subarray that decays again does not ask again.
 
 Wake tokens
 ~~~~~~~~~~~
 
 Each bank has one registered wake request line to the top with a class bit.
-The line is high while a subarray waits for a demand wake or a sleeping
-subarray has its hint-pending flag set. The class is demand whenever an access
-waits on a wake, else hint. The bank picks the subarray when the grant arrives,
-a waiting demand first, so each grant wakes one subarray and the wake time
-counts from that grant.
+The line is high while a subarray waits for a demand wake or holds a hint
+wake request. The class is demand whenever an access waits on a wake, else
+hint. The bank picks the subarray when the grant arrives, a waiting demand
+first, so each grant wakes one subarray and the wake time counts from that
+grant.
 
 The scheduler sits in the middle of the hub band. It grants at most two banks
 a cycle. Each wake starts a macro's clock and adds about 2.7 mW in one cycle,
@@ -281,8 +305,11 @@ round-robin order over the banks, regardless of class. The class still reaches
 the scheduler, where it selects the WAKE_DEMAND or WAKE_HINT counter.
 
 After a grant the scheduler ignores that bank's request for two cycles,
-because its input register still holds the old value. The bank can therefore
-raise a new request at once, with no gap.
+because its input register still holds the old value. That is enough because
+the bank acts on the grant at the edge where it lands. The grant has no input
+register at the bank, so the request registered at that edge already counts
+it (the *Culion-L2 protocol models*, finding 7), and the bank can raise a new
+request at once.
 
 ======  ==================================================
 Edge    Wake round trip
@@ -293,10 +320,10 @@ Edge    Wake round trip
 3       the bank takes the grant (limit 3)
 ======  ==================================================
 
-This is the wake grant delay ``G`` = 3 when no other wake is pending. When all
-eight banks ask at once, round-robin at two a cycle grants the last of them
-three cycles later, so ``G`` is at most 6. An assertion in the RTL holds that
-bound.
+This is the wake grant delay ``G`` = 3 when no other wake is pending. A live
+request is passed over only by a decision that grants two banks ahead of it,
+so with all eight banks asking it is granted by the fourth decision and ``G``
+is at most 6. Assertions in the scheduler hold both bounds.
 
 A READ hit to a sleeping subarray returns its first beat ``G + WAKE_TIME + 1``
 cycles later than a hit to an awake one. T1 finds the way asleep in the cycle
@@ -318,26 +345,29 @@ hub, so the link is one cycle of wire. The top is given 650 ps of the cycle
 and the bank 350 ps.
 
 Both directions use credits. A bank's data stage delivers one beat a cycle,
-and the outbound credit loop must not slow it. A beat spends a credit when it
-leaves the bank, and the credit comes back as follows.
+and the outbound credit loop must not slow it. A beat's credit is spent when
+its read is issued, and the credit comes back as follows.
 
 ======  ================================================================
 Edge    Outbound credit loop
 ======  ================================================================
-k       the bank output register loads a beat and spends a credit
-k + 1   the beat is written into the bank's response buffer at the top
-k + 2   it leaves the buffer for the port output register, and the top
+k       the data macro captures the read, and the credit is spent
+k + 1   the bank output register loads the beat
+k + 2   the beat is written into the bank's response buffer at the top
+k + 3   it leaves the buffer for the port's skid buffer, and the top
         registers the ``out_credit`` pulse
-k + 3   the bank's link input register captures the pulse
-k + 4   the bank's credit count grows by one
-k + 5   the next beat can spend that credit
+k + 4   the bank's link input register captures the pulse, which counts
+        at once
+k + 5   the next read spends that credit
 ======  ================================================================
 
 A credit is away for five cycles, so five credits (and five buffer slots a
 bank at the top) carry one beat a cycle, where a single slot would carry one
 beat in five. The buffer also lets a port's response crossbar switch banks at
 a line boundary without a bubble, because the next bank's beats are already
-waiting.
+waiting. Memory requests and status answers take the outbound link between
+data jobs. Such a claim stops T1 from starting a job, and the message goes out
+once the data stage is quiet.
 
 Inbound, a bank has two core entries and two snoop entries, each released when
 T1 places its request.
@@ -417,21 +447,24 @@ Reset
 included, and ``presetn`` resets the APB domain. Both are asserted
 asynchronously and released through a two-flop synchronizer at the top, and
 both are synchronous everywhere else, because ASAP7 scan flops have no reset
-pin. The banks see only the synchronized ``rst_n``. No port accepts a transfer
-while the logic behind it is in reset, and each ready is gated by its reset so
-that it falls as soon as the reset is asserted.
+pin. The banks see only the synchronized ``rst_n``, which each bank registers
+once more. No port accepts a transfer while the logic behind it is in reset.
+Each ready is gated by a second synchronizer of ``rst_n`` (``u_port_reset``)
+that does nothing else, so that it falls as soon as the reset is asserted and
+its path to the pin does not wait for the reset's buffer tree.
 
 ``rst_n`` alone
    All transfers in flight on the core, memory and snoop ports are dropped,
    and the tags, data, replacement state and counters are lost. After the
-   release each bank writes I with correct parity to all 64 sets of its tags,
-   which takes 64 cycles, and all readies stay low until all banks have
-   finished. Without this clear a gate-level start from all ones gives each
-   way a valid line with passing parity, and the first miss writes garbage
-   back. The APB registers keep their values. CFG_STATUS.CURRENT falls, so a
-   configuration transfer follows, and sleep stays disabled until it lands.
-   A status read that arrives meanwhile waits and returns the value after
-   reset.
+   release each bank writes I with correct parity to all 64 sets of its tags
+   and zeroes their pseudo-LRU bits, and all readies stay low until all banks
+   have finished. ``init_done`` rises 65 cycles after the bank's ``rst_n``
+   input, and the readies rise 69 cycles after the release at the pin.
+   Without this clear a gate-level start from all ones gives each way a valid
+   line with passing parity, and the first miss writes garbage back. The APB
+   registers keep their values. CFG_STATUS.CURRENT falls, so a configuration
+   transfer follows, and sleep stays disabled until it lands. A status read
+   that arrives meanwhile waits and returns the value after reset.
 
 ``presetn`` alone
    ``apb_pready`` falls and the APB registers take their reset values. The
@@ -448,11 +481,11 @@ Errors
 ------
 
 Each tag word carries even parity over its 25 tag bits and 2 state bits. When
-a request or snoop reads a set and finds a parity error in any way, that way is
-written I with correct parity and without write-back, BANK_PARITY counts it,
-and the request is looked up again. Its response carries ``coreN_rsp_err`` or
-``snp_rsp_err``. A HINT that finds an error has no response, so only the count
-shows it.
+a request or snoop reads a set and finds a parity error, every way of the set
+that has one is written I with correct parity and without write-back in one
+pass, BANK_PARITY counts each of them, and the request is looked up again. Its
+response carries ``coreN_rsp_err`` or ``snp_rsp_err``. A HINT that finds an
+error has no response, so only the count shows it.
 
 ==========  ==================================================================
 Way state   What a parity error loses
@@ -465,8 +498,9 @@ M           the modified data. The request that found the error misses and
 ==========  ==================================================================
 
 A fill that ends with ``mem_rsp_err`` installs its line as usual, and only
-the core responses served from that fill carry the error bit. PARITY_INJECT
-makes the next tag write of a bank store an inverted parity bit, for test.
+the core responses served from that fill carry the error bit. For test,
+``cfg_inject`` arms the bank, and its next T2 tag write stores an inverted
+parity bit. The tag clear after ``rst_n`` is not a T2 write and never uses it.
 
 Clocking
 --------
@@ -482,6 +516,8 @@ branches to the top's registers and up to each bank's ``clk`` pin. Each bank's
 views give it, so that bank and top registers line up at the link. Inside a
 bank each data macro's clock passes its sleep clock gate, an integrated clock
 gate whose test enable is ``scan_en``. The tag macros sit on the ungated tree.
+At the top the 40 response-buffer slots are gated by the same clock-gate
+wrapper, and only the free slot after the last beat is clocked.
 
 Floorplan
 ---------
@@ -494,7 +530,8 @@ the notch for the cluster's power-management block at the northeast corner.
 All banks are placed R0 with their link pins on the south edge. The south row
 (``u_bank0`` to ``u_bank4``) faces the band directly. The north row
 (``u_bank5`` to ``u_bank7``) sits over ``u_bank0`` to ``u_bank2``, and its links
-cross the 12 um channel and then pass over the bank below on M7.
+cross the channel and then pass over the bank below on M7. The hub sits at the
+west end of the band, below ``u_bank0`` and next to the core pins.
 
 .. code-block:: text
 
@@ -507,41 +544,44 @@ cross the 12 um channel and then pass over the bank below on M7.
    +------+-----------------------------------------------+
       memory, snoop, APB, clock, reset and scan pins on the south edge
 
-The positions below are first estimates in um, with the origin at the
-southwest corner.
+The positions below are those of run 111 in um, from the southwest corner.
 
-=============================  =========================  ==========
+=============================  =========================  ==============
 Item                           x                          y
-=============================  =========================  ==========
-Hub band                       0 to 780                   0 to 80
-West band                      0 to 30                    80 to 535
-South row, ``b`` = 0 to 4      30 + 152 b, 140 wide       80 to 300
-North row, ``b`` = 5 to 7      30 + 152 (b - 5)           312 to 532
-Notch                          486 to 780                 312 to 535
-=============================  =========================  ==========
+=============================  =========================  ==============
+Hub band                       0 to 789.48                0 to 79.92
+West band                      0 to 29.95                 79.92 to 529.74
+South row, ``b`` = 0 to 4      29.95 + 153.79 b           79.92 to 297.81
+North row, ``b`` = 5 to 7      29.95 + 153.79 (b - 5)     309.69 to 527.58
+Notch                          491.33 to 789.48           309.69 to 529.74
+=============================  =========================  ==============
 
-The width follows from the south row, 30 + 5 x 140 + 4 x 12 = 778 um, and the
-height from the band and two rows, 80 + 220 + 12 + 220 = 532 um, rounded up to
-780 and 535 um. The die is 780 x 535 um less the notch of about 294 x 223 um,
-about 0.35 mm2, of which the banks take 70%.
+Banks are snapped to the M3, M5 and M7 tracks and to whole rows, so the
+channels are 11.61 um within a row and 11.88 um between the rows. The die is
+789.48 x 529.74 um less the 298.2 x 220.1 um notch, about 0.353 mm2, of which
+the banks take 70%. Die and core are polygons, so the notch lies outside the
+die. No cell stands in a channel or over a bank, so configuration, reset and
+``scan_en`` reach each north-row pin from a driver of its own in the band
+below it.
 
-The hub sits at the west end of the band, below ``u_bank0`` and next to the
-core pins. Pins are placed by edge.
+Pins are placed by edge.
 
 =====================  ======================================  ========
 Edge                   Pins                                    Layers
 =====================  ======================================  ========
-West                   the four core ports, 1,252 pins within  M4, M6
-                       about 300 um of the south edge
-South                  memory side, snoop, APB, clock, reset,  M5, M7
-                       ``scan_en`` and 73 scan chains, 734
-                       pins
+West                   the four core ports, 1,252 pins in      M4, M6
+                       45 um stretches from 5 to 185 um above
+                       the south corner
+South                  memory side, snoop, APB, clock, reset,  M5
+                       ``scan_en`` and 77 scan chains, 742
+                       pins. Each bank's chains sit under its
+                       own column.
 North, east, notch     none
 =====================  ======================================  ========
 
-The core pins take 626 per layer over 300 um, one each 0.48 um, which is
-one in ten M4 tracks or one in seven M6 tracks. From the west band they reach
-the hub on M3, M5 and M7.
+Split over two layers, the core pins take about 626 a layer over 180 um, one
+each 0.29 um, which is one in six M4 tracks or one in four or five M6 tracks.
+From the west band they reach the hub on M3, M5 and M7.
 
 The top routes signals on M2 to M7. Over a bank only M7 is free, so the north
 row's links and other vertical wires cross banks on M7, and horizontal wires
@@ -560,16 +600,26 @@ Outbound beat and credit (``out_*``)    142
 Wake request, class and grant           3
 ``init_done``                           1
 Scan in and out, eight chains           16
-Total a bank                            300
 ======================================  =====
 
-The configuration bus, ``rst_n`` and ``scan_en`` (30 wires) are common to all
-banks and run once along the band. Six links pass east of the hub, so the
-band's cross-section at the hub's east edge carries about 1,830 wires. The
-80 um band has 1,666 M4 tracks (48 nm pitch) and 1,250 M6 tracks (64 nm),
-2,916 in all, so the links take 63% of them and M2 is left for local wiring.
-A 12 um channel holds only about 750 horizontal tracks on M2, M4 and M6, which
-is why no link runs in a channel.
+The configuration bus, ``rst_n`` and ``scan_en`` (30 wires) run once along the
+band. Six links pass east of the hub, so the band's cross-section at the hub's
+east edge carries about 1,830 wires. The 80 um band has 1,666 M4 tracks (48 nm
+pitch) and 1,250 M6 tracks (64 nm), 2,916 in all, so the links take 63% of
+them and M2 is left for local wiring. A 12 um channel holds only about 750
+horizontal tracks on M2, M4 and M6, which is why no link runs in a channel.
+
+The global route of run 111 has no overflow. The table gives its routed
+length over the track length at each place.
+
+===============================  ======  ======  ======  ======  ======  ======
+Place                            M2      M3      M4      M5      M6      M7
+===============================  ======  ======  ======  ======  ======  ======
+Hub's east edge                  27%     18%     39%     12%     42%     10%
+Over ``u_bank0`` to ``u_bank2``  closed  closed  closed  closed  closed  11%
+===============================  ======  ======  ======  ======  ======  ======
+
+The channel under the north row is at most 8.5% full on any layer.
 
 The farthest link, to ``u_bank4``, is about 700 um long. At the slow corner
 that is about 300 ps of repeated M4 or M6 wire, which fits the top's 650 ps
@@ -578,28 +628,26 @@ share of the link cycle.
 Bank
 ~~~~
 
-The bank is a 140 x 220 um rectangle at 52% utilization, counting macros and
-cells over the core area. It routes on M1 to M6 and has its supply pins on M6.
+The bank die is 142.18 x 217.89 um with a core margin of 1.08 um, at 53.1%
+utilization after placement, counting macros, cells and taps over the core
+area (run 005). It routes on M2 to M6 and has its supply pins on M6.
 
 ==========================================  ===================================
 Item                                        Area (um2)
 ==========================================  ===================================
 Eight data macros, 16.72 x 84.0 um each     8 x 1,404.5 = 11,236
 Eight tag macros, 14.63 x 6.0 um each       8 x 87.8 = 702
-22,000 cells (first estimate)               3,500 to 4,500
-Total at 4,000 um2 of cells                 15,938
-Outline at 52%                              30,650, built as 140 x 220 = 30,800
+Cells after placement (run 005)             3,978
+Core, 140.02 x 215.73 um                    30,207 (53% macros and cells)
 ==========================================  ===================================
 
-The logic band runs along the south edge, next to the link pins, and holds the
-tag macros, the pipeline, the hold queue and the line buffers. The eight tag
-macros fit in one row of 117 um. Behind the band are two rows of four data
-macros, each row 84 um tall, which leaves about 52 um for the band. The
-``fakeram`` pins are all on one long edge (west at R0), so each pair of macros
-is mirrored to face one logic channel between them. A row then has two such
-channels, about 30 um wide each, in the 73 um that its four macros leave. The
-T1 budget allows 100 ps for the wire from the band to the pins of the
-farthest data macro, about 170 um away.
+The data macros stand in four columns of two, turned R180, MX, R180 and MX
+from west to east. The ``fakeram`` pins are all on one long edge, so each
+column faces one of two 36.6 um logic channels, and the turns bring the
+address, enable and clock pins to each macro's south end. The 47.7 um logic
+band along the south edge holds the pipeline, the hold queue and the line
+buffers, with two tag macros under each column at its top. Every bank pin is
+on the south edge on M5, next to the top's hub band. Taps stand 25 um apart.
 
 Power and IR drop
 -----------------
@@ -659,12 +707,20 @@ Bank link              650 ps for the top, 350 ps for the bank, both ways
 
 Each port register sits next to its pins. The core ingress and egress
 registers are in the west band, and the memory-side, snoop and APB registers
-are at the south edge of the hub.
+are at the south edge of the hub. The output skid buffers keep every port
+ready away from the response buffers' pop logic, a path that had missed by
+about 170 ps.
 
 There are no multicycle paths. The only exceptions are at the crossings
 between ``clk`` and ``pclk`` and at the reset inputs. Their data paths are
 bounded to one ``clk`` period instead of being cut, and hold is not checked
 between unrelated edges. Each exception carries its reason in the constraints.
+
+Both levels meet that target at placement. The bank has a worst slack of
++0.051 ns (run 005), on the path from the wake grant into the request
+register. The top has -0.035 ns WNS and -0.283 ns TNS at placement
+and +0.065 ns after the global route (run 111). The bank views rest on the
+typical-only macro models, so these figures are estimates.
 
 Test
 ----
@@ -677,22 +733,16 @@ and may be written with random data. The reset that follows a test clears the
 tags, so none of that data can be read.
 
 ===================  ===========  =============================================
-Chains               Domain       Flops (estimate from the storage widths)
+Chains               Domain       Flops
 ===================  ===========  =============================================
-0 to 63, 8 a bank    ``clk``      about 6,800 a bank at ``HOLD_DEPTH`` 4, room
-                                  for 8,000
-64 to 71             ``clk``      about 9,400 at the top, room for 8,000
-72                   ``pclk``     about 150, room for 1,000
+0 to 63, 8 a bank    ``clk``      every bank register, at most 720 a chain
+64 to 75             ``clk``      at most 890 a chain
+76                   ``pclk``     the APB block
 ===================  ===========  =============================================
 
-Two of these estimates press on the chain count. A bank holds about 560 flops
-per hold-queue entry, so eight chains take ``HOLD_DEPTH`` up to about 6. The
-top's five-beat response buffers alone are 5,600 flops, and with the ingress
-skid buffers (1,400), the link registers (1,090), the port output registers
-(540) and the memory-side and snoop registers (about 500) its ``clk`` flops
-come to about 9,400. The first synthesis settles both
-counts. If the top exceeds 8,000 flops it needs more chains, and the scan
-ports in the *Culion-L2 interface* change with it.
+The top's 13 chains hold 10,835 scan flops, its registers less the six flops
+of its three reset synchronizers. The 77 chains in all are the scan ports of
+the *Culion-L2 interface*.
 
 Spare cells and the B0 stepping
 -------------------------------
@@ -701,8 +751,8 @@ Spare groups mix gates (NAND2, NOR2, AOI22, OAI22, INV, BUF and XOR2, inputs
 tied) with scan flops that sit on existing clock leaves and scan chains. They
 take at least 2% of each level's cell area and are placed by region at a pitch
 of at most 20 um, so that each placed cell lies within 20 um of a group. A
-macro channel wider than 20 um gets two columns of groups. A bank's 18,900 um2
-outside its macros needs about 47 groups at that pitch. A script measures the
+macro channel wider than 20 um gets two columns of groups. A bank's 18,300 um2
+outside its macros needs about 46 groups at that pitch. A script measures the
 distance from each placed cell to its nearest group and adds groups where it
 fails.
 
@@ -734,10 +784,9 @@ Verification
 ------------
 
 The top testbench is self-checking and is written from this document and the
-*Culion-L2 interface* by someone other than the RTL's author. A reference model
-predicts each response and the final memory image, and the bench compares
-them beat by beat. The bench prints three figures, which the sign-off goals
-read.
+*Culion-L2 interface*, not from the RTL. A reference model predicts each
+response and the final memory image, and the bench compares them beat by
+beat. The bench prints three figures, which the sign-off goals read.
 
 ===============================  ========================================  =====
 Line                             Meaning                                   Bound
@@ -784,37 +833,43 @@ Bench run              Covers
                        and 2
 =====================  ========================================================
 
-The bench also runs on the netlists. A four-state simulation checks that no
-control output is unknown after reset, gate-level runs start from random and
-all-ones states, and a scan shift simulation passes a pattern through each
-chain.
+Runs on the netlists are planned but not yet written. They are a four-state
+check that no control output is unknown after reset, gate-level runs from
+random and all-ones states, and a scan shift through each chain.
 
 The protocol is model-checked in Murphi at the smallest size where requests
 collide. ``formal/l2_messages.m`` models the messages against the MESI state,
 and ``formal/l2_pipeline.m`` models the bank pipeline cycle by cycle with its
 hold queue, line buffers and wake stalls. Both check ownership, data, order
-and deadlock, and ``make model`` runs them outside CI. What they find, what
-their writer had to decide, and what they leave out are kept in the protocol
-models document. Each counterexample becomes a bench test.
+and deadlock, and ``make model`` runs them outside CI. Their findings, the
+decisions they take and what they leave out are kept in the *Culion-L2
+protocol models*. Findings 4, 5, 7, 8 and 9 there are pipeline rules that the
+RTL follows. The models choose a victim at the install and claim an eviction
+buffer then, where the RTL does both at the miss, so the RTL's victim handling
+is checked by the bench alone.
 
 Sizes
 -----
 
-The cell counts below are first estimates. The measured figures come from the
-first synthesis and placement and are kept in runs/.
+The first estimates were 22,000 cells a bank and 15,000 for the top's own
+logic. Synthesis gave the following, and the planned sizes are corrected to
+match. Nothing was padded or cut.
 
-=====================================  =============================  ===========
-Item                                   Planned                        Measured
-=====================================  =============================  ===========
-Bank cells                             22,000                         see runs/
-Top cells, own logic                   15,000                         see runs/
-Placed cells, 8 banks and the top      191,000                        see runs/
-Bank outline                           140 x 220 um, 52%              see runs/
-Die                                    780 x 535 um less the notch    see runs/
-=====================================  =============================  ===========
+===================  ========  ===============================================
+Item                 Planned   Measured at synthesis
+===================  ========  ===============================================
+Bank                 23,000    23,158 cells, 5,756 registers (run 050)
+Top, own logic       30,000    29,930 cells, 10,841 registers (run 103)
+8 banks and the top  214,000   215,194 cells
+===================  ========  ===============================================
 
-``HOLD_DEPTH`` moves the bank's size most, about 560 flops and their muxes an
-entry, and may be set anywhere from 2 to 8 after trial synthesis without
-changing the rate. At the top, the response buffers and the link repeaters that
-placement adds are likely to take the cell count above 15,000. The locked
-ceiling is 30,000.
+``HOLD_DEPTH`` moves the bank's size most. At depths 3 and 4 trial synthesis
+gave 25,065 and 27,322 cells with 6,323 and 6,892 registers (run 050), about
+570 registers and 2,100 cells an entry, so the default is 2, the depth nearest
+the first estimate.
+
+The top came out at about twice its first estimate. The response buffers take
+about 9,600 cells (8 banks x 5 beats x about 141 bits), the core ingress skid
+buffers about 5,200, the crossbars about 7,800, and the output skid buffers on
+the core, memory and snoop outputs about 6,500. The top's locked ceiling is
+also 30,000 cells, so it has about 70 cells of room at synthesis.
