@@ -126,3 +126,11 @@ endef
 define equivalence_refuted
 grep -h "Verdict: NOT-EQUIVALENT (exit 1)" $(1)
 endef
+
+# gate-level simulation
+# $(call simulate_netlist,FILE_LIST,TOP,LOG,PLUSARGS) runs a bench over
+# netlists and the kit's cell models, in four states from an unknown start,
+# with the cells' timing blocks off. It exits 1 on $$error.
+define simulate_netlist
+$(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
+endef
