@@ -14,6 +14,7 @@ TOP_SYNTH_RTL := $(shell python3 -c 'import json, sys; bank = set(json.load(open
 
 include flow/flow.mk
 include flow/culion_l2/top.mk
+include tests/tests.mk
 -include formal/model.mk
 
 .PHONY: help bench ci early signoff clean top-synth check-floorplan
