@@ -240,7 +240,7 @@ module l2_apb_regs
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      pready_q <= complete;
+      pready_q <= complete | ~apb_psel;
       apb_pslverr <= complete & bad;
       if (complete & ~apb_pwrite & ~bad) begin
         apb_prdata <= clk_read ? read_value : local_value;
@@ -250,8 +250,9 @@ module l2_apb_regs
     end
   end
 
-  // Gate the registered ready with the synchronized reset so that it falls
-  // as soon as presetn asserts.
+  // The ready idles high between transfers, so it rises one edge after the
+  // reset and is low from each setup phase until the access completes. The
+  // synchronized reset gates it so that it falls as soon as presetn asserts.
   assign apb_pready = pready_q & rst_n;
 
 endmodule

@@ -111,6 +111,8 @@ module l2_bank
   logic [BEATS-1:0][DATA_W-1:0] copy_data;
   logic                   status_request;
   logic                   status_sent;
+  logic                   core_kept;
+  logic                   core_freed;
 
   l2_in_buffer u_in_buffer (
     .clk              (clk),
@@ -145,6 +147,8 @@ module l2_bank
     .snoop_park       (snoop_park),
     .snoop_mark_error (snoop_mark_error),
     .retry_event      (retry_event),
+    .core_kept        (core_kept),
+    .core_freed       (core_freed),
     .read_entry       (source_core_entry),
     .read_beat        (source_beat),
     .read_data        (core_beat_data),
@@ -588,7 +592,9 @@ module l2_bank
     .capture_buffer     (capture_buffer),
     .capture_beat       (capture_beat),
     .install_done       (install_done),
-    .install_index      (install_index)
+    .install_index      (install_index),
+    .core_kept          (core_kept),
+    .core_freed         (core_freed)
   );
 
   // subarrays with their sleep controllers and clock gates

@@ -71,7 +71,11 @@ module l2_data_stage
   output logic [1:0]                  capture_beat,
 
   output logic                        install_done,
-  output logic                        install_index
+  output logic                        install_index,
+
+  // core entry of a WRITE that the stage still reads
+  output logic                        core_kept,
+  output logic                        core_freed
 );
 
   // job registers
@@ -220,5 +224,10 @@ module l2_data_stage
 
   assign install_done = last_issue & source_fill;
   assign install_index = buffer;
+
+  // A WRITE hit reads beats 1 to 3 from its core entry after T1 has placed
+  // it, and beat 3 may wait for an outbound credit.
+  assign core_kept = job_start & job_source_core & job_write;
+  assign core_freed = last_issue & source_core & write;
 
 endmodule

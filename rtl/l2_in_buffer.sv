@@ -50,6 +50,8 @@ module l2_in_buffer
   input  logic                                   snoop_park,
   input  logic                                   snoop_mark_error,
   input  logic                                   retry_event,
+  input  logic                                   core_kept,
+  input  logic                                   core_freed,
 
   // write data of core entries
   input  logic                                   read_entry,
@@ -254,11 +256,20 @@ module l2_in_buffer
   assign snoop_error = snoop_errors[snoop_head];
 
   // credits back to the top
+  // A WRITE that T1 hands to the data stage keeps its credit until the stage
+  // has read the last beat from the entry, since the next message would
+  // overwrite it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       in_credit <= 2'b00;
     else
-      in_credit <= {snoop_place, core_place};
+      in_credit <= {snoop_place, core_place & ~core_kept | core_freed};
+  end
+
+  // T1 is empty while the data stage runs, so the two never meet
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(core_place & core_freed));
   end
 
   // status requests, one outstanding
