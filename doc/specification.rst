@@ -187,7 +187,8 @@ Misses, victims and the hold queue
 
 Core and snoop input entries are strict FIFOs. A WRITE is eligible only once
 all four data beats are in. An entry and its credit are released only once T1
-has placed the request. A head that T1 cannot place waits in its entry until
+has placed the request, except that a WRITE hit keeps its entry until the
+data stage has read its last beat from it. A head that T1 cannot place waits in its entry until
 a queue or buffer changes, and is then tried again. T1's own changes reach the
 queue and the input buffers one cycle late, which is still before the next
 request can reach T1. A HINT never waits and is never held.
@@ -370,7 +371,7 @@ data jobs. Such a claim stops T1 from starting a job, and the message goes out
 once the data stage is quiet.
 
 Inbound, a bank has two core entries and two snoop entries, each released when
-T1 places its request.
+T1 places its request (a WRITE hit's once its fourth beat is written).
 
 ======  ================================================================
 Edge    Inbound core credit loop
