@@ -35,6 +35,12 @@ endef
 # (FLOW_HOOKS=tools/hooks/signoff_aim.tcl aims every step at sign-off).
 FLOW_HOOKS ?=
 
+# laypnr's tree builder takes bounds that OpenROAD's lacks: skew (ps),
+# routing's share included, and the slew aimed at the register clock pins
+# (ps, at the slow corner, which keeps the typical one under 60 ps). The
+# clock tree stage passes them in CTS_ARGS.
+LAYOUT_CTS_ARGS ?= -max_skew 20 -max_slew 70
+
 define layout
 mkdir -p $(dir $(2))
 env $(3) PLATFORM_DIR='$(PLATFORM_DIR)' VT_TAGS='$(VT_TAGS)' FLOW_HOOKS='$(FLOW_HOOKS)' \
