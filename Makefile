@@ -17,7 +17,7 @@ include flow/culion_l2/top.mk
 include tests/tests.mk
 -include formal/model.mk
 
-.PHONY: help bench ci early signoff clean top-synth check-floorplan
+.PHONY: help bench ci early signoff clean top-synth check-floorplan flat-timing flat-timing-fails flat-timing-bad
 
 top-synth: $(BUILD)/culion_l2/synth/culion_l2.v
 
@@ -53,6 +53,36 @@ ci:
 	$(MAKE) bank-views
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# flat timing across the hierarchy, from the last whole sign-off run of
+# each level: setup at SS and hold at FF, in both modes
+FLAT_DIR := $(BUILD)/flat
+FLAT_ENV = BANK_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v TOP_NETLIST=$(BUILD)/signoff/culion_l2/layout/final.v \
+  MACRO_LIBS='$(BANK_MACRO_LIBS)'
+FLAT_CASES := func-setup-SS func-hold-FF shift-setup-SS shift-hold-FF
+
+flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/$(case).rpt)
+
+$(FLAT_DIR)/%.rpt: constraints/culion_l2.func.sdc constraints/culion_l2.shift.sdc flow/flat_timing.tcl
+	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(FLAT_ENV) \
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CHECK=$(word 2,$(subst -, ,$*)) FLAT_CORNER=$(word 3,$(subst -, ,$*)) \
+	  FLAT_SDC=constraints/culion_l2.$(word 1,$(subst -, ,$*)).sdc FLAT_REPORT=$@ \
+	  TOP_SPEF=$(BUILD)/signoff/culion_l2/parasitics/$(word 3,$(subst -, ,$*)).spef \
+	  BANK_SPEF=$(BUILD)/signoff/l2_bank/parasitics/$(word 3,$(subst -, ,$*)).spef)
+
+# seen to fail: the core clock cut to 800 ps
+flat-timing-fails:
+	mkdir -p $(FLAT_DIR)/bad
+	sed 's/-period 1000/-period 800/' constraints/culion_l2.func.sdc > $(FLAT_DIR)/bad/culion_l2.func.sdc
+	! grep -q -- "-period 1000" $(FLAT_DIR)/bad/culion_l2.func.sdc
+	! $(MAKE) --no-print-directory flat-timing-bad
+	@echo "flat-timing-fails: flat timing failed at an 800 ps clock, as it must"
+
+flat-timing-bad:
+	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/bad/func-setup-SS.log,$(FLAT_ENV) \
+	  FLAT_MODE=func FLAT_CHECK=setup FLAT_CORNER=SS FLAT_SDC=$(FLAT_DIR)/bad/culion_l2.func.sdc \
+	  FLAT_REPORT=$(FLAT_DIR)/bad/func-setup-SS.rpt \
+	  TOP_SPEF=$(BUILD)/signoff/culion_l2/parasitics/SS.spef BANK_SPEF=$(BUILD)/signoff/l2_bank/parasitics/SS.spef)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -123,3 +123,89 @@ bank-placed-equivalence-bad:
 	$(call scan_equivalence,$(BANK_DIR),placed_bad,$(BANK_DIR)/placed_bad/3_place.v,l2_bank,$(BANK_RTL),clk,$(BANK_MACRO_LIBS),scan_en,scan_out)
 
 .PHONY: bank-placed-equivalence bank-placed-equivalence-fails bank-placed-equivalence-bad
+
+# spare cells, clock tree, routing and fill, and the files that sign-off
+# reads: the final DEF and its GDS
+
+# repair margins in ps, at the slow and fast corners together
+BANK_REPAIR_ENV = LIB_CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10
+BANK_CTS_ENV = CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)'
+BANK_FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+BANK_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BANK_CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BANK_FINAL := $(BANK_DIR)/final
+
+.PHONY: bank-spares bank-spares-check bank-spares-fails bank-spares-bad bank-cts bank-route bank-gds bank-route-picture
+
+bank-spares: $(BANK_DIR)/3_spares.odb
+
+$(BANK_DIR)/3_spares.odb: $(BANK_DIR)/3_place.odb flow/spares.tcl $(BANK_LOAD)
+	$(call layout,flow/spares.tcl,$(BANK_DIR)/logs/3_spares.log,$(BANK_LAYOUT_ENV) SPARE_PITCH=20)
+
+bank-cts: $(BANK_DIR)/4_cts.odb
+
+$(BANK_DIR)/4_cts.odb: $(BANK_DIR)/3_spares.odb flow/cts.tcl $(BANK_LOAD)
+	$(call layout,flow/cts.tcl,$(BANK_DIR)/logs/4_cts.log,$(BANK_LAYOUT_ENV) $(BANK_REPAIR_ENV) $(BANK_CTS_ENV))
+
+# 5_route.odb is written on the way to 6_final.odb.
+bank-route: $(BANK_DIR)/6_final.odb
+
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/4_cts.odb flow/route.tcl $(BANK_LOAD)
+	$(call layout,flow/route.tcl,$(BANK_DIR)/logs/5_route.log,$(BANK_LAYOUT_ENV) $(BANK_REPAIR_ENV) FILL_CELLS='$(BANK_FILL_CELLS)')
+
+# GDS
+# KLayout streams the final DEF with the cells' own layouts, kept as
+# instances, through the layer map of the platform's technology file. Its
+# LEF paths count from the DEF's folder, so the technology file is written
+# there. The SRAMs have no layout and stay empty cells.
+bank-gds: $(BANK_FINAL)/l2_bank.gds
+
+$(BANK_FINAL)/l2_bank.def: $(BANK_DIR)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(BANK_DIR)/6_final.def $@
+
+$(BANK_FINAL)/klayout.lyt: $(BANK_FINAL)/l2_bank.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BANK_CELL_LEFS) $(BANK_MACRO_LEFS) \
+	  --reference-dir $(BANK_FINAL)
+
+$(BANK_FINAL)/l2_bank.gds: $(BANK_FINAL)/l2_bank.def $(BANK_FINAL)/klayout.lyt
+	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=l2_bank -rd in_def=$< \
+	  -rd in_files='$(BANK_CELL_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(BANK_FINAL)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BANK_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(BANK_DIR)/logs/6_gds.log; exit 1; }
+	grep -h "LEF Cell\|orphan\|matching GDS" $(BANK_DIR)/logs/6_gds.log | sort | uniq -c
+
+# spare cells against their targets
+# 2% of the cell area, every placed cell within 20 um of a group, and
+# chains of at most 1,000 flops. BANK_SPARES_DEF names the layout that is
+# measured, the final one by default.
+BANK_SPARES_DEF ?= $(BANK_FINAL)/l2_bank.def
+BANK_SPARES_LEFS = $(BANK_CELL_LEFS) $(BANK_MACRO_LEFS)
+
+bank-spares-check: $(BANK_SPARES_DEF)
+	python3 scripts/check_spares.py --def $< --lef $(BANK_SPARES_LEFS)
+
+# The spare check, seen to fail: a copy of the spare stage's DEF loses
+# every group from number 20 on, which leaves the macro channels bare.
+bank-spares-fails: $(BANK_DIR)/3_spares.odb
+	mkdir -p $(BANK_DIR)/spares_bad
+	awk '/^ *- spare_([2-9][0-9])_/ {next} {print}' $(BANK_DIR)/3_spares.def > $(BANK_DIR)/spares_bad/3_spares.def
+	! cmp -s $(BANK_DIR)/3_spares.def $(BANK_DIR)/spares_bad/3_spares.def
+	! $(MAKE) --no-print-directory bank-spares-bad > $(BANK_DIR)/spares_bad/check.log 2>&1
+	cat $(BANK_DIR)/spares_bad/check.log
+	grep -q "FAIL .* from the nearest group" $(BANK_DIR)/spares_bad/check.log
+	grep -q "FAIL spare share" $(BANK_DIR)/spares_bad/check.log
+	@echo "bank-spares-fails: the check failed on a layout without most of its groups, as it must"
+
+bank-spares-bad:
+	python3 scripts/check_spares.py --def $(BANK_DIR)/spares_bad/3_spares.def --lef $(BANK_SPARES_LEFS)
+
+# picture of the routed bank for the documents, at 0.4 um a pixel to stay
+# small
+bank-route-picture: doc/images/l2_bank_route.png
+
+doc/images/l2_bank_route.png: $(BANK_DIR)/6_final.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' VT_TAGS='$(VT_TAGS)' \
+	  MACRO_LEFS='$(BANK_MACRO_LEFS)' PICTURE_DEF=$(BANK_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	  openroad -no_init -exit flow/picture.tcl > $(BANK_DIR)/logs/6_final.picture.log 2>&1

@@ -1,22 +1,34 @@
 # Libraries of one corner, the stage's input and the constraints
 # The stage sets flow_input: a netlist for the floorplan, else the
 # checkpoint that it starts from. The corner is the slow one unless
-# LIB_CORNER names another (TT, FF).
+# LIB_CORNER names another (TT, FF). LIB_CORNERS names several for one
+# session (SS FF), as the repairs after the clock tree need.
 
 set platform $::env(PLATFORM_DIR)
 set corner SS
 if {[info exists ::env(LIB_CORNER)]} {
   set corner $::env(LIB_CORNER)
 }
-foreach vt $::env(VT_TAGS) {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
+set corners [list $corner]
+if {[info exists ::env(LIB_CORNERS)] && [llength $::env(LIB_CORNERS)] > 1} {
+  set corners $::env(LIB_CORNERS)
+  define_corners {*}$corners
+}
+foreach lib_corner $corners {
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner $lib_corner]
+  }
+  foreach vt $::env(VT_TAGS) {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${lib_corner}_nldm_*.lib*]] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty {*}$scope $lib
+      }
     }
   }
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$scope $lib
+  }
 }
 
 if {[file extension $flow_input] eq ".odb"} {
@@ -33,6 +45,12 @@ if {[file extension $flow_input] eq ".odb"} {
   link_design $::env(DESIGN_NAME)
 }
 
+# Behind a built tree (marked by the clock tree stage) the clocks are
+# propagated and the port budgets count from the registers' mean arrival.
+if {[file extension $flow_input] eq ".odb"
+    && [odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # wires

@@ -16,3 +16,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 109,culion_l2,groute,-3.066,-6.103,0.016,0,,7073,b79ea98,run 107's flow on the committed constraints; clk group placed WNS -0.052
 110,culion_l2,groute,0.080,0.000,0.021,0,,7168,b79ea98,placement density 0.35 trial; placed WNS -0.000; not kept
 111,culion_l2,groute,0.065,0.000,0.021,0,,7146,ac972fc,constraints with chains 0 to 75 on clk and 76 on pclk; placed WNS -0.035 TNS -0.283
+006,l2_bank,signoff,0.000,0.000,0.009,0,16,4244,32360c8,working-tree RTL; first route to GDS with 56 spare groups; setup +0.028 SS; 16 M4 router markers at abutting macros; SIGNOFF FAIL on routing gatesim mutants record
+007,l2_bank,route,0.000,0.000,0.009,0,0,4254,32360c8,run 006 with 0.192 um between stacked macros in a copy of the floorplan; router clean; flow slack +0.014 after extraction; not signed off

@@ -80,7 +80,12 @@ set column_orient {R180 MX R180 MX}
 # edge is 0.024 um above a multiple of 0.048 um, so the upper row is
 # snapped down to that from the core's top.
 set pin_pitch 0.048
-set lower_y [expr {floor(($margin + $core_height - 2 * $data_height - 0.024) / $pin_pitch) * $pin_pitch + 0.024}]
+
+# Stacked macros stand four M4 pitches apart. Their first pin lies 48 nm
+# from the edge, and abutting obstructions leave no legal way to reach it
+# (run 007).
+set stack_gap 0.192
+set lower_y [expr {floor(($margin + $core_height - 2 * $data_height - $stack_gap - 0.024) / $pin_pitch) * $pin_pitch + 0.024}]
 set band_height [expr {$lower_y - $margin}]
 puts [format "floorplan: channels %.2f um, logic band %.2f um" $channel $band_height]
 
@@ -90,7 +95,7 @@ foreach inst $data_macros way {0 1 2 3 4 5 6 7} {
   set column [expr {($way / 4) * 2 + $way % 2}]
   set row [expr {($way % 4) / 2}]
   place_macro -macro_name [$inst getName] \
-    -location [list [expr {$margin + [lindex $column_x $column]}] [expr {$lower_y + $row * $data_height}]] \
+    -location [list [expr {$margin + [lindex $column_x $column]}] [expr {$lower_y + $row * ($data_height + $stack_gap)}]] \
     -orientation [lindex $column_orient $column]
 }
 
@@ -103,7 +108,7 @@ foreach inst $tag_macros way {0 1 2 3 4 5 6 7} {
   set column [expr {($way / 4) * 2 + $way % 2}]
   set row [expr {($way % 4) / 2}]
   place_macro -macro_name [$inst getName] \
-    -location [list [expr {$margin + [lindex $tag_x $column]}] [expr {$lower_y - ($row + 1) * $tag_height}]] \
+    -location [list [expr {$margin + [lindex $tag_x $column]}] [expr {$lower_y - ($row + 1) * ($tag_height + $stack_gap)}]] \
     -orientation [lindex $column_orient $column]
 }
 

@@ -4,7 +4,15 @@
 
 set flow_input $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 source [file dirname [info script]]/../load.tcl
-estimate_parasitics -placement
+
+# A routed stage comes with the parasitics that its routing extracted, any
+# other stage is estimated.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
