@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 4
 LEVELS := l2_bank culion_l2
 
@@ -34,10 +36,13 @@ help:
 	@echo "make signoff     every level to GDS and the whole sign-off"
 
 # design and bench, each level in its own folder
+BENCH_CHECKS ?= lock,design,bench
 bench:
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$$level.bench || exit 1; \
-	done
+	  signoff run signoff/$$level.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
+	done; \
+	exit $$status
 
 # early sign-off: the bank on its placed DEF, the top on its netlist
 early: $(BANK_DIR)/3_place.def $(BUILD)/culion_l2/synth/culion_l2.v
@@ -45,14 +50,18 @@ early: $(BANK_DIR)/3_place.def $(BUILD)/culion_l2/synth/culion_l2.v
 	signoff run signoff/culion_l2.toml --early $(BUILD)/culion_l2/synth/culion_l2.v -j $(THREADS) --out $(BUILD)/signoff/culion_l2.early
 
 # landing checks: bench, the bank through placement with its checks and
-# equivalence, early sign-off of both levels, floorplan targets
+# equivalence, early sign-off of both levels, floorplan targets. Every step
+# runs, and the target fails at the end if any step failed.
+CI_STEPS := bench "bank-place bank-checks" "bank-placed-equivalence EQCHECK_WALL=900" bank-views early check-floorplan
+
 ci:
-	$(MAKE) bench
-	$(MAKE) bank-place bank-checks
-	$(MAKE) bank-placed-equivalence EQCHECK_WALL=900
-	$(MAKE) bank-views
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: all steps passed"
 
 # flat timing across the hierarchy, from the last whole sign-off run of
 # each level: setup at SS and hold at FF, in both modes
