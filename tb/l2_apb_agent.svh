@@ -6,6 +6,8 @@ class l2_apb_agent;
   int last_waits;
   bit last_aborted;
   real pclk_period;
+  longint edge_count;
+  longint release_edge;
 
   function new(virtual l2_apb_if vif, virtual l2_ctrl_if ctrl, real pclk_period);
     this.vif = vif;
@@ -19,6 +21,12 @@ class l2_apb_agent;
     vif.pwrite <= 0;
     vif.paddr <= '0;
     vif.pwdata <= '0;
+    fork
+      forever begin
+        @(posedge vif.pclk);
+        edge_count++;
+      end
+    join_none
   endtask
 
   // The bus is sampled at the falling edge of pclk and driven a tenth of a
@@ -29,10 +37,9 @@ class l2_apb_agent;
   endtask
 
   // One transfer, completed at the rising edge after a falling edge that
-  // samples apb_pready high. With at_ready set, the setup phase follows the
-  // first such edge, or 40 edges without one.
+  // samples apb_pready high in the access phase
   task transfer(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
-                output bit err, input bit at_ready = 0);
+                output bit err);
     while (busy)
       @(posedge vif.pclk);
     busy = 1;
@@ -40,13 +47,6 @@ class l2_apb_agent;
     last_aborted = 0;
     rdata = '0;
     err = 0;
-    if (at_ready) begin
-      for (int edges = 0; edges < 40; edges++) begin
-        @(negedge vif.pclk);
-        if (ctrl.presetn && vif.pready)
-          break;
-      end
-    end
 
     // setup
     next_drive();
@@ -73,6 +73,10 @@ class l2_apb_agent;
       end
       last_waits++;
     end
+    finish(write, addr, rdata, err);
+  endtask
+
+  local task finish(bit write, logic [11:0] addr, logic [31:0] rdata, bit err);
     next_drive();
     vif.psel <= 0;
     vif.penable <= 0;
@@ -82,12 +86,56 @@ class l2_apb_agent;
     busy = 0;
   endtask
 
-  task write(logic [11:0] addr, logic [31:0] data, output bit err, input bit at_ready = 0);
-    logic [31:0] unused;
-    transfer(1, addr, data, unused, err, at_ready);
+  // A read whose access phase starts while presetn is asserted and goes on
+  // across its release. It returns the number of pclk edges from the release
+  // to the edge that completes it.
+  task read_across_reset(logic [11:0] addr, output logic [31:0] rdata, output bit err, output int edges);
+    while (busy)
+      @(posedge vif.pclk);
+    busy = 1;
+    last_waits = 0;
+    last_aborted = 0;
+    rdata = '0;
+    err = 0;
+    edges = 0;
+    release_edge = -1;
+    fork
+      begin
+        @(posedge ctrl.presetn);
+        release_edge = edge_count;
+      end
+    join_none
+    next_drive();
+    vif.psel <= 1;
+    vif.penable <= 0;
+    vif.pwrite <= 0;
+    vif.paddr <= addr;
+    next_drive();
+    vif.penable <= 1;
+    forever begin
+      @(negedge vif.pclk);
+      if (release_edge >= 0)
+        edges = int'(edge_count - release_edge) + 1;
+      if (ctrl.presetn && vif.pready) begin
+        rdata = vif.prdata;
+        err = vif.pslverr;
+        break;
+      end
+      last_waits++;
+      if (edges > 40) begin
+        err = 1;
+        break;
+      end
+    end
+    finish(0, addr, rdata, err);
   endtask
 
-  task read(logic [11:0] addr, output logic [31:0] data, output bit err, input bit at_ready = 0);
-    transfer(0, addr, '0, data, err, at_ready);
+  task write(logic [11:0] addr, logic [31:0] data, output bit err);
+    logic [31:0] unused;
+    transfer(1, addr, data, unused, err);
+  endtask
+
+  task read(logic [11:0] addr, output logic [31:0] data, output bit err);
+    transfer(0, addr, '0, data, err);
   endtask
 endclass

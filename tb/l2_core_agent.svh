@@ -54,16 +54,22 @@ class l2_core_agent;
     return pending.size() != 0 || sending != null;
   endfunction
 
-  function bit id_in_use(logic [3:0] id);
-    foreach (pending[i]) begin
-      if (pending[i].id == id)
-        return 1;
-    end
-    if (sending != null && sending.id == id)
+  // A one-beat acknowledge carries nothing but its id, so a request starts
+  // with an id that no open request of the port has, unless a test fixed
+  // it. With all sixteen open the port waits.
+  local function bit take_id(l2_core_txn txn);
+    if (txn.id_fixed)
       return 1;
-    foreach (scoreboard.open_core[i]) begin
-      if (scoreboard.open_core[i].port == port && scoreboard.open_core[i].id == id)
+    for (int tries = 0; tries < 16; tries++) begin
+      bit used;
+      used = 0;
+      foreach (scoreboard.open_core[i]) begin
+        if (scoreboard.open_core[i].port == port && scoreboard.open_core[i].id == txn.id)
+          used = 1;
+      end
+      if (!used)
         return 1;
+      txn.id++;
     end
     return 0;
   endfunction
@@ -127,6 +133,7 @@ class l2_core_agent;
     send_beat++;
     gap_left = beat_gap_cycles;
     if (send_beat == sending.request_beats()) begin
+      sending.last_cycle = cycle;
       if (sending.response_beats() == 0) begin
         sending.done = 1;
         sending.done_time = $realtime;
@@ -139,8 +146,10 @@ class l2_core_agent;
     if (presenting)
       return;
     if (sending == null && pending.size() != 0 && $urandom_range(99) >= gap_percent) begin
-      sending = pending.pop_front();
-      send_beat = 0;
+      if (take_id(pending[0])) begin
+        sending = pending.pop_front();
+        send_beat = 0;
+      end
     end
     if (sending != null && send_beat > 0 && gap_left > 0) begin
       gap_left--;

@@ -4,6 +4,7 @@ class l2_core_txn;
   int port;
   logic [1:0] op;
   logic [3:0] id;
+  bit id_fixed;
   logic [39:0] addr;
   line_data_t write_data;
   line_data_t read_data;
@@ -13,6 +14,7 @@ class l2_core_txn;
   real first_time;
   real done_time;
   longint issue_cycle;
+  longint last_cycle;
   longint first_cycle;
   longint beat_cycle[BEATS];
 

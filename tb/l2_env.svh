@@ -116,10 +116,37 @@ class l2_env;
     repeat (3)
       @(posedge ctrl.pclk);
     release_core_reset();
-    @(posedge ctrl.pclk);
-    #(pclk_period * 0.3);
-    ctrl.presetn = 1;
+    release_apb_reset(0.3);
     wait_landed();
+  endtask
+
+  // Release presetn with a read of CTRL already in its access phase. The
+  // read must wait through the synchronizer and end 3 or 4 edges after the
+  // release, as apb_pready rises 2 or 3 edges after it, with the reset value.
+  task release_apb_reset(real phase);
+    logic [31:0] value;
+    bit err;
+    int edges;
+    bit done;
+    done = 0;
+    fork
+      begin
+        apb.read_across_reset(REG_CTRL, value, err, edges);
+        done = 1;
+      end
+    join_none
+    repeat (4)
+      @(posedge ctrl.pclk);
+    #(pclk_period * phase);
+    ctrl.presetn = 1;
+    while (!done)
+      @(posedge ctrl.pclk);
+    $display("presetn released, the read held across it ended %0d pclk edges later", edges);
+    if (edges < 3 || edges > 4)
+      fail($sformatf("the read held across the release of presetn ended %0d edges after it, want 3 or 4",
+                     edges));
+    if (err || value !== 0)
+      fail($sformatf("the read held across the release of presetn returned CTRL %08h, pslverr %0d", value, err));
   endtask
 
   function bit readies(output bit all_high);
@@ -255,12 +282,8 @@ class l2_env;
   function l2_core_txn make(int port, logic [1:0] op, logic [39:0] addr, line_data_t data = '0);
     l2_core_txn txn;
     txn = new(port, op, addr, data);
-    for (int tries = 0; tries < 16; tries++) begin
-      txn.id = next_id[port];
-      next_id[port]++;
-      if (!core[port].id_in_use(txn.id))
-        break;
-    end
+    txn.id = next_id[port];
+    next_id[port]++;
     return txn;
   endfunction
 
@@ -354,7 +377,18 @@ class l2_env;
     apb.read(addr, data, err);
     if (err)
       fail($sformatf("APB read of %03h failed with pslverr (prdata %08h)", addr, data));
+    if (addr[11:2] == REG_CFG_STATUS[11:2])
+      check_cfg_status(data);
   endtask
+
+  // A transfer starts only after a write or a reset, and CURRENT stays 0
+  // until it is acknowledged.
+  function void check_cfg_status(logic [31:0] status);
+    if (status[31:2] != 0)
+      fail($sformatf("CFG_STATUS reads %08h, with bits above CURRENT set", status));
+    if (status[0] && status[1])
+      fail($sformatf("CFG_STATUS reads %08h: CURRENT during a transfer", status));
+  endfunction
 
   task apb_expect(logic [11:0] addr, logic [31:0] expected, string what);
     logic [31:0] data;
@@ -417,7 +451,7 @@ class l2_env;
 
   function int open_on_port(int port);
     int count;
-    count = core[port].pending.size();
+    count = core[port].pending.size() + (core[port].sending != null);
     foreach (scoreboard.open_core[i]) begin
       if (scoreboard.open_core[i].port == port)
         count++;

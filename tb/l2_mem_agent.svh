@@ -22,10 +22,14 @@ class l2_mem_agent;
   bit line_err[line_t];
   int line_beat_gap[line_t];
 
+  // lines of which the other agent holds a copy, after a snoop
+  bit other_copy[line_t];
+
   l2_mem_txn live[32];
   l2_mem_txn presented;
   l2_mem_txn active;
   l2_mem_txn writebacks_seen[$];
+  l2_mem_txn fills_seen[$];
   longint cycle;
 
   // last sampled request, for the hold rule
@@ -60,6 +64,26 @@ class l2_mem_agent;
 
   function void write_line(line_t line, line_data_t data);
     image[line] = data;
+  endfunction
+
+  // memory grants E only when no other copy is left
+  function bit grant_excl(l2_mem_txn request);
+    line_t line;
+    bit excl;
+    line = request.line();
+    if (request.op == MEM_READ_UNIQUE)
+      excl = 1;
+    else if (line_excl.exists(line))
+      excl = line_excl[line][0];
+    else if (other_copy.exists(line))
+      excl = 0;
+    else if (excl_mode == 2)
+      excl = 1'($urandom);
+    else
+      excl = excl_mode[0];
+    if (excl)
+      other_copy.delete(line);
+    return excl;
   endfunction
 
   function bit idle();
@@ -176,6 +200,7 @@ class l2_mem_agent;
         request.due_cycle = cycle + longint'(line_latency[request.line()]);
       else
         request.due_cycle = cycle + longint'(pick(latency_min, latency_max));
+      fills_seen.push_back(request);
       scoreboard.mem_read(request);
       return;
     end
@@ -187,6 +212,7 @@ class l2_mem_agent;
     if (request.beats_in == BEATS) begin
       request.due_cycle = cycle + longint'(pick(writeback_latency_min, writeback_latency_max));
       scoreboard.writeback(request);
+      request.received_cycle = cycle;
       write_line(request.line(), request.data);
       writebacks_seen.push_back(request);
     end
@@ -198,13 +224,16 @@ class l2_mem_agent;
     scoreboard.transfers++;
     if (presented.beats_out == 0) begin
       presented.started = 1;
-      if (presented.is_read())
+      if (presented.is_read()) begin
+        presented.first_cycle = cycle;
         scoreboard.fill_first(presented);
+      end
     end
     presented.beats_out++;
     if (presented.beats_out == presented.response_beats()) begin
       presented.done = 1;
       presented.done_time = $realtime;
+      presented.done_cycle = cycle;
       live[presented.id] = null;
       if (presented.is_read())
         scoreboard.fill_done(presented);
@@ -271,14 +300,8 @@ class l2_mem_agent;
     end
     if (next.beats_out == 0 && next.is_read()) begin
       next.fill_data = read_line(next.line());
-      if (next.op == MEM_READ_UNIQUE)
-        next.excl = 1;
-      else if (line_excl.exists(next.line()))
-        next.excl = line_excl[next.line()][0];
-      else if (excl_mode == 2)
-        next.excl = 1'($urandom);
-      else
-        next.excl = excl_mode[0];
+      next.excl = grant_excl(next);
+      next.present_cycle = cycle;
       next.err = line_err.exists(next.line()) ? line_err[next.line()] : 0;
       line_err.delete(next.line());
       scoreboard.fill_presented[next.line()] = 1;

@@ -18,6 +18,10 @@ class l2_scoreboard;
   real err_fill_time[line_t];
   real overflow_time[int];
 
+  // ownership: the last fill that granted E, and the last snoop answer
+  real grant_time[line_t];
+  real snooped_time[line_t];
+
   int serial;
   longint transfers;
   int core_count;
@@ -189,6 +193,7 @@ class l2_scoreboard;
       if (open_fills.exists(txn.line()) && open_fills[txn.line()].op == MEM_READ_UNIQUE
           && open_fills[txn.line()].request_time > txn.issue_time && open_on_line(txn.line(), txn) == 0)
         fail($sformatf("%s was acknowledged before the fill of its READ_UNIQUE", txn.describe()));
+      check_owner(txn);
       txn.version.complete(now());
       if (track_state)
         set_state(txn.line(), MESI_M, 1);
@@ -198,6 +203,22 @@ class l2_scoreboard;
     if (txn.expect_miss && !txn.fetch_seen)
       fail($sformatf("%s should have fetched its line from memory but did not", txn.describe()));
     touch(txn.line());
+  endfunction
+
+  // A snoop answered before the WRITE was issued hands the line to another
+  // agent, so the cache may write it only after a later fill grants E again.
+  // Otherwise both would own the line.
+  local function void check_owner(l2_core_txn txn);
+    line_t line;
+    line = txn.line();
+    if (!grant_time.exists(line)) begin
+      fail($sformatf("%s was acknowledged on a line that no fill granted in E since rst_n", txn.describe()));
+      return;
+    end
+    if (snooped_time.exists(line) && snooped_time[line] > grant_time[line]
+        && snooped_time[line] < txn.issue_time)
+      fail($sformatf("%s was acknowledged after a snoop gave the line away and before a new fill: two owners",
+                     txn.describe()));
   endfunction
 
   // memory side
@@ -254,6 +275,8 @@ class l2_scoreboard;
     set_fills[key]--;
     if (request.err)
       err_fill_time[line] = now();
+    if (request.excl || request.op == MEM_READ_UNIQUE)
+      grant_time[line] = now();
     check_overflow(line);
     if (track_state)
       set_state(line, (request.excl || request.op == MEM_READ_UNIQUE) ? MESI_E : MESI_S, 1);
@@ -347,6 +370,7 @@ class l2_scoreboard;
                        snoop.describe(), open_snoops[i].describe()));
     end
     snoop_count++;
+    snooped_time[line] = now();
 
     // flags
     if (snoop.dirty && !snoop.hit)
@@ -425,6 +449,8 @@ class l2_scoreboard;
     set_fills.delete();
     err_fill_time.delete();
     overflow_time.delete();
+    grant_time.delete();
+    snooped_time.delete();
     foreach (model.lines[line])
       model.lines[line].restart(memory.read_line(line), now());
   endfunction

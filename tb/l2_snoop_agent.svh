@@ -103,6 +103,7 @@ class l2_snoop_agent;
       return;
     void'(pending.pop_front());
     presenting = next;
+    next.present_cycle = cycle;
     scoreboard.snoop_presented(next);
     vif.req_valid <= 1;
     vif.req_op <= next.op;
@@ -172,6 +173,8 @@ class l2_snoop_agent;
     snoop.beats = rsp_count;
     snoop.done_time = $realtime;
     scoreboard.snoop_complete(snoop);
+    snoop.done_cycle = cycle;
+    scoreboard.memory.other_copy[snoop.line()] = 1;
     // the home node takes dirty data into memory before anyone writes again
     if (snoop.dirty)
       scoreboard.memory.write_line(snoop.line(), snoop.data);

@@ -12,6 +12,7 @@ class l2_snoop_txn;
 
   real issue_time;
   longint issue_cycle;
+  longint done_cycle;
   real first_time;
   real done_time;
   bit presented;
@@ -20,6 +21,7 @@ class l2_snoop_txn;
   bit dropped;
   bit write_after;
   line_data_t new_data;
+  longint present_cycle;
 
   function new(logic [1:0] op, logic [39:0] addr);
     this.op = op;

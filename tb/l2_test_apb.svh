@@ -28,6 +28,7 @@ class l2_test_apb extends l2_env;
     logic [11:0] read_only[$];
     bit err;
     bit busy_seen;
+    bit stale_seen;
     int waits;
 
     // values after reset
@@ -83,15 +84,27 @@ class l2_test_apb extends l2_env;
     if (waits == 0)
       fail("a write issued during a configuration transfer had no wait state");
     busy_seen = 0;
+    stale_seen = 0;
     for (int n = 0; n < 3; n++) begin
       apb_write(REG_DECAY_TICK, 1024);
       apb_read(REG_CFG_STATUS, value);
       if (value[0])
         busy_seen = 1;
+      if (!value[1])
+        stale_seen = 1;
       wait_landed();
     end
     if (!busy_seen)
       fail("CFG_STATUS.BUSY was never seen right after a write");
+    if (!stale_seen)
+      fail("CFG_STATUS.CURRENT was never seen low right after a write");
+
+    // a write of PARITY_INJECT is a configuration write too
+    apb_write(REG_PARITY_INJECT, 0);
+    apb_read(REG_CFG_STATUS, value);
+    if (value[1])
+      fail($sformatf("CFG_STATUS reads %08h right after a write of PARITY_INJECT, CURRENT should be 0", value));
+    wait_landed();
 
     // bad addresses and read-only registers
     read_only = '{REG_CFG_STATUS, REG_WAKE_DEMAND, REG_WAKE_HINT};
@@ -102,9 +115,12 @@ class l2_test_apb extends l2_env;
     foreach (unmapped[i]) begin
       expect_error(0, unmapped[i]);
       expect_error(1, unmapped[i]);
+      apb_expect(REG_CFG_STATUS, 2, "CFG_STATUS right after a write to an unmapped address");
     end
-    foreach (read_only[i])
+    foreach (read_only[i]) begin
       expect_error(1, read_only[i]);
+      apb_expect(REG_CFG_STATUS, 2, "CFG_STATUS right after a write to a read-only register");
+    end
     wait_landed();
     expect_all(0, 1024, 5, 9, "after bad writes");
     apb_expect(REG_WAKE_DEMAND, 0, "WAKE_DEMAND after a bad write");

@@ -69,10 +69,46 @@ class l2_test_miss extends l2_env;
     core[1].beat_gap_cycles = 0;
     expect_read(2, addr_of(7, 45, 1), data, "WRITE with idle cycles between beats", txn);
 
+    // WRITEs from all four ports into one bank at once, hits and misses,
+    // with idle cycles between beats, each read back by another port
+    foreach (core[p])
+      core[p].beat_gap_percent = 30;
+    for (int round = 0; round < 6; round++) begin
+      for (int tag = 1; tag <= 3; tag++) begin
+        foreach (core[p])
+          void'(send(p, OP_WRITE, addr_of(round % 2, 48 + round, tag + 3 * p), random_line()));
+      end
+      wait_quiet();
+      for (int tag = 1; tag <= 3; tag++) begin
+        foreach (core[p])
+          void'(send((p + 1) % PORTS, OP_READ, addr_of(round % 2, 48 + round, tag + 3 * p)));
+      end
+      wait_quiet();
+    end
+    foreach (core[p])
+      core[p].beat_gap_percent = 0;
+
+    // WRITE misses of one port to one bank, several waiting for their
+    // READ_UNIQUE fills at once, beside READs of the same bank
+    memory.latency_min = 20;
+    memory.latency_max = 40;
+    for (int round = 0; round < 8; round++) begin
+      foreach (core[p]) begin
+        for (int n = 0; n < 6; n++)
+          void'(send(p, ($urandom_range(1) == 0) ? OP_WRITE : OP_READ,
+                     addr_of(2, 52 + $urandom_range(3), 1 + $urandom_range(5)), random_line()));
+      end
+      wait_quiet();
+    end
+    memory.latency_min = 4;
+    memory.latency_max = 20;
+
     // the cache does not compare ids
     pair[0] = make(0, OP_READ, addr_of(6, 44, 1));
     pair[1] = make(0, OP_READ, addr_of(5, 44, 1));
     pair[1].id = pair[0].id;
+    pair[0].id_fixed = 1;
+    pair[1].id_fixed = 1;
     core[0].push(pair[0]);
     core[0].push(pair[1]);
     wait_done(pair[0]);

@@ -6,30 +6,21 @@ class l2_test_random extends l2_env;
   task apb_traffic();
     logic [31:0] value;
     while (apb_running) begin
-      case ($urandom_range(4))
+      case ($urandom_range(7))
         0: apb_write(REG_WAKE_TIME, $urandom_range(12, 1));
         1: apb_write(REG_DECAY_LIMIT, $urandom_range(3, 1));
         2: apb_read(REG_WAKE_DEMAND, value);
+        3: apb_read(REG_WAKE_HINT, value);
+        4: apb_read(REG_CFG_STATUS, value);
+        5: apb_expect(REG_BANK_PARITY + 12'(8 * $urandom_range(BANKS - 1)), 0, "BANK_PARITY under traffic");
         default: apb_read(REG_BANK_STATUS + 12'(8 * $urandom_range(BANKS - 1)), value);
       endcase
       cycles($urandom_range(300));
     end
   endtask
 
-  task body();
-    int sets;
-    int tags;
-    int requests;
-
-    // the mix is drawn from the seed
-    sets = $urandom_range(3, 1);
-    tags = $urandom_range(14, 9);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int set = 0; set < sets; set++) begin
-        for (int tag = 1; tag <= tags; tag++)
-          pool.push_back(addr_of(bank, set, tag));
-      end
-    end
+  // the mix of one phase, drawn from the seed
+  task draw_mix();
     read_percent = $urandom_range(55, 35);
     write_percent = $urandom_range(45, 25);
     hint_percent = $urandom_range(15, 5);
@@ -48,36 +39,72 @@ class l2_test_random extends l2_env;
       core[p].rsp_ready_percent = $urandom_range(100, 60);
       core[p].beat_gap_percent = $urandom_range(15);
     end
-    requests = 1200;
     $display("random mix: %0d lines, read %0d%% write %0d%% hint %0d%%, up to %0d open a port",
              pool.size(), read_percent, write_percent, hint_percent, max_open);
-    configure(1'($urandom), $urandom_range(6, 1), $urandom_range(3, 1), $urandom_range(12, 1));
+  endtask
 
+  // The lines of one phase: every bank, or two banks for more contention.
+  // Each phase uses its own sets, and all of them are read back at the end.
+  task draw_pool(int phase, ref logic [39:0] every_line[$]);
+    int sets;
+    int tags;
+    int banks[$];
+    pool.delete();
+    sets = $urandom_range(3, 1);
+    tags = $urandom_range(14, 9);
+    if ($urandom_range(2) == 0)
+      banks = '{$urandom_range(BANKS - 1), $urandom_range(BANKS - 1)};
+    else
+      banks = '{0, 1, 2, 3, 4, 5, 6, 7};
+    foreach (banks[b]) begin
+      for (int set = 0; set < sets; set++) begin
+        for (int tag = 1; tag <= tags; tag++) begin
+          logic [39:0] addr;
+          addr = addr_of(banks[b], 4 * phase + set, tag);
+          if (!(addr inside {pool}))
+            pool.push_back(addr);
+        end
+      end
+    end
+    foreach (pool[n])
+      every_line.push_back(pool[n]);
+  endtask
+
+  task body();
+    logic [39:0] every_line[$];
+    int requests;
+
+    requests = 500;
     apb_running = 1;
     fork
       apb_traffic();
     join_none
-    fork
-      traffic(0, requests);
-      traffic(1, requests);
-      traffic(2, requests);
-      traffic(3, requests);
-      snoop_traffic(requests / 2, 16);
-    join
-    wait_quiet();
+    for (int phase = 0; phase < 3; phase++) begin
+      draw_pool(phase, every_line);
+      draw_mix();
+      configure(1'($urandom), $urandom_range(6, 1), $urandom_range(3, 1), $urandom_range(12, 1));
+      fork
+        traffic(0, requests);
+        traffic(1, requests);
+        traffic(2, requests);
+        traffic(3, requests);
+        snoop_traffic(requests / 2, 16);
+      join
+      wait_quiet();
+    end
     apb_running = 0;
-
-    // every line read back, then taken away by an invalidating snoop
-    foreach (pool[n])
-      void'(send(n % PORTS, OP_READ, pool[n]));
-    wait_quiet();
-    foreach (pool[n])
-      void'(send_snoop(SNP_INVALID, pool[n]));
-    wait_quiet();
-    foreach (pool[n])
-      void'(send_snoop(SNP_SHARED, pool[n]));
-    wait_quiet();
     while (apb.busy)
       cycles(1);
+
+    // every line read back, then taken away by an invalidating snoop
+    foreach (every_line[n])
+      void'(send(n % PORTS, OP_READ, every_line[n]));
+    wait_quiet();
+    foreach (every_line[n])
+      void'(send_snoop(SNP_INVALID, every_line[n]));
+    wait_quiet();
+    foreach (every_line[n])
+      void'(send_snoop(SNP_SHARED, every_line[n]));
+    wait_quiet();
   endtask
 endclass

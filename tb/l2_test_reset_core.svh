@@ -140,6 +140,25 @@ class l2_test_reset_core extends l2_env;
     if (txn.latency() != awake_latency + 3 + 8 + 1)
       fail($sformatf("after the configuration landed the idle subarray did not sleep (latency %0d, awake %0d)",
                      txn.latency(), awake_latency));
+
+    // pclk stopped during a configuration transfer: the core side runs on,
+    // and the transfer lands once pclk runs again
+    configure(0, 2, 1, 8);
+    read(0, addr_of(7, 9, 1), txn);
+    apb_write(REG_CTRL, 1);
+    cycles(1);
+    ctrl.pclk_run = 0;
+    for (int n = 0; n < 16; n++)
+      void'(send(n % PORTS, (n % 3 == 1) ? OP_WRITE : OP_READ, addr_of(n % BANKS, 9, 2), random_line()));
+    wait_quiet();
+    cycles(200);
+    ctrl.pclk_run = 1;
+    wait_landed();
+    cycles(60);
+    read(0, addr_of(7, 9, 1), txn);
+    if (txn.latency() != awake_latency + 3 + 8 + 1)
+      fail($sformatf("a transfer held by a stopped pclk did not enable sleep once pclk ran (latency %0d, awake %0d)",
+                     txn.latency(), awake_latency));
     configure(0, 1024, 8, 8);
   endtask
 endclass

@@ -34,6 +34,94 @@ class l2_test_sleep extends l2_env;
     return $countones(status[23:16]);
   endfunction
 
+  // Each subarray in turn, all banks at once, over a set that fills every
+  // way. A READ counts as awake below awake_latency + 8 and as asleep from
+  // the full wake time on, as ports shared by two banks add a line's beats.
+  function int kind_of(l2_core_txn txn);
+    if (txn.latency() < awake_latency + 8)
+      return 0;
+    if (txn.latency() >= awake_latency + 3 + wake_time + 1)
+      return 1;
+    return 2;
+  endfunction
+
+  task read_all_banks(int tag, int want, string what);
+    l2_core_txn reads[BANKS];
+    for (int bank = 0; bank < BANKS; bank++)
+      reads[bank] = send(bank % PORTS, OP_READ, addr_of(bank, 30, tag));
+    foreach (reads[bank]) begin
+      wait_done(reads[bank]);
+      if (want >= 0 && kind_of(reads[bank]) != want)
+        fail($sformatf("%s: %s took %0d cycles, want %s", what, reads[bank].describe(), reads[bank].latency(),
+                       want ? "a sleeping hit" : "an awake hit"));
+    end
+  endtask
+
+  task every_subarray();
+    logic [31:0] status;
+    logic [31:0] demand;
+    logic [31:0] hint_count;
+    logic [31:0] demand_after;
+    logic [31:0] hint_after;
+
+    for (int tag = 1; tag <= WAYS; tag++)
+      read_all_banks(tag, -1, "fill");
+
+    // With ticks of 32 cycles and a limit of 2 a subarray sleeps 64 to 96
+    // cycles after its last access. Accesses 40 cycles apart, 48 to 56 idle
+    // cycles from access to access, keep it awake, and 120 cycles put it to
+    // sleep.
+    configure(1, 32, 2, wake_time);
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      read_all_banks(tag, -1, "first access");
+      cycles(40);
+      read_all_banks(tag, 0, "second access 40 cycles after the first");
+      cycles(40);
+      read_all_banks(tag, 0, "third access 40 cycles after the second");
+      cycles(120);
+      read_all_banks(tag, 1, "access after 120 idle cycles");
+    end
+
+    // A demand READ wakes its own subarray and no other. The slow decay
+    // keeps the woken ones awake while the status is read.
+    configure(1, 4, 2, wake_time);
+    for (int bank = 0; bank < BANKS; bank++)
+      wait_asleep(bank, 8'hff);
+    configure(1, 16'hffff, 15, wake_time);
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      read_all_banks(tag, 1, "demand READ to a sleeping set");
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_status(bank, status);
+        if ($countones(~status[7:0]) != tag || status[15:8] != 0)
+          fail($sformatf("after %0d demand READs to sleeping ways bank %0d shows status %08h", tag, bank, status));
+      end
+    end
+
+    // the same with HINTs, which set hint-pending and count as hint wakes
+    configure(1, 4, 2, wake_time);
+    for (int bank = 0; bank < BANKS; bank++)
+      wait_asleep(bank, 8'hff);
+    configure(1, 16'hffff, 15, wake_time);
+    for (int tag = 1; tag <= WAYS; tag++) begin
+      wake_counters(demand, hint_count);
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank % PORTS, OP_HINT, addr_of(bank, 30, tag)));
+      wait_quiet();
+      cycles(3 + wake_time + 10);
+      wake_counters(demand_after, hint_after);
+      if (demand_after != demand || hint_after != hint_count + BANKS)
+        fail($sformatf("HINTs to way %0d of every bank moved WAKE_DEMAND by %0d and WAKE_HINT by %0d, want 0 and 8",
+                       tag, demand_after - demand, hint_after - hint_count));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_status(bank, status);
+        if ($countones(~status[7:0]) != tag || $countones(status[23:16]) != tag || status[15:8] != 0)
+          fail($sformatf("after %0d HINTs to sleeping ways bank %0d shows status %08h", tag, bank, status));
+      end
+    end
+    read_all_banks(1, 0, "READ after the hint wakes");
+    configure(1, 4, 2, wake_time);
+  endtask
+
   task body();
     l2_core_txn txn;
     l2_core_txn first;
@@ -44,6 +132,7 @@ class l2_test_sleep extends l2_env;
     logic [31:0] status;
     longint first_beat[$];
     bit waking_seen;
+    int bank_order[BANKS] = '{5, 2, 7, 0, 3, 6, 1, 4};
 
     memory.latency_min = 6;
     memory.latency_max = 6;
@@ -151,6 +240,41 @@ class l2_test_sleep extends l2_env;
     wait_done(second);
     counters_moved(demand, hint_count, 1, 0, 0, "two READs of one sleeping line");
 
+    // Four banks wake at once, one a port. A request is passed over only by
+    // a decision that grants two banks ahead of it, so two are granted at
+    // once and the other two in the next cycle.
+    for (int group = 0; group < 5; group++) begin
+      int banks[PORTS];
+      int on_time;
+      int one_late;
+      l2_core_txn reads[PORTS];
+      case (group)
+        0: banks = '{0, 1, 2, 3};
+        1: banks = '{4, 5, 6, 7};
+        2: banks = '{1, 3, 5, 7};
+        3: banks = '{6, 7, 0, 1};
+        default: banks = '{2, 5, 1, 6};
+      endcase
+      foreach (banks[i])
+        wait_asleep(banks[i], 8'hff);
+      foreach (banks[i])
+        reads[i] = send(i, OP_READ, addr_of(banks[i], 4, 1));
+      on_time = 0;
+      one_late = 0;
+      foreach (reads[i]) begin
+        wait_done(reads[i]);
+        if (reads[i].latency() == awake_latency + 3 + wake_time + 1)
+          on_time++;
+        else if (reads[i].latency() == awake_latency + 3 + wake_time + 2)
+          one_late++;
+      end
+      if (on_time != 2 || one_late != 2)
+        fail($sformatf("banks %0d %0d %0d %0d waking at once took %0d %0d %0d %0d cycles, want two %0d and two %0d",
+                       banks[0], banks[1], banks[2], banks[3], reads[0].latency(), reads[1].latency(),
+                       reads[2].latency(), reads[3].latency(), awake_latency + 3 + wake_time + 1,
+                       awake_latency + 3 + wake_time + 2));
+    end
+
     // R3: all eight banks wake at once, two grants a cycle
     for (int bank = 0; bank < BANKS; bank++)
       wait_asleep(bank, 8'hff);
@@ -211,6 +335,73 @@ class l2_test_sleep extends l2_env;
     bank_status(5, status);
     if (status[23:16] != 0)
       fail($sformatf("demand reads of the whole set left hint-pending %02h", status[23:16]));
+
+    // A wake is counted by its class at the grant, so a READ that joins a
+    // hint wake well after the grant leaves it a hint wake.
+    configure(1, 4, 2, 60);
+    wait_asleep(6, 8'hff);
+    wake_counters(demand, hint_count);
+    first = send(0, OP_HINT, addr_of(6, 2, 1));
+    wait_done(first);
+    cycles(16);
+    second = send(1, OP_READ, addr_of(6, 2, 1));
+    wait_done(second);
+    cycles(80);
+    counters_moved(demand, hint_count, 0, 1, 1, "a READ that joined a granted hint wake");
+
+    // One demand wake per demand READ to a sleeping subarray, in every bank
+    // and in an order that wraps the scheduler's round robin. WAKE_TIME 5
+    // shows that each bank takes its own copy of the configuration.
+    configure(1, 4, 2, 5);
+    foreach (bank_order[i]) begin
+      int bank;
+      bank = bank_order[i];
+      wait_asleep(bank, 8'hff);
+      wake_counters(demand, hint_count);
+      read(bank % PORTS, addr_of(bank, 4, 2), txn);
+      if (txn.latency() != awake_latency + 3 + 5 + 1)
+        fail($sformatf("%s to a sleeping subarray took %0d cycles, want %0d", txn.describe(), txn.latency(),
+                       awake_latency + 3 + 5 + 1));
+      cycles(40);
+      counters_moved(demand, hint_count, 1, 0, 0, $sformatf("a READ to a sleeping subarray of bank %0d", bank));
+    end
+    configure(1, 4, 2, wake_time);
+    every_subarray();
+
+    // a READ hit moved one cycle at a time across the point where its
+    // subarray falls asleep
+    begin
+      int outcomes[2];
+      outcomes = '{0, 0};
+      configure(1, 8, 2, wake_time);
+      for (int gap = 0; gap <= 30; gap++) begin
+        read(2, addr_of(7, 5, 1), txn);
+        cycles(gap);
+        read(2, addr_of(7, 5, 1), txn);
+        if (txn.latency() == awake_latency)
+          outcomes[0]++;
+        else if (txn.latency() == awake_latency + 3 + wake_time + 1)
+          outcomes[1]++;
+        else
+          fail($sformatf("a READ %0d cycles after the last access took %0d cycles, want %0d awake or %0d asleep",
+                         gap, txn.latency(), awake_latency, awake_latency + 3 + wake_time + 1));
+      end
+      $display("READs around the sleep point: %0d awake, %0d asleep", outcomes[0], outcomes[1]);
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail("bench: the READs did not cross the point where the subarray falls asleep");
+    end
+
+    // a HINT to a line being filled does not wait, nor does a READ behind it
     configure(0, 1024, 8, 8);
+    memory.line_latency[line_of(addr_of(1, 20, 1))] = 300;
+    first = send(0, OP_READ, addr_of(1, 20, 1));
+    while (!first.fetch_seen)
+      cycles(1);
+    void'(send(1, OP_HINT, addr_of(1, 20, 1)));
+    second = send(1, OP_READ, addr_of(1, 1, 1));
+    wait_done(second);
+    if (first.done)
+      fail($sformatf("%s behind a HINT to a line being filled waited for the fill", second.describe()));
+    wait_done(first);
   endtask
 endclass

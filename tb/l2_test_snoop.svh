@@ -11,6 +11,144 @@ class l2_test_snoop extends l2_env;
     endcase
   endtask
 
+  // A snoop sent in the cycle after the first beat of a READ_UNIQUE fill
+  // waits for the install and the WRITE, and takes the written line.
+  task snoop_after_fill_beat(logic [39:0] addr, int beat_gap);
+    l2_core_txn write_txn;
+    l2_core_txn txn;
+    l2_snoop_txn snoop_txn;
+    l2_mem_txn fill;
+    line_data_t written;
+    written = random_line();
+    if (beat_gap > 0)
+      memory.line_beat_gap[line_of(addr)] = beat_gap;
+    write_txn = send(0, OP_WRITE, addr, written);
+    while (!(scoreboard.open_fills.exists(line_of(addr)) && scoreboard.open_fills[line_of(addr)].started))
+      cycles(1);
+    fill = scoreboard.open_fills[line_of(addr)];
+    snoop_txn = send_snoop(SNP_INVALID, addr);
+    wait_done(write_txn);
+    while (!snoop_txn.done)
+      cycles(1);
+    memory.line_beat_gap.delete(line_of(addr));
+    if (fill.op != MEM_READ_UNIQUE || snoop_txn.present_cycle != fill.first_cycle)
+      fail($sformatf("bench: %s was not sent in the cycle after the first beat of %s", snoop_txn.describe(),
+                     fill.describe()));
+    if (!snoop_txn.hit || !snoop_txn.dirty || snoop_txn.data !== written)
+      fail($sformatf("%s sent after the first beat of a READ_UNIQUE fill answered hit %0d dirty %0d, want the written line",
+                     snoop_txn.describe(), snoop_txn.hit, snoop_txn.dirty));
+    read(1, addr, txn);
+    if (!txn.fetch_seen || txn.read_data !== written)
+      fail($sformatf("%s after the snoop took the line did not fetch the written data", txn.describe()));
+  endtask
+
+  // A READ that misses while a snoop response of its line is held at the
+  // port. The memory side answers it only after the response has ended, so
+  // at the earliest the first fill beat follows the last snoop beat.
+  task fill_after_snoop_response(logic [39:0] addr, logic [1:0] state, logic [1:0] op);
+    l2_core_txn read_txn;
+    l2_core_txn txn;
+    l2_snoop_txn snoop_txn;
+    l2_mem_txn fill;
+    make_state(addr, state);
+    memory.line_latency[line_of(addr)] = 1;
+    snooper.rsp_ready_percent = 0;
+    snoop_txn = send_snoop(SNP_INVALID, addr, 1);
+    while (!snoop_txn.issued)
+      cycles(1);
+    read_txn = send(2, op, addr, random_line());
+    for (int n = 0; n < 200 && !read_txn.fetch_seen; n++)
+      cycles(1);
+    fill = null;
+    if (scoreboard.open_fills.exists(line_of(addr)))
+      fill = scoreboard.open_fills[line_of(addr)];
+    snooper.rsp_ready_percent = 100;
+    wait_done(read_txn);
+    memory.line_latency.delete(line_of(addr));
+    if (snoop_txn.hit != (state != MESI_I) || snoop_txn.dirty != (state == MESI_M))
+      fail($sformatf("%s of a line in %s answered hit %0d dirty %0d", snoop_txn.describe(),
+                     l2_model::state_name(state), snoop_txn.hit, snoop_txn.dirty));
+    if (!read_txn.fetch_seen)
+      fail($sformatf("%s behind an invalidating snoop did not fetch its line", read_txn.describe()));
+    if (op == OP_READ && read_txn.read_data !== snoop_txn.new_data)
+      fail($sformatf("%s behind an invalidating snoop did not return the other agent's data", read_txn.describe()));
+    if (fill == null)
+      $display("the READ_SHARED of %010h left only after the snoop response", addr);
+    else if (fill.present_cycle != snoop_txn.done_cycle)
+      fail($sformatf("bench: the first beat of %s was not sent in the cycle after %s ended", fill.describe(),
+                     snoop_txn.describe()));
+
+    // the other agent holds a copy, so the fill granted S and a WRITE upgrades
+    if (op == OP_READ) begin
+      write(3, addr, random_line(), txn);
+      if (!txn.fetch_seen)
+        fail($sformatf("%s to a line shared with another agent sent no READ_UNIQUE", txn.describe()));
+    end
+  endtask
+
+  // A snoop sent in the cycle after the last beat of a write-back of its
+  // line waits in the bank for the acknowledge, which the memory side sends
+  // without waiting for the snoop, and then misses.
+  task snoop_on_write_back(int bank, int set, int ack_latency);
+    l2_core_txn read_txn;
+    l2_core_txn txn;
+    l2_snoop_txn snoop_txn;
+    l2_mem_txn request;
+    int seen;
+    for (int tag = 1; tag <= WAYS; tag++)
+      make_state(addr_of(bank, set, tag), MESI_M);
+    memory.writeback_latency_min = ack_latency;
+    memory.writeback_latency_max = ack_latency;
+    seen = memory.writebacks_seen.size();
+    read_txn = send(2, OP_READ, addr_of(bank, set, WAYS + 1));
+    while (memory.writebacks_seen.size() == seen)
+      cycles(1);
+    request = memory.writebacks_seen[$];
+    snoop_txn = send_snoop(SNP_SHARED, request.addr);
+    wait_done(read_txn);
+    while (!snoop_txn.done)
+      cycles(1);
+    memory.writeback_latency_min = 4;
+    memory.writeback_latency_max = 4;
+    if (snoop_txn.present_cycle != request.received_cycle)
+      fail($sformatf("bench: %s was not sent in the cycle after %s", snoop_txn.describe(), request.describe()));
+    if (snoop_txn.hit || !request.done || request.done_time >= snoop_txn.first_time)
+      fail($sformatf("%s of a line being written back answered hit %0d, before or without the acknowledge",
+                     snoop_txn.describe(), snoop_txn.hit));
+    read(1, request.addr, txn);
+    if (!txn.fetch_seen || txn.read_data !== request.data)
+      fail($sformatf("%s after the write-back did not fetch the written-back data", txn.describe()));
+  endtask
+
+  // A snoop of an E line in the cycles around a WRITE to it either sees the
+  // M line and takes the data, or goes first and leaves the WRITE to gain
+  // ownership again with READ_UNIQUE.
+  task snoop_beside_write(logic [39:0] addr, int delay, output bit dirty);
+    l2_core_txn write_txn;
+    l2_core_txn txn;
+    l2_snoop_txn snoop_txn;
+    line_data_t written;
+    preload(0, addr, 1);
+    written = random_line();
+    write_txn = send(1, OP_WRITE, addr, written);
+    wait_accepted(write_txn);
+    cycles(delay);
+    snoop_txn = send_snoop(SNP_SHARED, addr);
+    wait_done(write_txn);
+    while (!snoop_txn.done)
+      cycles(1);
+    if (!snoop_txn.hit)
+      fail($sformatf("%s of an E line beside a WRITE missed", snoop_txn.describe()));
+    else if (snoop_txn.dirty && (snoop_txn.data !== written || write_txn.fetch_seen))
+      fail($sformatf("%s %0d cycles into a WRITE hit returned other data or the WRITE fetched again",
+                     snoop_txn.describe(), delay));
+    else if (!snoop_txn.dirty && !write_txn.fetch_seen)
+      fail($sformatf("%s %0d cycles into a WRITE hit answered clean, yet the WRITE kept the line without READ_UNIQUE",
+                     snoop_txn.describe(), delay));
+    dirty = snoop_txn.dirty;
+    expect_read(2, addr, written, "line written beside a snoop", txn);
+  endtask
+
   task body();
     l2_core_txn txn;
     l2_core_txn first;
@@ -95,19 +233,20 @@ class l2_test_snoop extends l2_env;
     wait_quiet();
     configure(0, 1024, 8, 8);
 
-    // a held WRITE loses its S copy to a snoop and gains ownership again
+    // A WRITE to an S line drops the S copy when its READ_UNIQUE starts, so
+    // a snoop during the upgrade misses and the WRITE completes on its fill.
     make_state(addr_of(4, 53, 1), MESI_S);
     memory.line_latency[line_of(addr_of(4, 53, 1))] = 60;
     written = random_line();
     first = send(2, OP_WRITE, addr_of(4, 53, 1), written);
     while (!first.fetch_seen)
       cycles(1);
-    expect_snoop(SNP_INVALID, addr_of(4, 53, 1), 1, 0, "S line of a held WRITE", snoop_txn);
+    expect_snoop(SNP_INVALID, addr_of(4, 53, 1), 0, 0, "S line of a WRITE in its upgrade", snoop_txn);
     wait_done(first);
-    expect_read(3, addr_of(4, 53, 1), written, "WRITE that lost its S copy", txn);
-    expect_snoop(SNP_SHARED, addr_of(4, 53, 1), 1, 1, "line of the replayed WRITE", snoop_txn);
+    expect_read(3, addr_of(4, 53, 1), written, "WRITE whose S copy was dropped", txn);
+    expect_snoop(SNP_SHARED, addr_of(4, 53, 1), 1, 1, "line of the upgraded WRITE", snoop_txn);
     if (snoop_txn.data !== written)
-      fail("the replayed WRITE's line was snooped with other data");
+      fail("the upgraded WRITE's line was snooped with other data");
 
     // a snoop behind the first beat of a fill waits until it is installed
     memory.line_beat_gap[line_of(addr_of(3, 54, 1))] = 15;
@@ -155,6 +294,28 @@ class l2_test_snoop extends l2_env;
       fail("a READ of a line in an eviction buffer did not wait for the acknowledge");
     memory.writeback_latency_min = 4;
     memory.writeback_latency_max = 4;
+
+    // snoops and fills at the tightest timing the memory side allows
+    snoop_after_fill_beat(addr_of(0, 57, 1), 0);
+    snoop_after_fill_beat(addr_of(1, 57, 1), 6);
+    fill_after_snoop_response(addr_of(2, 57, 1), MESI_M, OP_READ);
+    fill_after_snoop_response(addr_of(3, 57, 2), MESI_I, OP_READ);
+    fill_after_snoop_response(addr_of(4, 57, 3), MESI_I, OP_WRITE);
+    fill_after_snoop_response(addr_of(5, 57, 4), MESI_S, OP_READ);
+    snoop_on_write_back(4, 58, 1);
+    snoop_on_write_back(5, 58, 30);
+    begin
+      int outcomes[2];
+      outcomes = '{0, 0};
+      for (int delay = 0; delay <= 10; delay++) begin
+        bit dirty;
+        snoop_beside_write(addr_of(delay % BANKS, 59, 1 + delay / BANKS), delay, dirty);
+        outcomes[dirty]++;
+      end
+      $display("snoops beside a WRITE hit: %0d went first, %0d took the written line", outcomes[0], outcomes[1]);
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail("bench: the snoops did not cross the cycle in which the WRITE hit");
+    end
 
     // many snoops open at once, answered in order per bank
     snooper.rsp_ready_percent = 50;
