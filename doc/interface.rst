@@ -301,7 +301,8 @@ Snoop port
      - miss, 1 beat
 
 Several snoops may be outstanding, to one bank or many. Responses from
-different banks may return in any order. Snoops to one bank are answered
+different banks may return in any order, so the snoop side must not reuse
+an id while a snoop with that id is outstanding. Snoops to one bank are answered
 in the order in which they reach it.
 
 APB slave
