@@ -18,3 +18,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 111,culion_l2,groute,0.065,0.000,0.021,0,,7146,ac972fc,constraints with chains 0 to 75 on clk and 76 on pclk; placed WNS -0.035 TNS -0.283
 006,l2_bank,signoff,0.000,0.000,0.009,0,16,4244,32360c8,working-tree RTL; first route to GDS with 56 spare groups; setup +0.028 SS; 16 M4 router markers at abutting macros; SIGNOFF FAIL on routing gatesim mutants record
 007,l2_bank,route,0.000,0.000,0.009,0,0,4254,32360c8,run 006 with 0.192 um between stacked macros in a copy of the floorplan; router clean; flow slack +0.014 after extraction; not signed off
+120,culion_l2,route,-0.003,-0.003,-0.020,0,0,,b404f89,bank routed views; spares and tree with bank pins as sinks (latency 460 to 671 ps); sign-off slack run; 147 slew pins
+121,culion_l2,route,0.000,0.000,-0.001,0,0,8385,b404f89,bank pins hung after the tree (latency 435 to 449 ps); sign-off setup +0.040; 160 slew pins; core1_rsp_ready lost its port buffer
+122,culion_l2,route,-0.017,-0.017,-0.009,0,0,8379,b404f89,spare leaves and port buffers; half of M7 held back; whole sign-off; IR drop 15.2%; 161 slew pins

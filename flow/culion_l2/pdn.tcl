@@ -33,16 +33,19 @@ set die_height [um [$die yMax]]
 
 # Temporary keep-outs for the band straps
 # M5 and M6 straps serve only the rows. Above the hub band they would stand
-# under the north row's link pins in the channels, and M6 straps in the west
-# band would block the M6 core pins, so both are kept out there while the
-# grid is built and the obstructions are removed afterwards.
+# under the north row's link pins in the channels, so both are kept out
+# there while the grid is built and the obstructions are removed afterwards.
+# In the west band, M6 straps keep 10 um clear of the M6 core pins on the
+# edge. Without them the band's rows up to the last core pin hang on M5
+# alone, fed from the hub band, and dropped 107 mV (run 120).
 set core_pin_top 300.0
+set pin_clearance 10.0
 set keepouts {}
 foreach layer {M5 M6} {
   lappend keepouts [create_obstruction -layer $layer \
     -region [list $bank_left $bank_bottom $die_width $die_height]]
 }
-lappend keepouts [create_obstruction -layer M6 -region [list 0 0 $bank_left $core_pin_top]]
+lappend keepouts [create_obstruction -layer M6 -region [list 0 0 $pin_clearance $core_pin_top]]
 
 # Standard-cell grid
 # M1 and M2 rails follow the rows. M5 and M6 straps are sparse because the

@@ -19,7 +19,8 @@ TOP_LAYOUT_ENV = DESIGN_NAME=culion_l2 RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_
 TOP_LOAD := flow/load.tcl $(TOP_SDC)
 TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
-.PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails
+.PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails \
+  top-spares top-cts top-route top-gds top-route-picture check-top-spares
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
@@ -82,3 +83,72 @@ check-floorplan-fails: $(BANK_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	sed '/^ *- u_bank3 l2_bank /s/) N ;/) S ;/' $(TOP_DIR)/3_place.def > $(TOP_DIR)/check/bank_rotated.def
 	! $(CHECK_FLOORPLAN) --top-def $(TOP_DIR)/check/bank_rotated.def > $(TOP_DIR)/check/bank_rotated.log
 	grep "u_bank3 is placed S" $(TOP_DIR)/check/bank_rotated.log
+
+# Spares, clock tree and routing
+# The tree and the repairs after it load the slow and the fast corner, each
+# with its own bank view. Buffering against crosstalk, which no limit asks
+# for, stays off from the tree on.
+TOP_BANK_FF_LIB := $(BUILD)/l2_bank/views/l2_bank_ff.lib
+TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) LIB_CORNERS='SS FF' FAST_MACRO_LIBS='$(TOP_BANK_FF_LIB)' \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
+  CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
+  CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_TOLERANCE=10 CLOCK_TAP_MARGIN=60 SPARE_LEAF_REACH=30 \
+  SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=30 M7_ADJUSTMENT=0.5 ROUTE_PASSES=20 \
+  DECAP_CELLS='$(foreach vt,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))' \
+  FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
+TOP_BACKEND_HOOKS := tools/hooks/noise_cures_off.tcl
+
+top-spares: $(TOP_DIR)/3_spares.odb
+
+$(TOP_DIR)/3_spares.odb: $(TOP_DIR)/3_place.odb flow/culion_l2/spares.tcl $(TOP_LOAD)
+	$(call layout,flow/culion_l2/spares.tcl,$(TOP_DIR)/logs/3_spares.log,$(TOP_LAYOUT_ENV) SPARE_PITCH=20)
+
+top-cts: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb: private FLOW_HOOKS += $(TOP_BACKEND_HOOKS)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_spares.odb $(TOP_BANK_FF_LIB) flow/culion_l2/cts.tcl $(TOP_LOAD)
+	$(call layout,flow/culion_l2/cts.tcl,$(TOP_DIR)/logs/4_cts.log,$(TOP_BACKEND_ENV))
+
+top-route: $(TOP_DIR)/final/culion_l2.def
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/culion_l2/route.tcl $(TOP_LOAD)
+	$(call layout,flow/culion_l2/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_BACKEND_ENV))
+
+$(TOP_DIR)/final/culion_l2.def: $(TOP_DIR)/5_route.odb
+	test -f $@
+
+# spare share, distance, ties, clock leaves and chain lengths, on the final
+# layout unless TOP_SPARES_DEF names another
+TOP_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_SPARES_DEF ?= $(TOP_DIR)/final/culion_l2.def
+
+check-top-spares: $(TOP_SPARES_DEF)
+	python3 scripts/check_spares.py --def $< --lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
+
+# GDS
+# KLayout streams the final DEF through the layer map of the platform's
+# technology file, with the kit's cells and the bank's GDS, and keeps every
+# cell as an instance. The SRAMs inside the bank have no layout. The reader
+# takes a relative LEF path from the DEF's folder, so all are absolute.
+TOP_CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BANK_GDS := $(BUILD)/l2_bank/final/l2_bank.gds
+
+top-gds: $(TOP_DIR)/final/culion_l2.gds
+
+$(TOP_DIR)/final/culion_l2.gds: $(TOP_DIR)/final/culion_l2.def $(TOP_BANK_GDS) flow/culion_l2/stream.py
+	klayout -zz -r flow/culion_l2/stream.py -rd def_file=$< -rd gds_file=$@ -rd design=culion_l2 \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files='$(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF))' \
+	  -rd cell_gds='$(abspath $(TOP_CELL_GDS))' -rd block_gds='$(abspath $(TOP_BANK_GDS))' -rd allow_empty='fakeram.*' \
+	  > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	tail -1 $(TOP_DIR)/logs/6_gds.log
+
+# routed picture for the documents, drawn by OpenROAD
+top-route-picture: doc/images/culion_l2_route.png
+
+doc/images/culion_l2_route.png: $(TOP_DIR)/final/culion_l2.def flow/culion_l2/route_picture.tcl
+	mkdir -p $(dir $@)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' VT_TAGS='$(VT_TAGS)' \
+	  MACRO_LEFS='$(TOP_BANK_LEF)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	  openroad -no_init -exit flow/culion_l2/route_picture.tcl > $(TOP_DIR)/logs/6_final.picture.log 2>&1

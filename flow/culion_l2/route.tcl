@@ -1,0 +1,96 @@
+# Culion-L2 top routing: global route with repair on its wires, detailed
+# route on M2 to M7, antennas, fill, and the final database
+
+# The tree stands, so the constraints propagate the clocks and count the
+# port budgets from the registers' mean arrival.
+set ::clock_tree_built 1
+set flow_input $::env(RESULTS_DIR)/4_cts.odb
+source [file dirname [info script]]/../load.tcl
+foreach lib $::env(FAST_MACRO_LIBS) {
+  read_liberty -corner FF $lib
+}
+
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Global route
+# Signals stay on M2 to M7 (the loader's layer range). M8 and M9 hold only
+# the supply mesh. Overflow stops the stage. Half of M7 is held back: the
+# north row's links climb over the south row on M7 from pins 0.1 um apart,
+# and with the whole layer offered the detailed router left pairs of them
+# on one track, its markers growing from 80 to 900 over six passes.
+set_global_routing_layer_adjustment M7 $::env(M7_ADJUSTMENT)
+set congestion $reports/5_route.congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion
+
+# Repair on global routes
+# As at the global-route trial, the north row's wires cross the south-row
+# banks on M7 with no cell on the way, so slew and setup are repaired on
+# the routes before the detailed router fixes them. Extraction read the
+# slews of these wires far above their global-route estimate (up to 550 ps
+# against the 320 ps limit), so the design repair keeps SLEW_MARGIN percent
+# of each limit in hand. scan_en is
+# freed for it, as after the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Antennas
+# The kit's LEF has no antenna rules and no diode cell, so this only shows
+# that there is nothing to repair.
+check_antennas
+
+# Fill
+# Most of the band's rows stay empty. Decap cells fill them, and plain
+# fillers the gaps between, ahead of the detailed router, which then sees
+# the decaps' first-metal shapes. Decaps laid after routing can break
+# spacing to its wires, and plain fillers alone took over two million
+# instances. The taps stay where the floorplan put them.
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Detailed route
+# A clean route of the top closes within about 15 passes. After the pass
+# limit the router starts again from the wires it has, which cleared the
+# last 143 markers of run 120 within ten passes.
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_PASSES) -output_drc $reports/5_route.drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route.antenna.rpt
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+
+file mkdir $::env(RESULTS_DIR)/final
+write_def $::env(RESULTS_DIR)/final/culion_l2.def
+
+# Routed timing
+# Extraction drops the router's patches, so it follows the writes.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/final/culion_l2.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew -include_internal_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
