@@ -71,8 +71,18 @@ module culion_l2_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // scan_in toggles from an LFSR of its own. Drawing it with $urandom would
+  // take values from the tests' random stream, and Verilator keeps that
+  // process only where the design reads scan_in (a netlist with stitched
+  // chains), so every later choice of a test would differ from RTL.
+  logic [31:0] scan_lfsr;
+
+  initial scan_lfsr = 32'h1;
+
   always @(posedge clk)
-    scan_in <= SCAN_CHAINS'({$urandom, $urandom, $urandom});
+    scan_lfsr <= (scan_lfsr >> 1) ^ (scan_lfsr[0] ? 32'h8020_0003 : 32'h0);
+
+  assign scan_in = SCAN_CHAINS'({scan_lfsr, {scan_lfsr[15:0], scan_lfsr[31:16]}, ~scan_lfsr});
 
   culion_l2 dut (
     .clk(clk),

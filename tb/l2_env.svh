@@ -13,7 +13,6 @@ class l2_env;
   int max_age_cycles;
   int last_ready_edges;
   logic [3:0] next_id[PORTS];
-  logic [3:0] next_snoop_id;
 
   // random traffic
   logic [39:0] pool[$];
@@ -44,7 +43,6 @@ class l2_env;
     apb = new(apb_vif, ctrl, pclk_period);
     foreach (next_id[p])
       next_id[p] = '0;
-    next_snoop_id = '0;
     max_age_cycles = 8000;
     read_percent = 45;
     write_percent = 35;
@@ -341,8 +339,6 @@ class l2_env;
   function l2_snoop_txn send_snoop(logic [1:0] op, logic [39:0] addr, bit write_after = 0);
     l2_snoop_txn snoop;
     snoop = new(op, addr);
-    snoop.id = next_snoop_id;
-    next_snoop_id++;
     snoop.write_after = write_after;
     snoop.new_data = random_line();
     snooper.push(snoop);

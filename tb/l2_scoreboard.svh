@@ -72,12 +72,28 @@ class l2_scoreboard;
     target.state = state;
   endfunction
 
+  // Ways of a set taken by lines other than the given one. A line whose fill
+  // is open holds its reserved way while the model still has it in I.
+  function int taken_ways(int key, line_t line);
+    l2_line other;
+    int count;
+    count = model.occupants(key, line);
+    foreach (open_fills[filling]) begin
+      if (filling == line)
+        continue;
+      other = entry(filling);
+      if (other.set_key() == key && other.state_known && other.state == MESI_I)
+        count++;
+    end
+    return count;
+  endfunction
+
   // A fill into a full set evicts a way that the model cannot name, so
   // every other line of the set, and every hit expected on one, is in doubt.
   function void check_overflow(line_t line);
     int key;
     key = entry(line).set_key();
-    if (model.occupants(key, line) < WAYS)
+    if (taken_ways(key, line) < WAYS)
       return;
     model.forget_set(key, line);
     overflow_time[key] = now();

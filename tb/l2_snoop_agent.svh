@@ -10,6 +10,7 @@ class l2_snoop_agent;
 
   l2_snoop_txn pending[$];
   l2_snoop_txn presenting;
+  logic [3:0] next_id;
   longint cycle;
 
   // response being received
@@ -31,6 +32,7 @@ class l2_snoop_agent;
     this.scoreboard = scoreboard;
     rsp_ready_percent = 100;
     gap_percent = 0;
+    next_id = '0;
   endfunction
 
   function void push(l2_snoop_txn snoop);
@@ -86,11 +88,33 @@ class l2_snoop_agent;
     end
     presenting.issue_cycle = cycle;
     scoreboard.snoop_issue(presenting);
+    foreach (scoreboard.open_snoops[i]) begin
+      if (scoreboard.open_snoops[i] != presenting && scoreboard.open_snoops[i].id == presenting.id)
+        fail($sformatf("%s was issued while %s is outstanding with the same id",
+                       presenting.describe(), scoreboard.open_snoops[i].describe()));
+    end
     presenting = null;
+  endfunction
+
+  // Responses from different banks return in any order, so an id is taken
+  // again only once its snoop is answered. The search starts after the last
+  // id given, to use all sixteen.
+  local function int free_id();
+    bit held[16];
+    logic [3:0] id;
+    foreach (scoreboard.open_snoops[i])
+      held[scoreboard.open_snoops[i].id] = 1;
+    for (int step = 0; step < 16; step++) begin
+      id = next_id + 4'(step);
+      if (!held[id])
+        return int'(id);
+    end
+    return -1;
   endfunction
 
   local function void drive_request();
     l2_snoop_txn next;
+    int id;
     if (presenting != null)
       return;
     vif.req_valid <= 0;
@@ -101,6 +125,14 @@ class l2_snoop_agent;
     // hold back behind a fill's first beat waiting at the port
     if (scoreboard.fill_presented.exists(next.line()))
       return;
+
+    // wait while all sixteen ids are outstanding
+    id = free_id();
+    if (id < 0)
+      return;
+    next_id = 4'(id + 1);
+    next.id = 4'(id);
+
     void'(pending.pop_front());
     presenting = next;
     next.present_cycle = cycle;
