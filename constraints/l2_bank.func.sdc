@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The north-row banks' outputs drive about 35 fF of M7 at the top.
+set_load 40 [all_outputs]
 
 # bank link
 # Every bank port is registered at the bank edge. The top takes 650 ps of
