@@ -4,7 +4,9 @@ Culion-L2 interface
 Culion-L2 is seen from outside through four core ports, one memory-side
 port, one snoop port and an APB slave. Every link is valid/ready: a transfer
 happens on a rising edge of ``clk`` where both are high. A source never
-withdraws ``valid`` or changes its payload before the transfer. Every ready
+withdraws ``valid`` or changes its payload before the transfer. Between the
+beats of one message, ``valid`` may be low for any number of cycles, on the
+ports that this cache drives and on those that it reads. Every ready
 that Culion-L2 drives comes from a register, gated only by the reset state.
 
 Clocks, resets and test
@@ -147,7 +149,10 @@ outcome is undefined. ``coreN_req_id``, ``coreN_req_op`` and
 
 Responses to one port may return out of order across banks, and carry the
 request id. The beats of one response are never interleaved with another
-response on the same port. Requests to one line are served in the order in
+response on the same port. A core must accept response beats without waiting
+for any other transfer of this cache. While it holds ``coreN_rsp_ready`` low,
+a bank that serves it can stall its data stage, which delays that bank's
+snoop responses until the core takes its beats. Requests to one line are served in the order in
 which they reach its bank, and two requests of one port to one line reach
 the bank in the order of the port. A core may reuse an id at once: the
 cache does not compare ids.
@@ -227,7 +232,17 @@ and every core response served from that fill, and only those, carries
 The memory side must meet these rules, on which the coherence of the
 cache depends:
 
-- It acknowledges a WRITE_BACK without waiting for any snoop response.
+- It acknowledges a WRITE_BACK without waiting for any snoop response. It
+  may hold ``mem_req_ready`` low for as long as it likes, also while a snoop
+  to this cache is outstanding: snoop responses never wait on memory
+  requests.
+- A snoop of a line that is in a bank's eviction buffer is answered dirty,
+  with the line, while the bank's WRITE_BACK of that line is still sent or
+  in flight. A WRITE_BACK of a line that reaches the memory side after a
+  dirty snoop response for that line from the same bank, and before any
+  later fill of that line to that bank, carries the data that the snoop
+  response already delivered. The memory side acknowledges it and must not
+  write its data.
 - A snoop to a line that is sent before the first beat of this cache's
   fill of that line is ordered before the fill. The fill's data already
   takes that snoop into account.
@@ -300,7 +315,8 @@ Snoop port
      - miss, 1 beat
      - miss, 1 beat
 
-Several snoops may be outstanding, to one bank or many. Responses from
+The snoop side must accept snoop responses without waiting for any other
+transfer of this cache. Several snoops may be outstanding, to one bank or many. Responses from
 different banks may return in any order, so the snoop side must not reuse
 an id while a snoop with that id is outstanding. Snoops to one bank are answered
 in the order in which they reach it.
@@ -530,7 +546,21 @@ Where requests meet
    * - Snoop to a line whose fill request is outstanding with no beat yet
      - Answers from the tags (normally a miss).
    * - Snoop to a line in an eviction buffer
-     - Waits until the write-back is acknowledged, then answers miss.
+     - Answers hit and dirty with the buffer's four beats, once the victim
+       read is done, and without waiting for the write-back. The
+       WRITE_BACK is still sent, and the memory side drops its data if it
+       arrives after the answer (see Memory-side port).
+   * - A WRITE hit and a snoop of the same line in successive cycles
+     - The snoop sees the line in M and answers dirty with the written data.
+       A bank picks a new request only while no earlier one is between tag
+       read and tag write.
+   * - Two READ misses to one line in successive cycles
+     - One fill. The second READ finds the first's fill buffer and waits in
+       the hold queue for the install.
+   * - Memory requests held back by ``mem_req_ready`` while a snoop of the
+       same bank is outstanding
+     - The snoop is answered. Memory requests and snoop responses have
+       their own buffers and credits on the bank link.
    * - HINT then READ of one line, before the wake grant
      - The READ waits for the hint wake already started (no new request,
        the class becomes demand).
@@ -577,15 +607,18 @@ Inbound, top to bank:
        3 status request. ``in_last`` ends a message.
    * - ``in_info[3:0]``
      - Memory response beats: ``{buffer[1:0], excl, err}``. 0 otherwise.
+   * - ``in_header[41:0]``
+     - First beat of a core request ``{port[41:40], id[39:36], op[35:34],
+       line[33:0]}`` or a snoop ``{0, id[39:36], op[35:34], line[33:0]}``,
+       where ``line`` is ``addr[39:6]``. 0 on every other beat.
    * - ``in_data[127:0]``
-     - Core header ``{port[47:46], id[45:42], op[41:40], addr[39:0]}``
-       followed by four data beats for a WRITE; snoop header
-       ``{id[45:42], op[41:40], addr[39:0]}``; memory response data beats,
-       four for a fill and one ignored beat for a write-back acknowledge;
-       status request, one ignored beat.
+     - The four data beats of a WRITE, beat 0 beside its header; memory
+       response data beats, four for a fill and one ignored beat for a
+       write-back acknowledge. 0 on a READ, HINT, snoop or status request,
+       which take one beat.
    * - ``in_credit[1:0]``
      - From the bank: a one-cycle pulse when a core (bit 0) or snoop
-       (bit 1) input entry is freed. The top starts with 2 core and 2 snoop
+       (bit 1) input entry is freed. The top starts with 3 core and 2 snoop
        credits a bank and spends one a message. Memory responses and
        status requests need no credit.
 
@@ -593,9 +626,11 @@ Beats of different classes may interleave. Beats of one class are never
 interleaved with another message of that class. The top sends a bank at
 most one status request until its answer has returned.
 
-Outbound, bank to top. The beats of one message are sent in order, with no
-beat of another message between them, and idle cycles may occur between
-them.
+Outbound, bank to top. The bank sends three classes of message: core
+responses with status answers, memory requests, and snoop responses. The
+beats of one message are sent in order, and no beat of another message of
+the same class comes between them. Beats of different classes may
+interleave, and idle cycles may occur between beats.
 
 .. list-table::
    :header-rows: 1
@@ -615,10 +650,12 @@ them.
        ``{buffer[43:42], op[41:40], addr[39:0]}`` followed by four data
        beats for a WRITE_BACK; status ``{parity[39:24],
        hint_pending[23:16], waking[15:8], sleeping[7:0]}``.
-   * - ``out_credit``
-     - From the top: a one-cycle pulse when one beat slot of the bank's
-       response buffer at the top is freed. The bank starts with 5 credits
-       and spends one a beat.
+   * - ``out_credit[2:0]``
+     - From the top: a one-cycle pulse when one beat slot of a class's
+       buffer at the top is freed. Bit 0 core responses and status answers,
+       5 slots; bit 1 memory requests, 2 slots; bit 2 snoop responses,
+       2 slots. The bank starts with a credit for each slot and spends one
+       a beat of that class.
 
 Other bank signals:
 

@@ -219,16 +219,26 @@ else the pseudo-LRU tree's way, whose walk turns away from a side with every
 way reserved. A dirty victim is read into its eviction buffer in a separate
 pass through T0 and T1, and its WRITE_BACK goes out from there. Fill beats go
 straight into their buffer, and after the last beat the install goes through
-T0 and T1 like any other access to the victim way. A request or snoop to a
-line in an eviction buffer waits until the write-back is acknowledged.
+T0 and T1 like any other access to the victim way. A core request to a line
+in an eviction buffer waits until the write-back is acknowledged.
 
 Snoops are not compared with the hold queue. A snoop waits in its input entry
-only for a fill of its line whose first beat has arrived, or for an eviction
-buffer that holds its line. Otherwise it answers from the tags, even while a
-core request to the line is held, because the memory side orders such a snoop
+only for a fill of its line whose first beat has arrived, or for the victim
+read of an eviction buffer that holds its line. Both end without help from
+outside the bank. Otherwise it answers from the tags, even while a core
+request to the line is held, because the memory side orders such a snoop
 before the fill. Every snoop answer goes through the data stage in order. An
 M line is read in four beats, and any other answer is a one-beat job without
 a macro access.
+
+A snoop to a line in an eviction buffer whose victim read is done is answered
+from the buffer, hit and dirty with its four beats, whether or not the
+WRITE_BACK has left the bank. The WRITE_BACK is not cancelled. The memory
+side receives the same data twice, in either order, and drops the data of a
+WRITE_BACK that arrives after the dirty answer (*Culion-L2 interface*,
+section Memory-side port). A snoop that waited for the write-back's
+acknowledge instead would depend on ``mem_req_ready``, and a memory side that
+holds it low until the snoop is answered would deadlock.
 
 Sleep and wake
 --------------
@@ -338,25 +348,48 @@ Bank link and flow control
 --------------------------
 
 Each bank is joined to the top by one link, defined signal by signal in the
-*Culion-L2 interface*, section Bank link. The address travels as a header
-beat on the 128-bit lane, and a WRITE follows its header with four data beats.
-Status reads use the same link as internal requests. Bank ports are registered
-at the bank edge and all top-side signals are driven from a register in the
-hub, so the link is one cycle of wire. The top is given 650 ps of the cycle
-and the bank 350 ps.
+*Culion-L2 interface*, section Bank link. A core request or snoop carries its
+header (port, id, op and line address) on 42 wires of its own beside the
+128-bit lane, so a WRITE takes four beats on the link, as at the core port,
+and a READ, HINT or snoop takes one. Status reads use the same link as
+internal requests. Bank ports are registered at the bank edge and all
+top-side signals are driven from a register in the hub, so the link is one
+cycle of wire. The top is given 650 ps of the cycle and the bank 350 ps.
 
-Both directions use credits. A bank's data stage delivers one beat a cycle,
-and the outbound credit loop must not slow it. A beat's credit is spent when
-its read is issued, and the credit comes back as follows.
+An earlier link sent the header as a beat of its own on the data lane. A
+WRITE then took five cycles of the link for four beats of data, and a port
+streaming WRITE hits reached 0.8 beat a cycle against the limit of one.
+
+Both directions use credits. Outbound, the bank sends three classes of
+message, and each has its own credits and its own buffer at the top:
+
+===============================  =====  ===================================
+Class                            Slots  Drained by
+===============================  =====  ===================================
+core responses, status answers   5      the response crossbar, APB status
+memory requests                  2      the memory-side mux
+snoop responses                  2      the snoop mux
+===============================  =====  ===================================
+
+Beats of different classes may interleave on the link, so a class that its
+consumer holds back never stops the others. In particular a snoop response
+never waits behind a memory request, because a memory side that is itself a
+coherence point may hold ``mem_req_ready`` low until its snoop is answered.
+With one shared buffer, memory requests queued ahead of the answer would
+deadlock the two.
+
+A bank's data stage delivers one beat a cycle, and the outbound credit loop
+must not slow it. A beat's credit is spent when its read is issued, and the
+credit comes back as follows.
 
 ======  ================================================================
 Edge    Outbound credit loop
 ======  ================================================================
 k       the data macro captures the read, and the credit is spent
 k + 1   the bank output register loads the beat
-k + 2   the beat is written into the bank's response buffer at the top
+k + 2   the beat is written into the class's buffer at the top
 k + 3   it leaves the buffer for the port's skid buffer, and the top
-        registers the ``out_credit`` pulse
+        registers the class's ``out_credit`` pulse
 k + 4   the bank's link input register captures the pulse, which counts
         at once
 k + 5   the next read spends that credit
@@ -364,31 +397,44 @@ k + 5   the next read spends that credit
 
 A credit is away for five cycles, so five credits (and five buffer slots a
 bank at the top) carry one beat a cycle, where a single slot would carry one
-beat in five. The buffer also lets a port's response crossbar switch banks at
-a line boundary without a bubble, because the next bank's beats are already
-waiting. Memory requests and status answers take the outbound link between
-data jobs. Such a claim stops T1 from starting a job, and the message goes out
-once the data stage is quiet.
+beat in five. The core buffer also lets a port's response crossbar switch
+banks at a line boundary without a bubble, because the next bank's beats are
+already waiting. Memory requests and snoop responses are not part of the hit
+rate, and two slots carry two beats in five cycles, so a WRITE_BACK leaves in
+about ten cycles and a dirty snoop answer in about eight.
 
-Inbound, a bank has two core entries and two snoop entries, each released when
-T1 places its request (a WRITE hit's once its fourth beat is written).
+Memory requests and status answers are sent from registers and take the link
+in cycles that the data stage leaves free. While one is waiting and its class
+has a credit, it claims the link, which stops T1 from starting a new job. A
+claim without a credit would let a held ``mem_req_ready`` stop the bank's
+pipeline, so it is dropped until the credit returns. Snoop answers and core
+responses from the data stage spend their own class's credit beat by beat,
+and a job whose class runs out waits in the data stage for the next credit.
+
+Inbound, a bank has three core entries and two snoop entries. A core entry
+is released when T1 places its request, a WRITE hit's once the data stage has
+read its fourth beat, and a snoop entry when T1 places the snoop.
 
 ======  ================================================================
-Edge    Inbound core credit loop
+Edge    Inbound core credit loop, WRITE hit
 ======  ================================================================
-j       the top's link register sends a READ header, spending a credit
-j + 1   the bank input register writes it into a core entry
-j + 2   T0 picks it and the tag macros capture the set
-j + 3   T1 places it, the entry is freed and ``in_credit[0]`` is registered
-j + 4   the top's link register captures the pulse
-j + 5   the top's credit count grows by one
-j + 6   the next header can spend that credit
+j       the top's link register sends the header with beat 0, spending a
+        credit, and beats 1 to 3 follow at j + 1 to j + 3
+j + 4   the bank input register holds beat 3
+j + 5   T0 has picked it and the tag macros capture the set
+j + 6   T1 has found the hit, and the data macro captures beat 0
+j + 9   the data macro captures beat 3, the entry is freed and
+        ``in_credit[0]`` is registered
+j + 10  the top's link register captures the pulse
+j + 11  the top's credit count grows by one
+j + 12  the next header can spend that credit
 ======  ================================================================
 
-Two credits let a bank take a READ every three cycles. A READ keeps the data
-stage busy for four cycles, so a bank needs at most one READ in four cycles,
-and two core entries are enough. Fill beats and status requests need no
-credit, because their buffers are reserved before they are asked for.
+A core entry is away for twelve cycles on a WRITE hit and six on a READ. A
+port streaming WRITE hits to one bank sends a line every four cycles, so three
+entries carry one beat a cycle, and two would carry two lines in twelve
+cycles (0.67 beat a cycle). Fill beats and status requests need no credit,
+because their buffers are reserved before they are asked for.
 
 Hit latency
 -----------
