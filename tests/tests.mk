@@ -112,3 +112,17 @@ check-vt-fails:
 	! python3 scripts/check_vt.py --max-percent $(SLVT_MAX_PERCENT) tests/cases/slvt_share.def
 	python3 scripts/check_vt.py --max-percent $(SLVT_MAX_PERCENT) tests/cases/slvt_share.def | grep "VT FAIL slvt_case: SLVT 8 of 20 cells"
 	@echo "check-vt-fails: the check failed on 40% SLVT, as it must"
+
+# IR drop shared out between the levels, from each level's last whole
+# sign-off run
+.PHONY: ir-split ir-split-fails
+IR_BANK_REPORT ?= $(BUILD)/signoff/l2_bank/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/culion_l2/report.json
+
+ir-split:
+	python3 scripts/ir_split.py --bank $(IR_BANK_REPORT) --top $(IR_TOP_REPORT)
+
+# A bank that drops 1.4% must fail, whatever the top's figure.
+ir-split-fails:
+	! python3 scripts/ir_split.py --bank tests/cases/ir_bank_over.json --top $(IR_TOP_REPORT)
+	@echo "ir-split-fails: a bank drop of 1.4% failed, as it must"
