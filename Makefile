@@ -63,6 +63,30 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: all steps passed"
 
+# whole sign-off: both levels to GDS, the bank's views from its routed
+# layout, one whole run a level, then the project's own checks on the routed
+# netlists. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_STAGE=6_final TOP_TEST_STAGE=5_route
+SIGNOFF_STEPS := bank-gds bank-views top-gds signoff-bank signoff-top flat-timing ir-split \
+  xcheck scan-shift check-vt check-floorplan bank-spares-check check-top-spares
+SIGNOFF_RECORD ?=
+
+signoff:
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_VARS) || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all steps passed"
+
+.PHONY: signoff-bank signoff-top
+signoff-bank:
+	signoff run signoff/l2_bank.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/l2_bank
+
+signoff-top:
+	signoff run signoff/culion_l2.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/culion_l2
+
 # flat timing across the hierarchy, from the last whole sign-off run of
 # each level: setup at SS and hold at FF, in both modes
 FLAT_DIR := $(BUILD)/flat
