@@ -147,6 +147,7 @@ module culion_l2
   logic [7:0][1:0]   in_class;
   logic [7:0]        in_last;
   logic [7:0][3:0]   in_info;
+  logic [7:0][41:0]  in_header;
   logic [7:0][127:0] in_data;
   logic [7:0][1:0]   in_credit;
   logic [7:0]        out_valid;
@@ -213,6 +214,7 @@ module culion_l2
   // core ingress
   logic [3:0][7:0]   port_request;
   logic [3:0]        port_last;
+  logic [3:0][41:0]  port_header;
   logic [3:0][127:0] port_data;
   logic [3:0]        port_taken;
   logic [7:0][3:0]   bank_request;
@@ -235,6 +237,7 @@ module culion_l2
       .req_last(core_req_last[port]),
       .beat_request(port_request[port]),
       .beat_last(port_last[port]),
+      .beat_header(port_header[port]),
       .beat_data(port_data[port]),
       .beat_taken(port_taken[port])
     );
@@ -256,7 +259,7 @@ module culion_l2
   logic [3:0]   fill_info;
   logic [127:0] fill_data;
   logic [7:0]   snoop_request;
-  logic [45:0]  snoop_header;
+  logic [41:0]  snoop_header;
   logic [7:0]   snoop_taken;
   logic [7:0]   status_request;
   logic [7:0]   status_taken;
@@ -301,6 +304,7 @@ module culion_l2
       .rst_n(reset_n),
       .core_request(bank_request[bank]),
       .core_last(port_last),
+      .core_header(port_header),
       .core_data(port_data),
       .core_grant(bank_grant[bank]),
       .fill_valid(fill_request[bank]),
@@ -316,6 +320,7 @@ module culion_l2
       .in_class(in_class[bank]),
       .in_last(in_last[bank]),
       .in_info(in_info[bank]),
+      .in_header(in_header[bank]),
       .in_data(in_data[bank]),
       .in_credit(in_credit[bank])
     );
@@ -548,6 +553,7 @@ module culion_l2
     .in_class(in_class[0]),
     .in_last(in_last[0]),
     .in_info(in_info[0]),
+    .in_header(in_header[0]),
     .in_data(in_data[0]),
     .in_credit(in_credit[0]),
     .out_valid(out_valid[0]),
@@ -579,6 +585,7 @@ module culion_l2
     .in_class(in_class[1]),
     .in_last(in_last[1]),
     .in_info(in_info[1]),
+    .in_header(in_header[1]),
     .in_data(in_data[1]),
     .in_credit(in_credit[1]),
     .out_valid(out_valid[1]),
@@ -610,6 +617,7 @@ module culion_l2
     .in_class(in_class[2]),
     .in_last(in_last[2]),
     .in_info(in_info[2]),
+    .in_header(in_header[2]),
     .in_data(in_data[2]),
     .in_credit(in_credit[2]),
     .out_valid(out_valid[2]),
@@ -641,6 +649,7 @@ module culion_l2
     .in_class(in_class[3]),
     .in_last(in_last[3]),
     .in_info(in_info[3]),
+    .in_header(in_header[3]),
     .in_data(in_data[3]),
     .in_credit(in_credit[3]),
     .out_valid(out_valid[3]),
@@ -672,6 +681,7 @@ module culion_l2
     .in_class(in_class[4]),
     .in_last(in_last[4]),
     .in_info(in_info[4]),
+    .in_header(in_header[4]),
     .in_data(in_data[4]),
     .in_credit(in_credit[4]),
     .out_valid(out_valid[4]),
@@ -703,6 +713,7 @@ module culion_l2
     .in_class(in_class[5]),
     .in_last(in_last[5]),
     .in_info(in_info[5]),
+    .in_header(in_header[5]),
     .in_data(in_data[5]),
     .in_credit(in_credit[5]),
     .out_valid(out_valid[5]),
@@ -734,6 +745,7 @@ module culion_l2
     .in_class(in_class[6]),
     .in_last(in_last[6]),
     .in_info(in_info[6]),
+    .in_header(in_header[6]),
     .in_data(in_data[6]),
     .in_credit(in_credit[6]),
     .out_valid(out_valid[6]),
@@ -765,6 +777,7 @@ module culion_l2
     .in_class(in_class[7]),
     .in_last(in_last[7]),
     .in_info(in_info[7]),
+    .in_header(in_header[7]),
     .in_data(in_data[7]),
     .in_credit(in_credit[7]),
     .out_valid(out_valid[7]),

@@ -18,6 +18,7 @@ module l2_bank
   input  logic [1:0]   in_class,
   input  logic         in_last,
   input  logic [3:0]   in_info,
+  input  logic [41:0]  in_header,
   input  logic [127:0] in_data,
   output logic [1:0]   in_credit,
 
@@ -122,6 +123,7 @@ module l2_bank
     .in_class         (in_class),
     .in_last          (in_last),
     .in_info          (in_info),
+    .in_header        (in_header),
     .in_data          (in_data),
     .in_credit        (in_credit),
     .stage_valid      (stage_valid),

@@ -1,8 +1,8 @@
 // Core port ingress. Beats enter a skid buffer next to the pins so that the
 // port ready comes from a register. At the head, the first beat of a request
-// becomes a link header with the port, id, op and address, and a WRITE then
-// offers the same beat again as its first data beat. The bank is decoded from
-// the first beat and held for the data beats.
+// carries a link header with the port, id, op and line beside its data, so a
+// WRITE takes four link beats and any other request one. The bank is decoded
+// from the first beat and held for the rest of a WRITE.
 module l2_core_ingress
   import l2_pkg::*;
 #(
@@ -25,11 +25,12 @@ module l2_core_ingress
   // to the request crossbars
   output logic [7:0]   beat_request,
   output logic         beat_last,
+  output logic [41:0]  beat_header,
   output logic [127:0] beat_data,
   input  logic         beat_taken
 );
 
-  localparam int WIDTH = 1 + 1 + 2 + 4 + 40 + 128;
+  localparam int WIDTH = 1 + 1 + 2 + 4 + 34 + 128;
 
   logic             first_in;
   logic             head_valid;
@@ -38,13 +39,11 @@ module l2_core_ingress
   logic             head_last;
   logic [1:0]       head_op;
   logic [3:0]       head_id;
-  logic [39:0]      head_addr;
+  logic [33:0]      head_line;
   logic [127:0]     head_data;
   logic             head_pop;
   logic [2:0]       held_bank;
   logic [2:0]       bank;
-  logic             header_sent;
-  logic             header_phase;
   logic             write;
   logic             reserved;
   logic             beat_valid;
@@ -71,44 +70,33 @@ module l2_core_ingress
     .open(open),
     .in_valid(req_valid),
     .in_ready(skid_ready),
-    .in_data({first_in, req_last, req_op, req_id, req_addr, req_data}),
+    .in_data({first_in, req_last, req_op, req_id, req_addr[ADDR_W-1:BANK_LSB], req_data}),
     .out_valid(head_valid),
     .out_ready(head_pop),
     .out_data(head)
   );
 
-  assign {head_first, head_last, head_op, head_id, head_addr, head_data} = head;
+  assign {head_first, head_last, head_op, head_id, head_line, head_data} = head;
 
   // bank of the request
   always_ff @(posedge clk) begin
     if (head_valid & head_first) begin
-      held_bank <= head_addr[BANK_LSB +: BANK_W];
+      held_bank <= head_line[BANK_W-1:0];
     end
   end
 
-  assign bank = head_first ? head_addr[BANK_LSB +: BANK_W] : held_bank;
+  assign bank = head_first ? head_line[BANK_W-1:0] : held_bank;
 
-  // header, then data
+  // header beside the first beat
   assign write = head_op == OP_WRITE;
   assign reserved = head_first & (head_op == OP_RESERVED);
-  assign header_phase = head_first & ~header_sent;
   assign beat_valid = head_valid & ~reserved;
   assign beat_request = beat_valid ? (8'b1 << bank) : 8'b0;
-  assign beat_last = header_phase ? ~write : head_last;
-  assign beat_data = header_phase ? {80'd0, PORT, head_id, head_op, head_addr} : head_data;
+  assign beat_last = head_first ? ~write : head_last;
+  assign beat_header = head_first ? {PORT, head_id, head_op, head_line} : 42'd0;
+  assign beat_data = (head_first & ~write) ? 128'd0 : head_data;
 
-  // A reserved op is dropped at the head, and a WRITE keeps its first beat
-  // for one more grant after the header.
-  assign head_pop = head_valid & (reserved | (beat_taken & ~(header_phase & write)));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_sent <= 1'b0;
-    end else if (head_pop) begin
-      header_sent <= 1'b0;
-    end else if (beat_taken & header_phase) begin
-      header_sent <= 1'b1;
-    end
-  end
+  // a reserved op is dropped at the head
+  assign head_pop = head_valid & (reserved | beat_taken);
 
 endmodule

@@ -1,8 +1,9 @@
 // Inbound link of one bank.
-// Core and snoop headers land straight in their entries at the bank edge, so
-// that T0 can take a READ in the cycle after it arrives. Data beats of core
-// WRITEs and memory responses pass one staging register first. Entries leave
-// in arrival order, and each freed entry returns one credit to the top.
+// Core and snoop headers arrive beside the first beat and land straight in
+// their entries at the bank edge, so that T0 can take a request in the cycle
+// after its last beat arrives. Data beats of core WRITEs and memory responses
+// pass one staging register first. Entries leave in arrival order, and each
+// freed entry returns one credit to the top.
 module l2_in_buffer
   import l2_pkg::*;
 #(
@@ -17,6 +18,7 @@ module l2_in_buffer
   input  logic [1:0]                             in_class,
   input  logic                                   in_last,
   input  logic [3:0]                             in_info,
+  input  logic [HEADER_W-1:0]                    in_header,
   input  logic [DATA_W-1:0]                      in_data,
   output logic [1:0]                             in_credit,
 
@@ -88,6 +90,12 @@ module l2_in_buffer
   end
 
   // core entries
+  localparam int ENTRY_W = $clog2(CORE_ENTRIES);
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    return (entry == ENTRY_W'(CORE_ENTRIES - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
   logic [CORE_ENTRIES-1:0]                       core_ready;
   logic [CORE_ENTRIES-1:0]                       core_errors;
   logic [CORE_ENTRIES-1:0][1:0]                  core_ports;
@@ -95,40 +103,32 @@ module l2_in_buffer
   logic [CORE_ENTRIES-1:0][1:0]                  core_ops;
   logic [CORE_ENTRIES-1:0][LINE_ADDR_W-1:0]      core_lines;
   logic [CORE_ENTRIES-1:0][BEATS-1:0][DATA_W-1:0] core_data;
-  logic                                          core_head;
-  logic                                          core_tail;
+  logic [ENTRY_W-1:0]                            core_head;
+  logic [ENTRY_W-1:0]                            core_tail;
+  logic [ENTRY_W-1:0]                            placed_entry;
+  logic                                          head_parity;
   logic                                          core_parked;
-  logic                                          receiving;
   logic [1:0]                                    receive_beat;
   logic                                          header_in;
-  logic                                          data_in;
   logic                                          stage_core;
-  logic                                          stage_core_entry;
+  logic [ENTRY_W-1:0]                            stage_core_entry;
   logic [1:0]                                    stage_core_beat;
-  logic                                          stage_core_last;
 
-  assign header_in = core_in & ~receiving;
-  assign data_in = core_in & receiving;
+  assign header_in = core_in & (receive_beat == 2'd0);
 
   // reception of one core message
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      receiving <= 1'b0;
       receive_beat <= 2'd0;
-      core_tail <= 1'b0;
+      core_tail <= '0;
       stage_core <= 1'b0;
-      stage_core_last <= 1'b0;
     end else begin
-      stage_core <= data_in;
-      stage_core_last <= data_in & in_last;
-      if (header_in) begin
-        receiving <= ~in_last;
-        receive_beat <= 2'd0;
-        core_tail <= core_tail ^ in_last;
-      end else if (data_in) begin
-        receiving <= ~in_last;
-        receive_beat <= receive_beat + 2'd1;
-        core_tail <= core_tail ^ in_last;
+      stage_core <= core_in;
+      if (core_in) begin
+        receive_beat <= in_last ? 2'd0 : receive_beat + 2'd1;
+      end
+      if (core_in & in_last) begin
+        core_tail <= next_entry(core_tail);
       end
     end
   end
@@ -138,13 +138,16 @@ module l2_in_buffer
     stage_core_beat <= receive_beat;
   end
 
+  // An entry is ready as its last beat arrives. That beat reaches the entry
+  // from the staging register one cycle later, which is still before T1 or a
+  // copy into the hold queue can read it.
   for (genvar entry = 0; entry < CORE_ENTRIES; entry++) begin : g_core
     logic header_here;
     logic last_here;
     logic leave;
 
     assign header_here = header_in & (core_tail == entry);
-    assign last_here = header_here & in_last | stage_core_last & (stage_core_entry == entry);
+    assign last_here = core_in & in_last & (core_tail == entry);
     assign leave = core_place & (core_head == entry);
 
     always_ff @(posedge clk) begin
@@ -162,10 +165,10 @@ module l2_in_buffer
 
     always_ff @(posedge clk) begin
       if (header_here) begin
-        core_ports[entry] <= in_data[47:46];
-        core_ids[entry] <= in_data[45:42];
-        core_ops[entry] <= in_data[41:40];
-        core_lines[entry] <= in_data[ADDR_W-1:BANK_LSB];
+        core_ports[entry] <= in_header[41:40];
+        core_ids[entry] <= in_header[39:36];
+        core_ops[entry] <= in_header[35:34];
+        core_lines[entry] <= in_header[33:0];
       end
     end
 
@@ -179,24 +182,42 @@ module l2_in_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_head <= 1'b0;
+      core_head <= '0;
+      head_parity <= 1'b0;
       core_parked <= 1'b0;
     end else begin
-      core_head <= core_head ^ core_place;
+      if (core_place) begin
+        core_head <= next_entry(core_head);
+        head_parity <= ~head_parity;
+      end
       core_parked <= (core_parked | core_park) & ~retry_event & ~core_place;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (core_place)
+      placed_entry <= core_head;
+  end
+
   assign core_valid = core_ready[core_head] & ~core_parked;
-  assign core_entry = core_head;
   assign core_port = core_ports[core_head];
   assign core_id = core_ids[core_head];
   assign core_op = core_ops[core_head];
   assign core_line = core_lines[core_head];
   assign core_error = core_errors[core_head];
 
-  assign read_data = core_data[read_entry][read_beat];
-  assign copy_data = core_data[copy_entry];
+  // The tag pipeline and the data stage name an entry by one bit, the parity
+  // of its turn in the queue. Only the head and the entry placed last can be
+  // named at once (a WRITE hit in the data stage, or the copy into the hold
+  // queue one cycle after placement), and the bit tells the two apart.
+  logic [ENTRY_W-1:0] read_index;
+  logic [ENTRY_W-1:0] copy_index;
+
+  assign core_entry = head_parity;
+  assign read_index = (read_entry == head_parity) ? core_head : placed_entry;
+  assign copy_index = (copy_entry == head_parity) ? core_head : placed_entry;
+  assign read_data = core_data[read_index][read_beat];
+  assign copy_data = core_data[copy_index];
 
   // snoop entries
   logic [SNOOP_ENTRIES-1:0]                  snoop_ready;
@@ -230,9 +251,9 @@ module l2_in_buffer
 
     always_ff @(posedge clk) begin
       if (arrive) begin
-        snoop_ids[entry] <= in_data[45:42];
-        snoop_ops[entry] <= in_data[41:40];
-        snoop_lines[entry] <= in_data[ADDR_W-1:BANK_LSB];
+        snoop_ids[entry] <= in_header[39:36];
+        snoop_ops[entry] <= in_header[35:34];
+        snoop_lines[entry] <= in_header[33:0];
       end
     end
   end

@@ -53,6 +53,9 @@ package l2_pkg;
   localparam logic [1:0] IN_FILL = 2'd2;
   localparam logic [1:0] IN_STATUS = 2'd3;
 
+  // inbound header {port[41:40], id[39:36], op[35:34], line[33:0]}
+  localparam int HEADER_W = 42;
+
   // outbound link kinds, bank to top
   localparam logic [1:0] OUT_CORE_RSP = 2'd0;
   localparam logic [1:0] OUT_MEM_REQ = 2'd1;
@@ -60,7 +63,7 @@ package l2_pkg;
   localparam logic [1:0] OUT_STATUS = 2'd3;
 
   // link flow control
-  localparam int CORE_ENTRIES = 2;
+  localparam int CORE_ENTRIES = 3;
   localparam int SNOOP_ENTRIES = 2;
   localparam int OUT_CREDITS = 5;
 

@@ -12,6 +12,7 @@ module l2_req_xbar
   // core ports
   input  logic [3:0]        core_request,
   input  logic [3:0]        core_last,
+  input  logic [3:0][41:0]  core_header,
   input  logic [3:0][127:0] core_data,
   output logic [3:0]        core_grant,
 
@@ -23,7 +24,7 @@ module l2_req_xbar
 
   // snoop header
   input  logic              snoop_valid,
-  input  logic [45:0]       snoop_header,
+  input  logic [41:0]       snoop_header,
   output logic              snoop_taken,
 
   // status request
@@ -35,6 +36,7 @@ module l2_req_xbar
   output logic [1:0]        in_class,
   output logic              in_last,
   output logic [3:0]        in_info,
+  output logic [41:0]       in_header,
   output logic [127:0]      in_data,
   input  logic [1:0]        in_credit
 );
@@ -50,10 +52,12 @@ module l2_req_xbar
   logic         core_taken;
   logic         core_spend;
   logic         core_end;
+  logic [41:0]  core_beat_header;
   logic [127:0] core_beat;
   logic         link_valid;
   logic [1:0]   link_class;
   logic         link_last;
+  logic [41:0]  link_header;
   logic [127:0] link_data;
 
   // credits
@@ -108,8 +112,10 @@ module l2_req_xbar
   end
 
   always_comb begin
+    core_beat_header = '0;
     core_beat = '0;
     for (int port = 0; port < PORTS; port++) begin
+      core_beat_header = core_beat_header | ({42{core_grant[port]}} & core_header[port]);
       core_beat = core_beat | ({128{core_grant[port]}} & core_data[port]);
     end
   end
@@ -118,9 +124,8 @@ module l2_req_xbar
   assign link_valid = fill_valid | snoop_taken | status_request | core_taken;
   assign link_class = fill_valid ? IN_FILL : snoop_taken ? IN_SNOOP : status_request ? IN_STATUS : IN_CORE;
   assign link_last = fill_valid ? fill_last : (snoop_taken | status_request | core_end);
-  assign link_data = ({128{fill_valid}} & fill_data)
-                   | ({128{snoop_taken}} & {82'd0, snoop_header})
-                   | core_beat;
+  assign link_header = ({42{snoop_taken}} & snoop_header) | core_beat_header;
+  assign link_data = ({128{fill_valid}} & fill_data) | core_beat;
 
   // inbound link register
   always_ff @(posedge clk) begin
@@ -135,6 +140,7 @@ module l2_req_xbar
     in_class <= link_class;
     in_last <= link_last;
     in_info <= fill_valid ? fill_info : 4'd0;
+    in_header <= link_header;
     in_data <= link_data;
   end
 

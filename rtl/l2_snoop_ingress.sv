@@ -16,31 +16,34 @@ module l2_snoop_ingress
 
   // to the bank links
   output logic [7:0]  snoop_request,
-  output logic [45:0] snoop_header,
+  output logic [41:0] snoop_header,
   input  logic        snoop_taken
 );
 
-  logic head_valid;
-  logic skid_ready;
+  logic        head_valid;
+  logic [39:0] head;
+  logic        skid_ready;
 
   // The registered ready is gated with a synchronized reset of its own, so
   // that it falls as soon as the reset asserts.
   assign snp_req_ready = skid_ready & port_reset_n;
 
   l2_skid_buffer #(
-    .WIDTH(46)
+    .WIDTH(40)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
     .open(open),
     .in_valid(snp_req_valid),
     .in_ready(skid_ready),
-    .in_data({snp_req_id, snp_req_op, snp_req_addr}),
+    .in_data({snp_req_id, snp_req_op, snp_req_addr[ADDR_W-1:BANK_LSB]}),
     .out_valid(head_valid),
     .out_ready(snoop_taken),
-    .out_data(snoop_header)
+    .out_data(head)
   );
 
-  assign snoop_request = head_valid ? (8'b1 << snoop_header[BANK_LSB +: BANK_W]) : 8'd0;
+  // the line's low bits are the bank
+  assign snoop_header = {2'b00, head};
+  assign snoop_request = head_valid ? (8'b1 << head[BANK_W-1:0]) : 8'd0;
 
 endmodule

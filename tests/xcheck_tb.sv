@@ -47,6 +47,7 @@ module xcheck_bank_tb;
     .in_class(2'd0),
     .in_last(1'b0),
     .in_info(4'd0),
+    .in_header(42'd0),
     .in_data(128'd0),
     .in_credit(in_credit),
     .out_valid(out_valid),
