@@ -135,7 +135,57 @@ recorded in runs/. A check marked planned has not been run yet.
        then has about 360 wires, filling 84 to 95% of the M4 and M6 tracks at
        the hub.
      - medium
-     - The address travels as a header beat on the 128-bit lane and status
-       reads as internal requests, about 300 wires a link, and the band is
-       80 um tall.
-     - the global route of run 111, read at the hub's east edge
+     - Status reads travel as internal requests, and the band is 80 um tall.
+       The address first travelled as a header beat on the 128-bit lane, about
+       300 wires a link. R15 moved it back to 42 wires of its own, about 345
+       wires a link.
+     - the global route of run 111, read at the hub's east edge, and the
+       global route after R15
+   * - R12
+     - Line X is in E. A WRITE to X is in T1 and must make it M, while
+       SNP_INVALID X reads the old E state in T0. The snoop answers clean and
+       invalidates X, and the written data is lost. Two READ misses to one
+       line in successive cycles start two fills, and the line ends up in two
+       ways.
+     - high
+     - None needed. T0 picks only while T1 is empty and T2 is not writing,
+       so every request reads the tags after the previous one has written
+       them (the *Culion-L2 protocol models*, findings 4 and 5).
+     - ``test=order`` (a WRITE hit then a snoop of the line in the next
+       cycle, two READ misses to one line back to back)
+   * - R13
+     - Dirty line X is in an eviction buffer and its WRITE_BACK waits. A
+       snoop of X that answers from the tags reports a miss and the
+       requester reads stale memory. A snoop that waits for the write-back's
+       acknowledge waits on ``mem_req_ready``, which a memory side that is a
+       coherence point holds low until its snoop is answered.
+     - high
+     - A snoop of a line in an eviction buffer is answered from the buffer,
+       hit and dirty with the line. The WRITE_BACK still goes out, and the
+       memory side drops the data of a WRITE_BACK that reaches it after such
+       an answer. The fill-snoop order was already stated at the memory-side
+       port.
+     - ``test=evict_snoop``, the message model (deadlock with the old rule,
+       stale data without the drop rule)
+   * - R14
+     - Memory requests, snoop responses and core responses share one buffer
+       a bank at the top. The memory side holds ``mem_req_ready`` low until
+       its snoop of bank 0 is answered, bank 0's memory requests fill the
+       buffer, and the snoop response behind them never leaves.
+     - high
+     - Three outbound classes with their own credits and buffers at the top
+       (5 slots for core responses and status, 2 for memory requests, 2 for
+       snoop responses), interleaved on the link. A memory request claims the
+       link only while its class has a credit. Cores and the snoop side
+       accept responses without waiting on other transfers.
+     - ``test=mem_block`` (memory side holds ``mem_req_ready`` low while a
+       snoop is unanswered), the message model
+   * - R15
+     - With the address as a header beat on the link, a WRITE takes five link
+       cycles for four data beats, and a port streaming WRITE hits gets 0.8
+       beat a cycle against the limit of one. The sustained workload measured
+       READ hits only.
+     - high
+     - The header travels on 42 wires beside beat 0, and a bank has three
+       core entries for the twelve-cycle entry loop of a WRITE hit.
+     - ``test=workload`` (WRITE-hit phase against the same bound)

@@ -547,7 +547,8 @@ Where requests meet
      - Answers from the tags (normally a miss).
    * - Snoop to a line in an eviction buffer
      - Answers hit and dirty with the buffer's four beats, once the victim
-       read is done, and without waiting for the write-back. The
+       read is done, and without waiting for the write-back. A later snoop
+       of the line answers miss. The
        WRITE_BACK is still sent, and the memory side drops its data if it
        arrives after the answer (see Memory-side port).
    * - A WRITE hit and a snoop of the same line in successive cycles

@@ -185,8 +185,9 @@ estimates.
 Misses, victims and the hold queue
 ----------------------------------
 
-Core and snoop input entries are strict FIFOs. A WRITE is eligible only once
-all four data beats are in. An entry and its credit are released only once T1
+Core and snoop input entries are strict FIFOs. A WRITE is eligible once its
+fourth data beat is in the bank's input register, a cycle before the beat is
+written into the entry and two before T1 can read it. An entry and its credit are released only once T1
 has placed the request, except that a WRITE hit keeps its entry until the
 data stage has read its last beat from it. A head that T1 cannot place waits in its entry until
 a queue or buffer changes, and is then tried again. T1's own changes reach the
@@ -233,7 +234,9 @@ a macro access.
 
 A snoop to a line in an eviction buffer whose victim read is done is answered
 from the buffer, hit and dirty with its four beats, whether or not the
-WRITE_BACK has left the bank. The WRITE_BACK is not cancelled. The memory
+WRITE_BACK has left the bank. That answer hands the line over, so the buffer
+is marked and any later snoop of the line answers miss until the write-back
+is acknowledged. The WRITE_BACK is not cancelled. The memory
 side receives the same data twice, in either order, and drops the data of a
 WRITE_BACK that arrives after the dirty answer (*Culion-L2 interface*,
 section Memory-side port). A snoop that waited for the write-back's
@@ -833,41 +836,52 @@ Verification
 The top testbench is self-checking and is written from this document and the
 *Culion-L2 interface*, not from the RTL. A reference model predicts each
 response and the final memory image, and the bench compares them beat by
-beat. The bench prints three figures, which the sign-off goals read.
+beat. The bench prints four figures. The sign-off goals read three of them,
+and the run itself fails when the WRITE-hit rate is below its bound.
 
-===============================  ========================================  =====
-Line                             Meaning                                   Bound
-===============================  ========================================  =====
-``FIGURE beats_per_port_cycle``  response beats per port per cycle over    >= 1
-                                 the steady window of the workload run,
-                                 all four ports streaming READ hits to
-                                 awake subarrays in four different banks
-``FIGURE hit_latency_cycles``    edges from a READ's request transfer to   <= 10
-                                 its first response transfer, hit to an
-                                 awake subarray, no other traffic
-``FIGURE wake_grant_cycles``     extra latency of a demand READ to a       <= 3
-                                 sleeping subarray with no other wake
-                                 pending, less WAKE_TIME and the one T1
-                                 cycle
-===============================  ========================================  =====
+=====================================  ========================================  =====
+Line                                   Meaning                                   Bound
+=====================================  ========================================  =====
+``FIGURE beats_per_port_cycle``        response beats per port per cycle over    >= 1
+                                       the steady window of the workload run,
+                                       all four ports streaming READ hits to
+                                       awake subarrays in four different banks
+``FIGURE write_beats_per_port_cycle``  request beats per port per cycle over     >= 1
+                                       the WRITE phase of the workload run, all
+                                       four ports streaming WRITE hits to lines
+                                       held in four different banks
+``FIGURE hit_latency_cycles``          edges from a READ's request transfer to   <= 10
+                                       its first response transfer, hit to an
+                                       awake subarray, no other traffic
+``FIGURE wake_grant_cycles``           extra latency of a demand READ to a       <= 3
+                                       sleeping subarray with no other wake
+                                       pending, less WAKE_TIME and the one T1
+                                       cycle
+=====================================  ========================================  =====
 
 =====================  ========================================================
 Bench run              Covers
 =====================  ========================================================
-``test=workload``      the sustained stream above, and the activity for power
+``test=workload``      the sustained READ and WRITE streams above, and the
+                       activity for power
 ``test=latency``       the awake and sleeping hit latencies
 ``test=miss``          clean and dirty victims, sleeping victims, a victim
                        whose decay expires during the fill, eight banks filling
-                       at once, ``mem_rsp_err``
+                       at once, ``mem_rsp_err``, and a memory side that holds
+                       ``mem_req_ready`` low while a snoop is unanswered
 ``test=snoop``         both snoops in each state, an M line in a sleeping way,
-                       snoops against fills, eviction buffers and held requests
+                       snoops against fills, eviction buffers (with the
+                       WRITE_BACK held, and a second snoop of the line) and
+                       held requests
 ``test=sleep``         decay timing and what blocks it, HINT then a demand to
                        another sleeping way, HINT then READ of the same line
                        before the grant, back-to-back wake requests, all eight
                        banks waking at once
 ``test=hold``          ``HOLD_DEPTH`` 2 with five misses to one bank from four
                        ports while fills and snoops complete, WRITE then READ
-                       of an S line from one port and from two
+                       of an S line from one port and from two, a WRITE hit
+                       and a snoop of its line in successive cycles, two READ
+                       misses to one line back to back
 ``test=reset_core``    ``rst_n`` alone in mid-traffic, and an access in the
                        first cycle after the readies rise
 ``test=reset_apb``     ``presetn`` alone in mid-traffic and during a transfer,
@@ -880,9 +894,11 @@ Bench run              Covers
                        and 2
 =====================  ========================================================
 
-Runs on the netlists are planned but not yet written. They are a four-state
-check that no control output is unknown after reset, gate-level runs from
-random and all-ones states, and a scan shift through each chain.
+The sign-off command runs the bench on the synthesized and final netlists as
+well. Our own netlist runs are a four-state check that no control output is
+unknown after reset (``make xcheck``) and a scan shift through each chain
+(``make scan-shift``). Gate-level runs from random and all-ones states are
+not written yet.
 
 The protocol is model-checked in Murphi at the smallest size where requests
 collide. ``formal/l2_messages.m`` models the messages against the MESI state,
