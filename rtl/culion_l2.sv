@@ -1,5 +1,5 @@
 // Top level of Culion-L2. Core, memory-side and snoop ports meet the eight
-// banks through per-bank request crossbars and response buffers in the hub,
+// banks through per-bank request crossbars and outbound buffers in the hub,
 // where the wake-token scheduler and the APB registers also sit. Every bank
 // signal is driven and captured by a register of the top.
 module culion_l2
@@ -157,7 +157,7 @@ module culion_l2
   logic [7:0][3:0]   out_id;
   logic [7:0][2:0]   out_flags;
   logic [7:0][127:0] out_data;
-  logic [7:0]        out_credit;
+  logic [7:0][2:0]   out_credit;
   logic [7:0]        wake_req;
   logic [7:0]        wake_class;
   logic [7:0]        wake_grant;
@@ -326,50 +326,90 @@ module culion_l2
     );
   end
 
-  // response buffers, one a bank
-  logic [7:0]        head_valid;
-  logic [7:0][1:0]   head_kind;
-  logic [7:0]        head_last;
-  logic [7:0][1:0]   head_port;
-  logic [7:0][3:0]   head_id;
-  logic [7:0][2:0]   head_flags;
-  logic [7:0][127:0] head_data;
-  logic [7:0]        head_error;
+  // outbound buffers, one a class a bank
+  logic [7:0]        core_head_valid;
+  logic [7:0]        core_head_status;
+  logic [7:0]        core_head_last;
+  logic [7:0][1:0]   core_head_port;
+  logic [7:0][3:0]   core_head_id;
+  logic [7:0]        core_head_error;
+  logic [7:0][127:0] core_head_data;
+  logic [7:0]        core_head_pop;
+  logic [7:0]        mem_head_valid;
+  logic [7:0]        mem_head_last;
+  logic [7:0][127:0] mem_head_data;
+  logic [7:0]        snoop_head_valid;
+  logic [7:0]        snoop_head_last;
+  logic [7:0][3:0]   snoop_head_id;
+  logic [7:0][2:0]   snoop_head_flags;
+  logic [7:0][127:0] snoop_head_data;
   logic [7:0]        status_valid;
   logic [7:0][39:0]  status_data;
   logic [3:0][7:0]   core_pop;
   logic [7:0]        mem_pop;
   logic [7:0]        snoop_pop;
-  logic [7:0]        head_pop;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_rsp_buffer
-    l2_rsp_buffer u_rsp_buffer (
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_out_buffer
+    logic core_beat;
+    logic mem_beat;
+    logic snoop_beat;
+    logic status_beat;
+
+    assign status_beat = out_kind[bank] == OUT_STATUS;
+    assign core_beat = out_valid[bank] & ((out_kind[bank] == OUT_CORE_RSP) | status_beat);
+    assign mem_beat = out_valid[bank] & (out_kind[bank] == OUT_MEM_REQ);
+    assign snoop_beat = out_valid[bank] & (out_kind[bank] == OUT_SNOOP_RSP);
+
+    l2_rsp_buffer #(
+      .DEPTH(OUT_CORE_CREDITS),
+      .WIDTH(137)
+    ) u_core_buffer (
       .clk(clk),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .out_valid(out_valid[bank]),
-      .out_kind(out_kind[bank]),
-      .out_last(out_last[bank]),
-      .out_port(out_port[bank]),
-      .out_id(out_id[bank]),
-      .out_flags(out_flags[bank]),
-      .out_data(out_data[bank]),
-      .out_credit(out_credit[bank]),
-      .head_valid(head_valid[bank]),
-      .head_kind(head_kind[bank]),
-      .head_last(head_last[bank]),
-      .head_port(head_port[bank]),
-      .head_id(head_id[bank]),
-      .head_flags(head_flags[bank]),
-      .head_data(head_data[bank]),
-      .pop(head_pop[bank])
+      .in_valid(core_beat),
+      .in_data({status_beat, out_last[bank], out_port[bank], out_id[bank], out_flags[bank][0], out_data[bank]}),
+      .credit(out_credit[bank][CLASS_CORE]),
+      .head_valid(core_head_valid[bank]),
+      .head_data({core_head_status[bank], core_head_last[bank], core_head_port[bank], core_head_id[bank],
+                  core_head_error[bank], core_head_data[bank]}),
+      .pop(core_head_pop[bank])
     );
 
-    assign head_error[bank] = head_flags[bank][0];
-    assign status_valid[bank] = head_valid[bank] & (head_kind[bank] == OUT_STATUS);
-    assign status_data[bank] = head_data[bank][39:0];
-    assign head_pop[bank] = core_pop[0][bank] | core_pop[1][bank] | core_pop[2][bank] | core_pop[3][bank]
-                          | mem_pop[bank] | snoop_pop[bank] | status_valid[bank];
+    l2_rsp_buffer #(
+      .DEPTH(OUT_MEM_CREDITS),
+      .WIDTH(129)
+    ) u_mem_buffer (
+      .clk(clk),
+      .rst_n(reset_n),
+      .scan_en(scan_en),
+      .in_valid(mem_beat),
+      .in_data({out_last[bank], out_data[bank]}),
+      .credit(out_credit[bank][CLASS_MEM]),
+      .head_valid(mem_head_valid[bank]),
+      .head_data({mem_head_last[bank], mem_head_data[bank]}),
+      .pop(mem_pop[bank])
+    );
+
+    l2_rsp_buffer #(
+      .DEPTH(OUT_SNOOP_CREDITS),
+      .WIDTH(136)
+    ) u_snoop_buffer (
+      .clk(clk),
+      .rst_n(reset_n),
+      .scan_en(scan_en),
+      .in_valid(snoop_beat),
+      .in_data({out_last[bank], out_id[bank], out_flags[bank], out_data[bank]}),
+      .credit(out_credit[bank][CLASS_SNOOP]),
+      .head_valid(snoop_head_valid[bank]),
+      .head_data({snoop_head_last[bank], snoop_head_id[bank], snoop_head_flags[bank], snoop_head_data[bank]}),
+      .pop(snoop_pop[bank])
+    );
+
+    assign status_valid[bank] = core_head_valid[bank] & core_head_status[bank];
+    assign status_data[bank] = core_head_data[bank][39:0];
+    assign core_head_pop[bank] = core_pop[0][bank] | core_pop[1][bank] | core_pop[2][bank] | core_pop[3][bank]
+                               | status_valid[bank];
   end
 
   // response crossbars and output registers, one a port
@@ -386,13 +426,13 @@ module culion_l2
     ) u_rsp_xbar (
       .clk(clk),
       .rst_n(reset_n),
-      .head_valid(head_valid),
-      .head_kind(head_kind),
-      .head_port(head_port),
-      .head_last(head_last),
-      .head_id(head_id),
-      .head_error(head_error),
-      .head_data(head_data),
+      .head_valid(core_head_valid),
+      .head_status(core_head_status),
+      .head_port(core_head_port),
+      .head_last(core_head_last),
+      .head_id(core_head_id),
+      .head_error(core_head_error),
+      .head_data(core_head_data),
       .pop(core_pop[port]),
       .space(space),
       .beat_valid(beat_valid),
@@ -424,10 +464,9 @@ module culion_l2
   l2_mem_mux u_mem_mux (
     .clk(clk),
     .rst_n(reset_n),
-    .head_valid(head_valid),
-    .head_kind(head_kind),
-    .head_last(head_last),
-    .head_data(head_data),
+    .head_valid(mem_head_valid),
+    .head_last(mem_head_last),
+    .head_data(mem_head_data),
     .pop(mem_pop),
     .mem_req_valid(mem_req_valid),
     .mem_req_ready(mem_req_ready),
@@ -442,12 +481,11 @@ module culion_l2
   l2_snoop_mux u_snoop_mux (
     .clk(clk),
     .rst_n(reset_n),
-    .head_valid(head_valid),
-    .head_kind(head_kind),
-    .head_last(head_last),
-    .head_id(head_id),
-    .head_flags(head_flags),
-    .head_data(head_data),
+    .head_valid(snoop_head_valid),
+    .head_last(snoop_head_last),
+    .head_id(snoop_head_id),
+    .head_flags(snoop_head_flags),
+    .head_data(snoop_head_data),
     .pop(snoop_pop),
     .snp_rsp_valid(snp_rsp_valid),
     .snp_rsp_ready(snp_rsp_ready),

@@ -30,7 +30,7 @@ module l2_bank
   output logic [3:0]   out_id,
   output logic [2:0]   out_flags,
   output logic [127:0] out_data,
-  input  logic         out_credit,
+  input  logic [2:0]   out_credit,
 
   // wake token
   output logic         wake_req,
@@ -236,6 +236,8 @@ module l2_bank
   logic [FILL_BUFFERS-1:0]                   fill_open;
   logic [FILL_BUFFERS-1:0]                   fill_started;
   logic [EVICT_BUFFERS-1:0]                  evict_valid;
+  logic [EVICT_BUFFERS-1:0]                  evict_read_done;
+  logic [EVICT_BUFFERS-1:0]                  evict_answered;
   logic [EVICT_BUFFERS-1:0]                  evict_read_valid;
   logic [EVICT_BUFFERS-1:0][LINE_ADDR_W-1:0] evict_line;
   logic [EVICT_BUFFERS-1:0][WAYS-1:0]        evict_way;
@@ -255,6 +257,7 @@ module l2_bank
   logic [WAYS-1:0]                           evict_alloc_way;
   logic                                      install_accept;
   logic                                      evict_read_start;
+  logic                                      evict_answer_start;
   logic                                      buffer_index;
   logic                                      source_fill_index;
   logic [DATA_W-1:0]                         fill_beat_data;
@@ -262,6 +265,7 @@ module l2_bank
   logic                                      capture_buffer;
   logic [1:0]                                capture_beat;
   logic [DATA_W-1:0]                         read_data;
+  logic [DATA_W-1:0]                         answer_data;
   logic                                      install_done;
   logic                                      install_index;
   logic [FILL_BUFFERS-1:0]                   fill_request;
@@ -273,6 +277,7 @@ module l2_bank
   logic [1:0]                                evict_data_beat;
   logic [DATA_W-1:0]                         evict_beat_data;
   logic                                      evict_freed;
+  logic                                      evict_read_end;
   logic [WAYS-1:0]                           named_ways;
 
   l2_line_buffers u_line_buffers (
@@ -289,6 +294,8 @@ module l2_bank
     .fill_open          (fill_open),
     .fill_started       (fill_started),
     .evict_valid        (evict_valid),
+    .evict_read_done    (evict_read_done),
+    .evict_answered     (evict_answered),
     .evict_read_valid   (evict_read_valid),
     .evict_line         (evict_line),
     .evict_way          (evict_way),
@@ -308,6 +315,7 @@ module l2_bank
     .evict_alloc_way    (evict_alloc_way),
     .install_accept     (install_accept),
     .evict_read_start   (evict_read_start),
+    .evict_answer_start (evict_answer_start),
     .buffer_index       (buffer_index),
     .fill_read_index    (source_fill_index),
     .fill_read_beat     (source_beat),
@@ -316,6 +324,7 @@ module l2_bank
     .capture_buffer     (capture_buffer),
     .capture_beat       (capture_beat),
     .capture_data       (read_data),
+    .answer_data        (answer_data),
     .install_done       (install_done),
     .install_index      (install_index),
     .fill_request       (fill_request),
@@ -327,6 +336,7 @@ module l2_bank
     .evict_data_beat    (evict_data_beat),
     .evict_beat_data    (evict_beat_data),
     .evict_freed        (evict_freed),
+    .evict_read_end     (evict_read_end),
     .named_ways         (named_ways)
   );
 
@@ -351,7 +361,8 @@ module l2_bank
   // tag pipeline
   logic                   data_busy;
   logic                   data_free_next;
-  logic                   credit_ok;
+  logic                   core_credit_ok;
+  logic                   snoop_credit_ok;
   logic                   out_claim;
   logic [WAYS-1:0]        sleeping;
   logic [WAYS-1:0]        waking;
@@ -375,6 +386,7 @@ module l2_bank
   logic                   job_out_last;
   logic                   job_snoop;
   logic                   job_from_read;
+  logic                   job_from_buffer;
   logic [1:0]             job_port;
   logic [3:0]             job_id;
   logic [2:0]             job_flags;
@@ -438,16 +450,19 @@ module l2_bank
     .fill_open          (fill_open),
     .fill_started       (fill_started),
     .evict_valid        (evict_valid),
+    .evict_read_done    (evict_read_done),
+    .evict_answered     (evict_answered),
     .hold_free          (hold_free),
     .fill_free          (fill_free),
     .evict_free         (evict_free),
     .data_idle          (~data_busy),
     .data_free_next     (data_free_next),
-    .credit_ok          (credit_ok),
+    .core_credit_ok     (core_credit_ok),
+    .snoop_credit_ok    (snoop_credit_ok),
     .out_claim          (out_claim),
     .sleeping           (sleeping),
     .waking             (waking),
-    .buffer_event       (install_done | evict_freed),
+    .buffer_event       (install_done | evict_freed | evict_read_end),
     .plru_read_set      (plru_read_set),
     .plru_valid_ways    (plru_valid_ways),
     .plru_reserved_ways (plru_reserved_ways),
@@ -488,6 +503,7 @@ module l2_bank
     .evict_alloc_way    (evict_alloc_way),
     .install_accept     (install_accept),
     .evict_read_start   (evict_read_start),
+    .evict_answer_start (evict_answer_start),
     .buffer_index       (buffer_index),
     .job_start          (job_start),
     .job_enable         (job_enable),
@@ -497,6 +513,7 @@ module l2_bank
     .job_out_last       (job_out_last),
     .job_snoop          (job_snoop),
     .job_from_read      (job_from_read),
+    .job_from_buffer    (job_from_buffer),
     .job_port           (job_port),
     .job_id             (job_id),
     .job_flags          (job_flags),
@@ -539,7 +556,9 @@ module l2_bank
   logic [3:0]                  beat_id;
   logic [2:0]                  beat_flags;
   logic                        beat_from_read;
-  logic                        credit_take;
+  logic                        beat_from_buffer;
+  logic                        core_credit_take;
+  logic                        snoop_credit_take;
 
   l2_data_stage #(
     .HOLD_DEPTH (HOLD_DEPTH)
@@ -554,6 +573,7 @@ module l2_bank
     .job_out_last       (job_out_last),
     .job_snoop          (job_snoop),
     .job_from_read      (job_from_read),
+    .job_from_buffer    (job_from_buffer),
     .job_port           (job_port),
     .job_id             (job_id),
     .job_flags          (job_flags),
@@ -565,7 +585,8 @@ module l2_bank
     .job_hold_select    (hold_select),
     .job_buffer         (buffer_index),
     .job_set            (job_set),
-    .credit_ok          (credit_ok),
+    .core_credit_ok     (core_credit_ok),
+    .snoop_credit_ok    (snoop_credit_ok),
     .source_core_entry  (source_core_entry),
     .source_hold_select (source_hold_select),
     .source_fill_index  (source_fill_index),
@@ -588,7 +609,9 @@ module l2_bank
     .beat_id            (beat_id),
     .beat_flags         (beat_flags),
     .beat_from_read     (beat_from_read),
-    .credit_take        (credit_take),
+    .beat_from_buffer   (beat_from_buffer),
+    .core_credit_take   (core_credit_take),
+    .snoop_credit_take  (snoop_credit_take),
     .read_data          (read_data),
     .capture_valid      (capture_valid),
     .capture_buffer     (capture_buffer),
@@ -668,8 +691,11 @@ module l2_bank
     .beat_id          (beat_id),
     .beat_flags       (beat_flags),
     .beat_from_read   (beat_from_read),
+    .beat_from_buffer (beat_from_buffer),
     .read_data        (read_data),
-    .credit_take      (credit_take),
+    .answer_data      (answer_data),
+    .core_credit_take (core_credit_take),
+    .snoop_credit_take (snoop_credit_take),
     .data_busy        (data_busy),
     .fill_request     (fill_request),
     .fill_op          (fill_op),
@@ -685,7 +711,8 @@ module l2_bank
     .status_word      ({parity_count, hint_pending, waking, sleeping}),
     .status_sent      (status_sent),
     .out_claim        (out_claim),
-    .credit_ok        (credit_ok),
+    .core_credit_ok   (core_credit_ok),
+    .snoop_credit_ok  (snoop_credit_ok),
     .out_valid        (out_valid),
     .out_kind         (out_kind),
     .out_last         (out_last),

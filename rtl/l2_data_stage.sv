@@ -1,8 +1,10 @@
 // Data stage of one bank.
 // T1 starts a job and drives its first beat. The stage then drives beats 1
 // to 3 of the same subarray, one a cycle, pausing only where a beat must send an
-// outbound beat and no credit is left. Read beats leave the way mux into the
-// output register or an eviction buffer one cycle after their read.
+// outbound beat and its class has no credit left. Read beats leave the way mux
+// into the output register or an eviction buffer one cycle after their read.
+// A snoop answered from an eviction buffer runs the same four beats with no
+// macro access, and the output register takes them from the buffer.
 module l2_data_stage
   import l2_pkg::*;
 #(
@@ -20,6 +22,7 @@ module l2_data_stage
   input  logic                        job_out_last,
   input  logic                        job_snoop,
   input  logic                        job_from_read,
+  input  logic                        job_from_buffer,
   input  logic [1:0]                  job_port,
   input  logic [3:0]                  job_id,
   input  logic [2:0]                  job_flags,
@@ -31,7 +34,8 @@ module l2_data_stage
   input  logic [HOLD_DEPTH-1:0]       job_hold_select,
   input  logic                        job_buffer,
   input  logic [SET_W-1:0]            job_set,
-  input  logic                        credit_ok,
+  input  logic                        core_credit_ok,
+  input  logic                        snoop_credit_ok,
 
   // write data sources
   output logic                        source_core_entry,
@@ -62,7 +66,9 @@ module l2_data_stage
   output logic [3:0]                  beat_id,
   output logic [2:0]                  beat_flags,
   output logic                        beat_from_read,
-  output logic                        credit_take,
+  output logic                        beat_from_buffer,
+  output logic                        core_credit_take,
+  output logic                        snoop_credit_take,
   output logic [DATA_W-1:0]           read_data,
 
   // victim beats towards an eviction buffer
@@ -85,6 +91,7 @@ module l2_data_stage
   logic                  out_last;
   logic                  snoop;
   logic                  from_read;
+  logic                  from_buffer;
   logic [1:0]            port;
   logic [3:0]            id;
   logic [2:0]            flags;
@@ -100,11 +107,13 @@ module l2_data_stage
 
   // beat issue for beats 1 to 3
   logic beat_sends;
+  logic beat_credit_ok;
   logic issue;
   logic last_issue;
 
   assign beat_sends = out_each | (out_last & (beat == 2'd3));
-  assign issue = busy & (credit_ok | ~beat_sends);
+  assign beat_credit_ok = snoop ? snoop_credit_ok : core_credit_ok;
+  assign issue = busy & (beat_credit_ok | ~beat_sends);
   assign last_issue = issue & (beat == 2'd3);
 
   assign busy_way = way & {WAYS{busy}};
@@ -133,6 +142,7 @@ module l2_data_stage
       out_last <= job_out_last;
       snoop <= job_snoop;
       from_read <= job_from_read;
+      from_buffer <= job_from_buffer;
       port <= job_port;
       id <= job_id;
       flags <= job_flags;
@@ -178,7 +188,10 @@ module l2_data_stage
 
   assign start_sends = job_start & (job_out_each | job_single);
   assign beat_next = start_sends | (issue & beat_sends);
-  assign credit_take = beat_next;
+
+  // credit of the beat's class
+  assign core_credit_take = beat_next & ~(busy ? snoop : job_snoop);
+  assign snoop_credit_take = beat_next & (busy ? snoop : job_snoop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,6 +203,8 @@ module l2_data_stage
     end
   end
 
+  // capture_buffer and capture_beat also name the buffer beat of an answer
+  // from an eviction buffer
   always_ff @(posedge clk) begin
     if (~busy) begin
       beat_snoop <= job_snoop;
@@ -198,6 +213,7 @@ module l2_data_stage
       beat_id <= job_id;
       beat_flags <= job_flags;
       beat_from_read <= job_from_read;
+      beat_from_buffer <= job_from_buffer;
       read_way <= job_enable;
       capture_buffer <= job_buffer;
       capture_beat <= 2'd0;
@@ -208,6 +224,7 @@ module l2_data_stage
       beat_id <= id;
       beat_flags <= flags;
       beat_from_read <= from_read;
+      beat_from_buffer <= from_buffer;
       read_way <= way;
       capture_buffer <= buffer;
       capture_beat <= beat;
@@ -229,5 +246,11 @@ module l2_data_stage
   // it, and beat 3 may wait for an outbound credit.
   assign core_kept = job_start & job_source_core & job_write;
   assign core_freed = last_issue & source_core & write;
+
+  // one job at a time
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(job_start & busy));
+  end
 
 endmodule

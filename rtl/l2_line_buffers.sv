@@ -3,6 +3,8 @@
 // is freed once the data stage has written its last beat into the victim way.
 // An eviction buffer is taken with a dirty victim, gets the victim's beats
 // from the data stage, sends the write-back and is freed by its acknowledge.
+// Once it holds all four beats it answers the first snoop of its line, and
+// is then marked so that later snoops miss until the acknowledge.
 module l2_line_buffers
   import l2_pkg::*;
 #(
@@ -25,6 +27,8 @@ module l2_line_buffers
   output logic [FILL_BUFFERS-1:0]                   fill_open,
   output logic [FILL_BUFFERS-1:0]                   fill_started,
   output logic [EVICT_BUFFERS-1:0]                  evict_valid,
+  output logic [EVICT_BUFFERS-1:0]                  evict_read_done,
+  output logic [EVICT_BUFFERS-1:0]                  evict_answered,
 
   // T0 candidates
   output logic [EVICT_BUFFERS-1:0]                  evict_read_valid,
@@ -48,6 +52,7 @@ module l2_line_buffers
   input  logic [WAYS-1:0]                           evict_alloc_way,
   input  logic                                      install_accept,
   input  logic                                      evict_read_start,
+  input  logic                                      evict_answer_start,
   input  logic                                      buffer_index,
 
   // data stage
@@ -58,6 +63,7 @@ module l2_line_buffers
   input  logic                                      capture_buffer,
   input  logic [1:0]                                capture_beat,
   input  logic [DATA_W-1:0]                         capture_data,
+  output logic [DATA_W-1:0]                         answer_data,
   input  logic                                      install_done,
   input  logic                                      install_index,
 
@@ -72,6 +78,7 @@ module l2_line_buffers
   output logic [DATA_W-1:0]                         evict_beat_data,
 
   output logic                                      evict_freed,
+  output logic                                      evict_read_end,
   output logic [WAYS-1:0]                           named_ways
 );
 
@@ -151,7 +158,6 @@ module l2_line_buffers
 
   // eviction buffers
   logic [EVICT_BUFFERS-1:0]                        evict_reading;
-  logic [EVICT_BUFFERS-1:0]                        evict_read_done;
   logic [EVICT_BUFFERS-1:0]                        evict_done_sending;
   logic [EVICT_BUFFERS-1:0][BEATS-1:0][DATA_W-1:0] evict_data;
   logic [EVICT_BUFFERS-1:0]                        evict_acknowledge;
@@ -172,11 +178,13 @@ module l2_line_buffers
         evict_reading[buffer] <= 1'b0;
         evict_read_done[buffer] <= 1'b0;
         evict_done_sending[buffer] <= 1'b0;
+        evict_answered[buffer] <= 1'b0;
       end else if (evict_acknowledge[buffer]) begin
         evict_valid[buffer] <= 1'b0;
         evict_reading[buffer] <= 1'b0;
         evict_read_done[buffer] <= 1'b0;
         evict_done_sending[buffer] <= 1'b0;
+        evict_answered[buffer] <= 1'b0;
       end else begin
         if (take)
           evict_valid[buffer] <= 1'b1;
@@ -186,6 +194,8 @@ module l2_line_buffers
           evict_read_done[buffer] <= 1'b1;
         if (evict_sent[buffer])
           evict_done_sending[buffer] <= 1'b1;
+        if (evict_answer_start & (buffer_index == buffer))
+          evict_answered[buffer] <= 1'b1;
       end
     end
 
@@ -209,6 +219,17 @@ module l2_line_buffers
 
   assign evict_beat_data = evict_data[evict_data_index][evict_data_beat];
   assign evict_freed = |evict_acknowledge;
+  assign evict_read_end = capture_valid & (capture_beat == 2'd3);
+
+  // second read port for snoop answers, which may interleave with the
+  // write-back of the same buffer
+  assign answer_data = evict_data[capture_buffer][capture_beat];
+
+  // a buffer answers once, and only with all its beats
+  always_ff @(posedge clk) begin
+    if (rst_n & evict_answer_start)
+      assert (evict_valid[buffer_index] & evict_read_done[buffer_index] & ~evict_answered[buffer_index]);
+  end
 
   // line compare for T0
   for (genvar buffer = 0; buffer < FILL_BUFFERS; buffer++) begin : g_fill_compare

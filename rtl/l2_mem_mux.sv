@@ -2,7 +2,8 @@
 // message at a time, and the port is driven from a skid buffer so that
 // mem_req_ready stays next to the pins. A read goes out as the bank's header
 // beat with zero data, and a write-back as its four data beats, each carrying
-// the address, op and id that its header brought.
+// the address, op and id that its header brought. A bank's beats may come
+// with gaps, and the port then waits for them.
 module l2_mem_mux
   import l2_pkg::*;
 (
@@ -11,7 +12,6 @@ module l2_mem_mux
 
   // bank buffer heads
   input  logic [7:0]        head_valid,
-  input  logic [7:0][1:0]   head_kind,
   input  logic [7:0]        head_last,
   input  logic [7:0][127:0] head_data,
   output logic [7:0]        pop,
@@ -26,7 +26,6 @@ module l2_mem_mux
   output logic              mem_req_last
 );
 
-  logic [7:0]   request;
   logic [7:0]   allowed;
   logic [7:0]   pick;
   logic         locked;
@@ -46,14 +45,8 @@ module l2_mem_mux
   logic [39:0]  push_addr;
   logic [127:0] push_data;
 
-  always_comb begin
-    for (int index = 0; index < BANKS; index++) begin
-      request[index] = head_valid[index] & (head_kind[index] == OUT_MEM_REQ);
-    end
-  end
-
   // bank selection, held for a whole message
-  assign allowed = locked ? (request & holder) : request;
+  assign allowed = locked ? (head_valid & holder) : head_valid;
 
   l2_rr_arbiter #(
     .N(8)

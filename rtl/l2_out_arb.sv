@@ -1,8 +1,10 @@
 // Outbound link of one bank.
-// Data-stage beats own the output register while a job runs. Memory requests
-// and status answers claim the link between jobs. A claim stops T1 from
-// starting jobs, the message goes out once the data stage is quiet, and T1
-// gets at least one cycle before the next claim. Every beat spends a credit.
+// The link carries three classes, each with its own credits: core responses
+// with status answers, memory requests, and snoop responses. Data-stage beats
+// own the output register whenever they come. Memory requests and status
+// answers are sent from registers in the cycles that the data stage leaves
+// free, and a waiting one with a credit claims the link, which stops T1 from
+// starting jobs until it has gone.
 module l2_out_arb
   import l2_pkg::*;
 #(
@@ -19,8 +21,11 @@ module l2_out_arb
   input  logic [3:0]                                beat_id,
   input  logic [2:0]                                beat_flags,
   input  logic                                      beat_from_read,
+  input  logic                                      beat_from_buffer,
   input  logic [DATA_W-1:0]                         read_data,
-  input  logic                                      credit_take,
+  input  logic [DATA_W-1:0]                         answer_data,
+  input  logic                                      core_credit_take,
+  input  logic                                      snoop_credit_take,
   input  logic                                      data_busy,
 
   // memory requests
@@ -41,7 +46,8 @@ module l2_out_arb
   output logic                                      status_sent,
 
   output logic                                      out_claim,
-  output logic                                      credit_ok,
+  output logic                                      core_credit_ok,
+  output logic                                      snoop_credit_ok,
 
   // link
   output logic                                      out_valid,
@@ -51,46 +57,72 @@ module l2_out_arb
   output logic [3:0]                                out_id,
   output logic [2:0]                                out_flags,
   output logic [DATA_W-1:0]                         out_data,
-  input  logic                                      out_credit
+  input  logic [2:0]                                out_credit
 );
 
-  // credits
-  logic       out_credit_q;
-  logic [2:0] credits;
-  logic [2:0] credits_kept;
-  logic [2:0] credits_spent;
-  logic       go;
+  localparam logic [2:0][2:0] CREDIT_SLOTS = {3'(OUT_SNOOP_CREDITS), 3'(OUT_MEM_CREDITS), 3'(OUT_CORE_CREDITS)};
 
-  assign credit_ok = (credits != 3'd0) | out_credit_q;
-  assign credits_kept = credits + {2'b00, out_credit_q};
-  assign credits_spent = credits_kept - 3'd1;
+  // credits, one counter a class
+  // A returned credit counts in the cycle after its pulse reaches the input
+  // register, which keeps the core loop at five cycles.
+  logic [2:0]      out_credit_q;
+  logic [2:0][2:0] credits;
+  logic [2:0][2:0] credits_kept;
+  logic [2:0]      credit_ok;
+  logic [2:0]      take;
+  logic            go;
+  logic            source_status;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_credit_q <= 1'b0;
-      credits <= 3'(OUT_CREDITS);
-    end else begin
-      out_credit_q <= out_credit;
-      credits <= (credit_take | go) ? credits_spent : credits_kept;
+  assign take[CLASS_CORE] = core_credit_take | (go & source_status);
+  assign take[CLASS_MEM] = go & ~source_status;
+  assign take[CLASS_SNOOP] = snoop_credit_take;
+
+  for (genvar class_index = 0; class_index < 3; class_index++) begin : g_credit
+    assign credit_ok[class_index] = (credits[class_index] != 3'd0) | out_credit_q[class_index];
+    assign credits_kept[class_index] = credits[class_index] + {2'b00, out_credit_q[class_index]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        credits[class_index] <= CREDIT_SLOTS[class_index];
+      else
+        credits[class_index] <= credits_kept[class_index] - {2'b00, take[class_index]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!take[class_index] || credit_ok[class_index]);
+        assert (credits_kept[class_index] <= CREDIT_SLOTS[class_index]);
+      end
     end
   end
 
-  // one claim at a time, fills first
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_credit_q <= 3'd0;
+    else
+      out_credit_q <= out_credit;
+  end
+
+  assign core_credit_ok = credit_ok[CLASS_CORE];
+  assign snoop_credit_ok = credit_ok[CLASS_SNOOP];
+
+  // one message at a time, fills first
   logic [4:0] pending;
   logic [4:0] choice;
   logic [4:0] source;
   logic [2:0] beat;
+  logic       active;
   logic       just_done;
   logic       claim_set;
   logic       source_evict;
-  logic       source_status;
   logic       fill_index;
   logic       evict_index;
   logic       message_last;
+  logic       class_ok;
 
   assign pending = {status_request, evict_request, fill_request};
   assign choice = pending & ~(pending - 5'd1);
-  assign claim_set = (|pending) & ~out_claim & ~just_done;
+  assign claim_set = (|pending) & ~active & ~just_done;
 
   assign source_evict = |source[3:2];
   assign source_status = source[4];
@@ -98,22 +130,27 @@ module l2_out_arb
   assign evict_index = source[3];
   assign message_last = ~source_evict | (beat == 3'd4);
 
-  assign go = out_claim & ~data_busy & ~beat_valid & credit_ok;
+  // A claim without a credit is dropped, so that a memory side that holds
+  // its ready low never stops the pipeline. A status answer shares the core
+  // credits with the data stage and waits until the stage is quiet.
+  assign class_ok = source_status ? credit_ok[CLASS_CORE] : credit_ok[CLASS_MEM];
+  assign out_claim = active & class_ok;
+  assign go = out_claim & ~beat_valid & ~(source_status & data_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_claim <= 1'b0;
+      active <= 1'b0;
       just_done <= 1'b0;
       source <= '0;
       beat <= '0;
     end else begin
       just_done <= go & message_last;
       if (claim_set) begin
-        out_claim <= 1'b1;
+        active <= 1'b1;
         source <= choice;
         beat <= '0;
       end else if (go) begin
-        out_claim <= ~message_last;
+        active <= ~message_last;
         beat <= beat + 3'd1;
       end
     end
@@ -126,9 +163,9 @@ module l2_out_arb
   assign evict_data_beat = beat[1:0] - 2'd1;
 
   // memory request header
-  logic [DATA_W-1:0] header;
-  logic [1:0]        header_buffer;
-  logic [1:0]        header_op;
+  logic [DATA_W-1:0]      header;
+  logic [1:0]             header_buffer;
+  logic [1:0]             header_op;
   logic [LINE_ADDR_W-1:0] header_line;
 
   assign header_buffer = source_evict ? {1'b1, evict_index} : {1'b0, fill_index};
@@ -166,6 +203,7 @@ module l2_out_arb
 
   // data mux from registers only, qualified by out_valid
   logic [DATA_W-1:0] message_data;
+  logic [DATA_W-1:0] beat_data;
 
   always_comb begin
     if (source_status)
@@ -176,11 +214,41 @@ module l2_out_arb
       message_data = header;
   end
 
+  always_comb begin
+    if (beat_from_read)
+      beat_data = read_data;
+    else if (beat_from_buffer)
+      beat_data = answer_data;
+    else
+      beat_data = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (beat_valid)
-      out_data <= beat_from_read ? read_data : '0;
+      out_data <= beat_data;
     else
       out_data <= message_data;
   end
+
+  // message order on the link
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(go & source_status & core_credit_take));
+      assert (!(claim_set & active));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    active & ~(go & message_last) |=> source == $past(source));
+
+  // beats of one class in successive cycles belong to one message until its
+  // last beat
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(out_valid & (out_kind == OUT_CORE_RSP) & ~out_last) & out_valid & ((out_kind == OUT_CORE_RSP) | (out_kind == OUT_STATUS))
+    |-> (out_kind == OUT_CORE_RSP) & (out_port == $past(out_port)) & (out_id == $past(out_id)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(out_valid & (out_kind == OUT_SNOOP_RSP) & ~out_last) & out_valid & (out_kind == OUT_SNOOP_RSP)
+    |-> out_id == $past(out_id));
 
 endmodule

@@ -65,7 +65,14 @@ package l2_pkg;
   // link flow control
   localparam int CORE_ENTRIES = 3;
   localparam int SNOOP_ENTRIES = 2;
-  localparam int OUT_CREDITS = 5;
+
+  // outbound classes, slots at the top and credits of the bank
+  localparam int OUT_CORE_CREDITS = 5;
+  localparam int OUT_MEM_CREDITS = 2;
+  localparam int OUT_SNOOP_CREDITS = 2;
+  localparam int CLASS_CORE = 0;
+  localparam int CLASS_MEM = 1;
+  localparam int CLASS_SNOOP = 2;
 
   // line buffers; memory-side id is {bank, buffer}
   localparam int FILL_BUFFERS = 2;

@@ -1,5 +1,5 @@
-// Response crossbar of one core port. It picks among the banks whose buffer
-// head is a core response for this port, in round-robin order, and holds the
+// Response crossbar of one core port. It picks among the banks whose core
+// buffer head is a response for this port, in round-robin order, and holds the
 // winning bank until the last beat of its response, so the beats of one line
 // are never interleaved with another on the port.
 module l2_rsp_xbar
@@ -12,7 +12,7 @@ module l2_rsp_xbar
 
   // bank buffer heads
   input  logic [7:0]        head_valid,
-  input  logic [7:0][1:0]   head_kind,
+  input  logic [7:0]        head_status,
   input  logic [7:0][1:0]   head_port,
   input  logic [7:0]        head_last,
   input  logic [7:0][3:0]   head_id,
@@ -38,7 +38,7 @@ module l2_rsp_xbar
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      request[bank] = head_valid[bank] & (head_kind[bank] == OUT_CORE_RSP) & (head_port[bank] == PORT);
+      request[bank] = head_valid[bank] & ~head_status[bank] & (head_port[bank] == PORT);
     end
   end
 

@@ -1,6 +1,7 @@
 // Snoop response port. Banks take turns in round-robin order, and a bank
-// holds the port until the last beat of its response. The port is driven from
-// a skid buffer, so snp_rsp_ready stays next to the pins.
+// holds the port until the last beat of its response, also across gaps
+// between its beats. The port is driven from a skid buffer, so snp_rsp_ready
+// stays next to the pins.
 module l2_snoop_mux
   import l2_pkg::*;
 (
@@ -9,7 +10,6 @@ module l2_snoop_mux
 
   // bank buffer heads
   input  logic [7:0]        head_valid,
-  input  logic [7:0][1:0]   head_kind,
   input  logic [7:0]        head_last,
   input  logic [7:0][3:0]   head_id,
   input  logic [7:0][2:0]   head_flags,
@@ -27,7 +27,6 @@ module l2_snoop_mux
   output logic              snp_rsp_last
 );
 
-  logic [7:0]   request;
   logic [7:0]   allowed;
   logic [7:0]   pick;
   logic         locked;
@@ -39,14 +38,8 @@ module l2_snoop_mux
   logic [2:0]   beat_flags;
   logic [127:0] beat_data;
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      request[bank] = head_valid[bank] & (head_kind[bank] == OUT_SNOOP_RSP);
-    end
-  end
-
   // bank selection, held for a whole response
-  assign allowed = locked ? (request & holder) : request;
+  assign allowed = locked ? (head_valid & holder) : head_valid;
 
   l2_rr_arbiter #(
     .N(8)

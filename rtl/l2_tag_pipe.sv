@@ -67,6 +67,8 @@ module l2_tag_pipe
   input  logic [FILL_BUFFERS-1:0]                   fill_open,
   input  logic [FILL_BUFFERS-1:0]                   fill_started,
   input  logic [EVICT_BUFFERS-1:0]                  evict_valid,
+  input  logic [EVICT_BUFFERS-1:0]                  evict_read_done,
+  input  logic [EVICT_BUFFERS-1:0]                  evict_answered,
 
   // resources and neighbours
   input  logic                                      hold_free,
@@ -74,7 +76,8 @@ module l2_tag_pipe
   input  logic                                      evict_free,
   input  logic                                      data_idle,
   input  logic                                      data_free_next,
-  input  logic                                      credit_ok,
+  input  logic                                      core_credit_ok,
+  input  logic                                      snoop_credit_ok,
   input  logic                                      out_claim,
   input  logic [WAYS-1:0]                           sleeping,
   input  logic [WAYS-1:0]                           waking,
@@ -127,6 +130,7 @@ module l2_tag_pipe
   output logic [WAYS-1:0]                           evict_alloc_way,
   output logic                                      install_accept,
   output logic                                      evict_read_start,
+  output logic                                      evict_answer_start,
   output logic                                      buffer_index,
 
   // data-stage job
@@ -138,6 +142,7 @@ module l2_tag_pipe
   output logic                                      job_out_last,
   output logic                                      job_snoop,
   output logic                                      job_from_read,
+  output logic                                      job_from_buffer,
   output logic [1:0]                                job_port,
   output logic [3:0]                                job_id,
   output logic [2:0]                                job_flags,
@@ -330,6 +335,8 @@ module l2_tag_pipe
   logic            hold_wait;
   logic            fill_wait;
   logic            evict_wait;
+  logic            evict_unread;
+  logic            evict_answer;
   logic            t1_wait;
   logic [WAYS-1:0] t1_reserved;
 
@@ -337,7 +344,14 @@ module l2_tag_pipe
                    | t1_replay & (|(t1_hold_equal & hold_valid & hold_older));
   assign fill_wait = |(t1_fill_equal & fill_open & ({FILL_BUFFERS{~t1_snoop}} | fill_started));
   assign evict_wait = |(t1_evict_equal & evict_valid);
-  assign t1_wait = hold_wait | (t1_core | t1_replay | t1_snoop) & (fill_wait | evict_wait);
+  assign t1_wait = hold_wait | (t1_core | t1_replay) & (fill_wait | evict_wait) | t1_snoop & (fill_wait | evict_unread);
+
+  // A snoop waits only for the victim read of an eviction buffer that holds
+  // its line, and is then answered from the buffer without waiting for the
+  // write-back's acknowledge, which depends on the memory side. That answer
+  // hands the line over, and later snoops answer from the tags (a miss).
+  assign evict_unread = |(t1_evict_equal & evict_valid & ~evict_read_done);
+  assign evict_answer = |(t1_evict_equal & evict_valid & evict_read_done & ~evict_answered);
 
   always_comb begin
     t1_reserved = '0;
@@ -383,8 +397,10 @@ module l2_tag_pipe
   logic [WAYS-1:0] awake;
   logic            macro_job;
   logic            plain_job;
+  logic            buffer_job;
   logic            want_awake;
   logic            needs_credit;
+  logic            class_credit_ok;
   logic            data_ok;
   logic            job_go;
 
@@ -397,11 +413,13 @@ module l2_tag_pipe
 
   assign macro_job = |want;
   assign want_awake = |(want & awake);
-  assign plain_job = proceed & t1_snoop & ~hit_modified;
+  assign plain_job = proceed & t1_snoop & ~hit_modified & ~evict_answer;
+  assign buffer_job = proceed & t1_snoop & evict_answer;
   assign needs_credit = op_read | t1_snoop;
-  assign data_ok = data_idle & ~out_claim & (credit_ok | ~needs_credit);
-  assign job_go = (macro_job & want_awake | plain_job) & data_ok;
-  assign stall = (macro_job | plain_job) & ~job_go;
+  assign class_credit_ok = t1_snoop ? snoop_credit_ok : core_credit_ok;
+  assign data_ok = data_idle & ~out_claim & (class_credit_ok | ~needs_credit);
+  assign job_go = (macro_job & want_awake | plain_job | buffer_job) & data_ok;
+  assign stall = (macro_job | plain_job | buffer_job) & ~job_go;
   assign t1_done = t1_valid & ~stall;
 
   // the data enable stays a flat AND of the per-way terms
@@ -496,7 +514,8 @@ module l2_tag_pipe
   assign evict_alloc_way = victim;
   assign install_accept = t1_install & job_go;
   assign evict_read_start = t1_evict & job_go;
-  assign buffer_index = t1_buffer;
+  assign evict_answer_start = buffer_job & job_go;
+  assign buffer_index = t1_snoop ? (t1_evict_equal[1] & evict_valid[1]) : t1_buffer;
 
   // data-stage job
   assign job_start = job_go;
@@ -506,9 +525,10 @@ module l2_tag_pipe
   assign job_out_last = op_write;
   assign job_snoop = t1_snoop;
   assign job_from_read = op_read | t1_snoop & hit_modified;
+  assign job_from_buffer = buffer_job;
   assign job_port = t1_port;
   assign job_id = t1_id;
-  assign job_flags = t1_snoop ? {hit_modified, any_hit, t1_error} : {2'b00, t1_error};
+  assign job_flags = t1_snoop ? {hit_modified | evict_answer, any_hit | evict_answer, t1_error} : {2'b00, t1_error};
   assign job_capture = t1_evict;
   assign job_source_core = t1_core;
   assign job_source_hold = t1_replay;
@@ -637,10 +657,12 @@ module l2_tag_pipe
       parity_count <= parity_sum[16] ? 16'hffff : parity_sum[15:0];
   end
 
-  // a set never holds one line twice
+  // a set never holds one line twice, nor a line of an eviction buffer
   always_ff @(posedge clk) begin
-    if (rst_n & lookup)
+    if (rst_n & lookup) begin
       assert ((hit & (hit - 1'b1)) == '0);
+      assert (!(checked & evict_wait & any_hit));
+    end
   end
 
 endmodule

@@ -126,7 +126,7 @@ module scan_bank_tb;
     .out_id(),
     .out_flags(),
     .out_data(),
-    .out_credit(1'b0),
+    .out_credit(3'b000),
     .wake_req(),
     .wake_class(),
     .wake_grant(1'b0),

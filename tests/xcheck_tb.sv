@@ -26,13 +26,15 @@ module xcheck_bank_tb;
   logic wake_class;
   logic init_done;
 
-  logic credit_back = 0;
+  logic [2:0] credit_back = '0;
   logic grant = 0;
 
   always #0.5 clk = ~clk;
 
   always @(posedge clk) begin
-    credit_back <= out_valid;
+    credit_back[0] <= out_valid & (out_kind == 2'd0 | out_kind == 2'd3);
+    credit_back[1] <= out_valid & (out_kind == 2'd1);
+    credit_back[2] <= out_valid & (out_kind == 2'd2);
     grant <= wake_req;
   end
 
