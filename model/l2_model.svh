@@ -78,6 +78,17 @@ class l2_model;
       next = MESI_S;
   endfunction
 
+  // A line in an eviction buffer, its victim read done, is answered from
+  // the buffer whatever the op, and the WRITE_BACK still follows. That
+  // answer hands the line over, so later snoops miss until the acknowledge.
+  static function void buffer_snoop_outcome(logic [1:0] op, bit handed_over, output bit hit,
+                                            output bit dirty, output int beats, output logic [1:0] next);
+    hit = !handed_over;
+    dirty = !handed_over;
+    beats = handed_over ? 1 : BEATS;
+    next = MESI_I;
+  endfunction
+
   static function string state_name(logic [1:0] state);
     case (state)
       MESI_I: return "I";

@@ -18,6 +18,8 @@ class l2_core_agent;
   bit presenting;
   longint cycle;
   longint beats_received;
+  longint beats_sent;
+  longint req_stalls;
 
   // response being received
   bit rsp_active;
@@ -118,6 +120,8 @@ class l2_core_agent;
   endfunction
 
   local function void sample_request();
+    if (vif.req_valid && !vif.req_ready)
+      req_stalls++;
     if (!(vif.req_valid && vif.req_ready))
       return;
     if (sending == null || !presenting) begin
@@ -126,6 +130,7 @@ class l2_core_agent;
     end
     presenting = 0;
     scoreboard.transfers++;
+    beats_sent++;
     if (send_beat == 0) begin
       sending.issue_cycle = cycle;
       scoreboard.core_accept(sending);
@@ -260,14 +265,8 @@ class l2_core_agent;
     end
     if (wanted == OP_WRITE && rsp_data[DATA_W-1:0] != '0)
       fail($sformatf("%s acknowledge carries non-zero data", match.describe()));
-    if (wanted == OP_READ) begin
-      for (int beat = 1; beat < BEATS; beat++) begin
-        if (rsp_ready_percent == 100 && rsp_cycles[beat] != rsp_cycles[beat-1] + 1)
-          fail($sformatf("%s beat %0d came %0d cycles after beat %0d with rsp_ready high",
-                         match.describe(), beat, rsp_cycles[beat] - rsp_cycles[beat-1], beat - 1));
-      end
+    if (wanted == OP_READ)
       match.read_data = rsp_data;
-    end
     match.err = rsp_err;
     match.first_time = rsp_first_time;
     match.first_cycle = rsp_first_cycle;

@@ -193,25 +193,31 @@ class l2_env;
     ctrl.rst_n = 0;
   endtask
 
-  // watchdog on every open request
-
+  // Watchdog on every open request. All requests past their age are
+  // reported before the run ends, so that a dead-lock shows what waits.
   local task watch_age();
     forever begin
+      bit stale;
       repeat (256)
         @(posedge ctrl.clk);
+      stale = 0;
       foreach (scoreboard.open_core[i]) begin
         if ($realtime - scoreboard.open_core[i].issue_time > max_age_cycles * period) begin
           fail($sformatf("%s was not answered within %0d cycles", scoreboard.open_core[i].describe(),
                          max_age_cycles));
-          finish_run();
+          stale = 1;
         end
       end
       foreach (scoreboard.open_snoops[i]) begin
         if ($realtime - scoreboard.open_snoops[i].issue_time > max_age_cycles * period) begin
           fail($sformatf("%s was not answered within %0d cycles", scoreboard.open_snoops[i].describe(),
                          max_age_cycles));
-          finish_run();
+          stale = 1;
         end
+      end
+      if (stale) begin
+        memory.report_waiting();
+        finish_run();
       end
       scoreboard.prune();
     end
@@ -240,6 +246,29 @@ class l2_env;
     repeat (count)
       @(posedge ctrl.clk);
   endtask
+
+  // A directed run that outlives its limit has dead-locked. The limit holds
+  // from the call, reset and configuration included.
+  task deadline(int limit, string what);
+    fork
+      begin
+        cycles(limit);
+        fail($sformatf("time-out: %s did not end within %0d cycles", what, limit));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // memory reads of one line seen in the run
+  function int fills_of(line_t line);
+    int count;
+    count = 0;
+    foreach (memory.fills_seen[i]) begin
+      if (memory.fills_seen[i].line() == line)
+        count++;
+    end
+    return count;
+  endfunction
 
   // addresses and data
 

@@ -17,6 +17,8 @@ class l2_mem_agent;
   int beat_gap_percent;
   bit interleave;
   bit hold_fills;
+  bit coherence_point;        // mem_req_ready low while a snoop is unanswered
+  bit hold_writebacks;        // take reads, leave a WRITE_BACK waiting at the port
   int line_latency[line_t];
   int line_excl[line_t];
   bit line_err[line_t];
@@ -25,12 +27,20 @@ class l2_mem_agent;
   // lines of which the other agent holds a copy, after a snoop
   bit other_copy[line_t];
 
+  // A dirty snoop answer already gave memory the line. A WRITE_BACK of the
+  // line that arrives after it, and before the next fill of the line, is
+  // acknowledged and its data dropped.
+  line_data_t delivered[line_t];
+  int dropped_writebacks;
+
   l2_mem_txn live[32];
   l2_mem_txn presented;
   l2_mem_txn active;
   l2_mem_txn writebacks_seen[$];
   l2_mem_txn fills_seen[$];
   longint cycle;
+  longint held_cycles;
+  longint blocked_cycles;
 
   // last sampled request, for the hold rule
   bit last_stalled;
@@ -54,6 +64,8 @@ class l2_mem_agent;
     beat_gap_percent = 0;
     interleave = 0;
     hold_fills = 0;
+    coherence_point = 0;
+    hold_writebacks = 0;
   endfunction
 
   function line_data_t read_line(line_t line);
@@ -64,6 +76,10 @@ class l2_mem_agent;
 
   function void write_line(line_t line, line_data_t data);
     image[line] = data;
+  endfunction
+
+  function void snoop_delivered(line_t line, line_data_t data);
+    delivered[line] = data;
   endfunction
 
   // memory grants E only when no other copy is left
@@ -94,6 +110,12 @@ class l2_mem_agent;
     return 1;
   endfunction
 
+  function void report_waiting();
+    if (vif.req_valid && !vif.req_ready)
+      $display("memory side: a request with op %0d id %0d addr %010h waits at the port, %0d snoops unanswered",
+               vif.req_op, vif.req_id, vif.req_addr, scoreboard.snoops_unanswered());
+  endfunction
+
   // The memory side resets with rst_n and answers nothing from before it.
   function void abort();
     foreach (live[i])
@@ -103,6 +125,7 @@ class l2_mem_agent;
     presented = null;
     active = null;
     last_stalled = 0;
+    delivered.delete();
     vif.rsp_valid <= 0;
   endfunction
 
@@ -123,9 +146,17 @@ class l2_mem_agent;
 
   // the next cycle's response beat and req_ready
   function void drive();
+    bit ready;
     if (ctrl.rst_n)
       drive_response();
-    vif.req_ready <= ($urandom_range(99) < ready_percent);
+    ready = ($urandom_range(99) < ready_percent);
+    if (coherence_point && scoreboard.snoops_unanswered() > 0)
+      ready = 0;
+    // With WRITE_BACKs held, ready follows the request at the port. A read
+    // is taken a cycle after it appears, and a WRITE_BACK stays there.
+    if (hold_writebacks)
+      ready = vif.req_valid && vif.req_op != MEM_WRITE_BACK;
+    vif.req_ready <= ready;
   endfunction
 
   local function void drive_idle_payload();
@@ -153,6 +184,12 @@ class l2_mem_agent;
         fail("the memory-side request payload changed before the transfer");
     end
     last_stalled = vif.req_valid && !vif.req_ready;
+    if (vif.req_valid && vif.req_op == MEM_WRITE_BACK)
+      scoreboard.writeback_offered(vif.req_addr[ADDR_W-1:BANK_LSB]);
+    if (last_stalled)
+      held_cycles++;
+    if (last_stalled && scoreboard.snoops_unanswered() > 0)
+      blocked_cycles++;
     last_op = vif.req_op;
     last_id = vif.req_id;
     last_addr = vif.req_addr;
@@ -211,11 +248,25 @@ class l2_mem_agent;
       fail($sformatf("%s has last on beat %0d", request.describe(), request.beats_in - 1));
     if (request.beats_in == BEATS) begin
       request.due_cycle = cycle + longint'(pick(writeback_latency_min, writeback_latency_max));
+      request.late = delivered.exists(request.line());
       scoreboard.writeback(request);
       request.received_cycle = cycle;
-      write_line(request.line(), request.data);
+      if (request.late)
+        drop_writeback(request);
+      else
+        write_line(request.line(), request.data);
       writebacks_seen.push_back(request);
     end
+  endfunction
+
+  // The snoop answer took the line out of the eviction buffer, so the
+  // WRITE_BACK must carry the same data, which memory already has.
+  local function void drop_writeback(l2_mem_txn request);
+    dropped_writebacks++;
+    if (request.data !== delivered[request.line()])
+      fail($sformatf("%s after a dirty snoop answer carries other data\n  got  %h\n  want %h",
+                     request.describe(), request.data, delivered[request.line()]));
+    $display("%s arrived after a dirty snoop answer, its data dropped", request.describe());
   endfunction
 
   local function void sample_response();
@@ -305,6 +356,7 @@ class l2_mem_agent;
       next.err = line_err.exists(next.line()) ? line_err[next.line()] : 0;
       line_err.delete(next.line());
       scoreboard.fill_presented[next.line()] = 1;
+      delivered.delete(next.line());
       next.due_cycle = cycle;
     end
     presented = next;

@@ -21,6 +21,7 @@ class l2_mem_txn;
   real done_time;
   bit started;
   bit done;
+  bit late;
 
   function line_t line();
     return addr[ADDR_W-1:BANK_LSB];

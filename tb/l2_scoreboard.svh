@@ -11,6 +11,9 @@ class l2_scoreboard;
   l2_snoop_txn open_snoops[$];
   l2_mem_txn open_fills[line_t];
   l2_mem_txn open_writebacks[line_t];
+  l2_mem_txn last_writeback[line_t];
+  real writeback_waiting[line_t];
+  real handed_over[line_t];
   int snoop_busy[line_t];
   bit fill_presented[line_t];
   int set_fills[int];
@@ -211,8 +214,12 @@ class l2_scoreboard;
         fail($sformatf("%s was acknowledged before the fill of its READ_UNIQUE", txn.describe()));
       check_owner(txn);
       txn.version.complete(now());
+      // Acknowledges and snoop answers leave a bank in classes of their
+      // own, so a snoop answered while the WRITE was open may already have
+      // taken the written line. Its state is then not known.
       if (track_state)
-        set_state(txn.line(), MESI_M, 1);
+        set_state(txn.line(), MESI_M,
+                  !(snooped_time.exists(txn.line()) && snooped_time[txn.line()] > txn.issue_time));
     end
     if (txn.err && !err_allowed(txn))
       fail($sformatf("%s carries an error bit that no fault explains", txn.describe()));
@@ -307,7 +314,8 @@ class l2_scoreboard;
     target = entry(line);
     if (open_writebacks.exists(line))
       fail($sformatf("%s was sent while an earlier write-back of its line is unacknowledged", request.describe()));
-    if (!target.allowed(request.data, now(), now(), -1)) begin
+    // a late WRITE_BACK repeats the snoop answer, which the memory side checks
+    if (!request.late && !target.allowed(request.data, now(), now(), -1)) begin
       void'(target.settled_value(now(), expected));
       fail($sformatf("%s carries stale or unknown data\n  got  %h\n  want %h",
                      request.describe(), request.data, expected));
@@ -315,12 +323,21 @@ class l2_scoreboard;
     if (track_state)
       set_state(line, MESI_I, 1);
     open_writebacks[line] = request;
+    last_writeback[line] = request;
     writeback_count++;
     touch(line);
   endfunction
 
+  // first cycle in which a WRITE_BACK of the line was at the memory port
+  function void writeback_offered(line_t line);
+    if (!writeback_waiting.exists(line))
+      writeback_waiting[line] = now();
+  endfunction
+
   function void writeback_ack(l2_mem_txn request);
     open_writebacks.delete(request.line());
+    writeback_waiting.delete(request.line());
+    handed_over.delete(request.line());
     touch(request.line());
   endfunction
 
@@ -367,6 +384,7 @@ class l2_scoreboard;
   function void snoop_complete(l2_snoop_txn snoop);
     line_t line;
     l2_line target;
+    bit buffered;
     bit hit;
     bit dirty;
     int beats;
@@ -394,9 +412,19 @@ class l2_scoreboard;
     if (snoop.err && !parity_expected)
       fail($sformatf("%s carries an error bit that no fault explains", snoop.describe()));
 
-    // a line in an eviction buffer is answered only after its acknowledge
-    if (open_writebacks.exists(line) && open_writebacks[line].request_time < snoop.issue_time)
-      fail($sformatf("%s was answered while its line waits in an eviction buffer", snoop.describe()));
+    // A snoop of a line whose WRITE_BACK was at the port before the snoop,
+    // and not yet acknowledged, is answered from the eviction buffer. Once
+    // one answer has handed the line over, later snoops miss.
+    buffered = 0;
+    if (handed_over.exists(line)) begin
+      buffered = 1;
+      if (snoop.issue_time > handed_over[line])
+        check_buffer_snoop(snoop, 1);
+    end
+    else if (writeback_waiting.exists(line) && writeback_waiting[line] < snoop.issue_time) begin
+      buffered = 1;
+      check_buffer_snoop(snoop, 0);
+    end
 
     // a fill whose first beat is in the bank is installed first
     if (open_fills.exists(line) && open_fills[line].started
@@ -410,19 +438,57 @@ class l2_scoreboard;
     end
 
     // outcome by state, where nothing else touched the line meanwhile
-    if (track_state && target.state_known && snoop_quiet(snoop, target)) begin
+    if (track_state && !buffered && target.state_known && snoop_quiet(snoop, target)) begin
       model.snoop_outcome(target.state, snoop.op, hit, dirty, beats, next);
       if (snoop.hit != hit || snoop.dirty != dirty)
         fail($sformatf("%s on a line in %s answered hit %0d dirty %0d, want hit %0d dirty %0d",
                        snoop.describe(), model.state_name(target.state), snoop.hit, snoop.dirty, hit, dirty));
     end
     if (track_state) begin
-      target.state = (snoop.invalidates() || !snoop.hit) ? MESI_I : MESI_S;
+      target.state = (buffered || snoop.invalidates() || !snoop.hit) ? MESI_I : MESI_S;
       target.state_known = snoop_busy[line] == 1 && open_on_line(line, null) == 0
                            && !open_fills.exists(line) && !open_writebacks.exists(line)
                            && set_settled(target.set_key(), now());
     end
     touch(line);
+  endfunction
+
+  local function void check_buffer_snoop(l2_snoop_txn snoop, bit after_handover);
+    l2_mem_txn evicted;
+    line_t line;
+    bit hit;
+    bit dirty;
+    int beats;
+    logic [1:0] next;
+    line = snoop.line();
+    model.buffer_snoop_outcome(snoop.op, after_handover, hit, dirty, beats, next);
+    if (snoop.hit != hit || snoop.dirty != dirty) begin
+      if (after_handover)
+        fail($sformatf("%s answered hit %0d dirty %0d after an earlier snoop took the line from its eviction buffer, want a miss until the write-back is acknowledged",
+                       snoop.describe(), snoop.hit, snoop.dirty));
+      else
+        fail($sformatf("%s of a line in an eviction buffer answered hit %0d dirty %0d, want hit %0d dirty %0d",
+                       snoop.describe(), snoop.hit, snoop.dirty, hit, dirty));
+      return;
+    end
+    if (after_handover)
+      return;
+    handed_over[line] = snoop.first_time;
+    if (!last_writeback.exists(line))
+      return;
+    evicted = last_writeback[line];
+    if (!evicted.done && evicted.beats_in == BEATS && snoop.data !== evicted.data)
+      fail($sformatf("%s of a line in an eviction buffer returned other data than %s\n  got  %h\n  want %h",
+                     snoop.describe(), evicted.describe(), snoop.data, evicted.data));
+  endfunction
+
+  // snoops presented and not yet answered, over all lines
+  function int snoops_unanswered();
+    int count;
+    count = 0;
+    foreach (snoop_busy[line])
+      count += snoop_busy[line];
+    return count;
   endfunction
 
   function void snoop_release(l2_snoop_txn snoop);
@@ -460,6 +526,9 @@ class l2_scoreboard;
     open_snoops.delete();
     open_fills.delete();
     open_writebacks.delete();
+    last_writeback.delete();
+    writeback_waiting.delete();
+    handed_over.delete();
     snoop_busy.delete();
     fill_presented.delete();
     set_fills.delete();

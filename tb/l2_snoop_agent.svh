@@ -208,8 +208,10 @@ class l2_snoop_agent;
     snoop.done_cycle = cycle;
     scoreboard.memory.other_copy[snoop.line()] = 1;
     // the home node takes dirty data into memory before anyone writes again
-    if (snoop.dirty)
+    if (snoop.dirty) begin
       scoreboard.memory.write_line(snoop.line(), snoop.data);
+      scoreboard.memory.snoop_delivered(snoop.line(), snoop.data);
+    end
     if (snoop.invalidates() && snoop.write_after)
       scoreboard.external_write(snoop.line(), snoop.new_data);
     scoreboard.snoop_release(snoop);

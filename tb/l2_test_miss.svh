@@ -1,5 +1,8 @@
-// Misses with clean and dirty victims, asleep or decaying, and fill errors
+// Misses, victims asleep or decaying, fill errors, and a memory side that waits for snoops
 class l2_test_miss extends l2_env;
+  int snooped_banks[4] = '{1, 2, 5, 6};
+  bit snooping;
+
   // fill one set with eight lines, clean (READ) or dirty (WRITE)
   task fill_set(int bank, int set, bit dirty);
     for (int tag = 1; tag <= WAYS; tag++) begin
@@ -26,6 +29,31 @@ class l2_test_miss extends l2_env;
       fail($sformatf("%s: WAKE_DEMAND grew by %0d, want at least %0d", what, demand - start_count, least));
   endtask
 
+  // Short bursts of snoops to the banks under test. Each burst is answered
+  // before the next, and the memory side takes requests only in the gaps.
+  task snoop_bursts();
+    l2_snoop_txn burst[$];
+    while (snooping) begin
+      burst.delete();
+      for (int n = 0; n < 3; n++) begin
+        int bank;
+        int tag;
+        bank = snooped_banks[$urandom_range(3)];
+        tag = $urandom_range(WAYS + 6, 1);
+        if ($urandom_range(1) == 0)
+          burst.push_back(send_snoop(2'($urandom), addr_of(bank, 37, 1 + tag % 4), 1'($urandom)));
+        else
+          burst.push_back(send_snoop(2'($urandom), addr_of(bank, 36 + 3 * (tag % 2), tag), 1'($urandom)));
+      end
+      foreach (burst[n]) begin
+        while (!burst[n].done)
+          cycles(1);
+      end
+      cycles($urandom_range(8, 2));
+    end
+  endtask
+
+
   task body();
     l2_core_txn txn;
     l2_core_txn pair[2];
@@ -34,6 +62,10 @@ class l2_test_miss extends l2_env;
     int writebacks;
     int fills;
     line_data_t data;
+    l2_core_txn misses[$];
+    bit all_done;
+    longint held_before;
+    longint blocked_before;
 
     memory.latency_min = 4;
     memory.latency_max = 20;
@@ -195,5 +227,64 @@ class l2_test_miss extends l2_env;
     if (txn.err)
       fail("a later hit to a line filled with mem_rsp_err carries rsp_err");
     configure(0, 1024, 8, 8);
+
+    // Dirty victims while the memory side is a coherence point. It holds
+    // mem_req_ready low while any snoop is unanswered, so the banks must
+    // answer snoops without waiting for their own memory requests.
+    deadline(6000, "the coherence-point phase of test=miss");
+    max_age_cycles = 3000;
+    memory.latency_min = 6;
+    memory.latency_max = 20;
+
+    // two sets of M lines a bank for dirty victims, and M lines to snoop
+    foreach (snooped_banks[b]) begin
+      for (int tag = 1; tag <= WAYS; tag++) begin
+        void'(send(tag % PORTS, OP_WRITE, addr_of(snooped_banks[b], 36, tag), random_line()));
+        void'(send((tag + 1) % PORTS, OP_WRITE, addr_of(snooped_banks[b], 39, tag), random_line()));
+      end
+      for (int tag = 1; tag <= 4; tag++)
+        void'(send(tag % PORTS, OP_WRITE, addr_of(snooped_banks[b], 37, tag), random_line()));
+    end
+    wait_quiet();
+
+    // Six misses a bank, most of them WRITEs, each with a dirty victim.
+    // The memory side holds mem_req_ready low while a snoop is unanswered.
+    held_before = memory.held_cycles;
+    blocked_before = memory.blocked_cycles;
+    memory.coherence_point = 1;
+    snooping = 1;
+    fork
+      snoop_bursts();
+    join_none
+    for (int n = 0; n < 6; n++) begin
+      foreach (snooped_banks[b])
+        misses.push_back(send((b + n) % PORTS, (n % 3 == 2) ? OP_READ : OP_WRITE,
+                              addr_of(snooped_banks[b], 36 + 3 * (n % 2), WAYS + 1 + n / 2), random_line()));
+    end
+    all_done = 0;
+    while (!all_done) begin
+      cycles(1);
+      all_done = 1;
+      foreach (misses[n])
+        all_done = all_done && misses[n].done;
+    end
+    snooping = 0;
+    wait_quiet();
+    memory.coherence_point = 0;
+    $display("mem_req_valid waited %0d cycles, %0d of them with a snoop unanswered",
+             memory.held_cycles - held_before, memory.blocked_cycles - blocked_before);
+    if (memory.blocked_cycles == blocked_before)
+      fail("bench: no memory request waited while a snoop was unanswered");
+
+    // every line read back
+    foreach (snooped_banks[b]) begin
+      for (int tag = 1; tag <= WAYS + 3; tag++) begin
+        void'(send(tag % PORTS, OP_READ, addr_of(snooped_banks[b], 36, tag)));
+        void'(send((tag + 1) % PORTS, OP_READ, addr_of(snooped_banks[b], 39, tag)));
+      end
+      for (int tag = 1; tag <= 4; tag++)
+        void'(send(tag % PORTS, OP_READ, addr_of(snooped_banks[b], 37, tag)));
+    end
+    wait_quiet();
   endtask
 endclass

@@ -87,8 +87,9 @@ class l2_test_snoop extends l2_env;
   endtask
 
   // A snoop sent in the cycle after the last beat of a write-back of its
-  // line waits in the bank for the acknowledge, which the memory side sends
-  // without waiting for the snoop, and then misses.
+  // line is answered from the eviction buffer, hit and dirty, unless the
+  // acknowledge reached the bank first. A READ that follows fetches the
+  // written-back line.
   task snoop_on_write_back(int bank, int set, int ack_latency);
     l2_core_txn read_txn;
     l2_core_txn txn;
@@ -112,9 +113,12 @@ class l2_test_snoop extends l2_env;
     memory.writeback_latency_max = 4;
     if (snoop_txn.present_cycle != request.received_cycle)
       fail($sformatf("bench: %s was not sent in the cycle after %s", snoop_txn.describe(), request.describe()));
-    if (snoop_txn.hit || !request.done || request.done_time >= snoop_txn.first_time)
-      fail($sformatf("%s of a line being written back answered hit %0d, before or without the acknowledge",
-                     snoop_txn.describe(), snoop_txn.hit));
+    if (snoop_txn.hit && (!snoop_txn.dirty || snoop_txn.data !== request.data))
+      fail($sformatf("%s of a line being written back answered hit %0d dirty %0d without the buffer's line",
+                     snoop_txn.describe(), snoop_txn.hit, snoop_txn.dirty));
+    if (ack_latency > 10 && request.done && request.done_time <= snoop_txn.first_time)
+      fail($sformatf("%s of a line being written back waited %0d cycles for the acknowledge",
+                     snoop_txn.describe(), ack_latency));
     read(1, request.addr, txn);
     if (!txn.fetch_seen || txn.read_data !== request.data)
       fail($sformatf("%s after the write-back did not fetch the written-back data", txn.describe()));
@@ -149,6 +153,234 @@ class l2_test_snoop extends l2_env;
     expect_read(2, addr, written, "line written beside a snoop", txn);
   endtask
 
+  // eight M lines fill the set
+  task dirty_set(int bank, int set);
+    for (int tag = 1; tag <= WAYS; tag++)
+      void'(send(tag % PORTS, OP_WRITE, addr_of(bank, set, tag), random_line()));
+    wait_quiet();
+  endtask
+
+  // The answer from the buffer must be hit and dirty with the line, and a
+  // READ after the acknowledge must fetch what the other agent wrote after
+  // the snoop, not the line of the late WRITE_BACK.
+  task check_answer(l2_snoop_txn snoop_txn, line_data_t line_value, string what);
+    l2_core_txn txn;
+    if (!snoop_txn.hit || !snoop_txn.dirty)
+      fail($sformatf("%s: %s answered hit %0d dirty %0d, want hit 1 dirty 1 with the line", what,
+                     snoop_txn.describe(), snoop_txn.hit, snoop_txn.dirty));
+    else if (snoop_txn.data !== line_value)
+      fail($sformatf("%s: %s returned other data than the evicted line", what, snoop_txn.describe()));
+    wait_quiet();
+    expect_read(1, snoop_txn.addr, coherent(snoop_txn.addr), $sformatf("%s, READ after the write-back", what), txn);
+    if (!txn.fetch_seen)
+      fail($sformatf("%s: %s hit a line that had left the cache", what, txn.describe()));
+  endtask
+
+  // A dirty victim whose WRITE_BACK waits at the port, because the memory
+  // side takes reads but leaves the WRITE_BACK there. The snoop must be
+  // answered from the eviction buffer while it waits. The WRITE_BACK then
+  // arrives after the answer, and its data must not reach memory.
+  task held_write_back(int bank, int set, logic [1:0] op);
+    l2_core_txn miss;
+    l2_snoop_txn snoop_txn;
+    logic [39:0] victim;
+    line_data_t line_value;
+    int dropped;
+    int waited;
+    string what;
+    dirty_set(bank, set);
+    dropped = memory.dropped_writebacks;
+    memory.hold_writebacks = 1;
+    miss = send(2, OP_READ, addr_of(bank, set, WAYS + 1));
+    waited = 0;
+    while (!(memory.vif.req_valid && memory.vif.req_op == MEM_WRITE_BACK) && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 500) begin
+      fail($sformatf("bench: the miss of %s sent no WRITE_BACK", miss.describe()));
+      memory.hold_writebacks = 0;
+      return;
+    end
+    victim = memory.vif.req_addr;
+    what = $sformatf("%s of %010h while its WRITE_BACK waits at the port", op == SNP_SHARED ? "SNP_SHARED" : "SNP_INVALID",
+                     victim);
+    cycles(10);
+    line_value = coherent(victim);
+    snoop_txn = send_snoop(op, victim, op != SNP_SHARED);
+    waited = 0;
+    while (!snoop_txn.done && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (!snoop_txn.done)
+      fail($sformatf("%s: %s waited %0d cycles for the write-back", what, snoop_txn.describe(), waited));
+    else if (op == SNP_SHARED)
+      scoreboard.external_write(line_of(victim), random_line());
+    memory.hold_writebacks = 0;
+    while (!snoop_txn.done)
+      cycles(1);
+    wait_done(miss);
+    check_answer(snoop_txn, line_value, what);
+    if (snoop_txn.dirty && memory.dropped_writebacks != dropped + 1)
+      fail($sformatf("%s: the WRITE_BACK after the dirty answer was not dropped", what));
+  endtask
+
+  // A dirty victim whose WRITE_BACK has been taken, with the acknowledge
+  // held back. The snoop must not wait for the acknowledge.
+  task slow_acknowledge(int bank, int set, logic [1:0] op);
+    l2_core_txn miss;
+    l2_snoop_txn snoop_txn;
+    l2_mem_txn request;
+    int seen;
+    string what;
+    dirty_set(bank, set);
+    memory.writeback_latency_min = 400;
+    memory.writeback_latency_max = 400;
+    seen = memory.writebacks_seen.size();
+    miss = send(2, OP_READ, addr_of(bank, set, WAYS + 1));
+    while (memory.writebacks_seen.size() == seen)
+      cycles(1);
+    request = memory.writebacks_seen[$];
+    what = $sformatf("%s of %010h while the acknowledge of its WRITE_BACK is held",
+                     op == SNP_SHARED ? "SNP_SHARED" : "SNP_INVALID", request.addr);
+    cycles(4);
+    snoop_txn = send_snoop(op, request.addr, op != SNP_SHARED);
+    while (!snoop_txn.done)
+      cycles(1);
+    if (request.done)
+      fail($sformatf("%s: %s waited for the acknowledge", what, snoop_txn.describe()));
+    else if (op == SNP_SHARED)
+      scoreboard.external_write(request.line(), random_line());
+    memory.writeback_latency_min = 4;
+    memory.writeback_latency_max = 4;
+    wait_done(miss);
+    check_answer(snoop_txn, request.data, what);
+  endtask
+
+  // A snoop of a line whose READ_SHARED is out with no fill beat yet is
+  // answered from the tags, a miss. The fill is ordered after the snoop
+  // and installs, so a second READ hits.
+  task snoop_before_fill(logic [39:0] addr, logic [1:0] op);
+    l2_core_txn first;
+    l2_core_txn txn;
+    l2_snoop_txn snoop_txn;
+    int fills;
+    memory.line_latency[line_of(addr)] = 80;
+    first = send(1, OP_READ, addr);
+    while (!first.fetch_seen)
+      cycles(1);
+    cycles(10);
+    snoop(op, addr, op != SNP_SHARED, snoop_txn);
+    if (snoop_txn.hit)
+      fail($sformatf("%s of a line whose fill had no beat yet answered hit", snoop_txn.describe()));
+    wait_done(first);
+    memory.line_latency.delete(line_of(addr));
+    fills = fills_of(line_of(addr));
+    expect_read(2, addr, first.read_data, "READ after a fill ordered behind a snoop", txn);
+    if (fills_of(line_of(addr)) != fills)
+      fail($sformatf("%s fetched again: the fill ordered behind %s was not installed", txn.describe(),
+                     snoop_txn.describe()));
+  endtask
+
+  // A snoop sent after the first beat of a fill, whose beats come with gaps,
+  // waits for the install and answers from the new state: SNP_SHARED after
+  // a READ filled in E answers clean and leaves S, SNP_INVALID after a
+  // WRITE's READ_UNIQUE takes the written line.
+  task snoop_during_fill(logic [39:0] addr, bit by_write);
+    l2_core_txn first;
+    l2_core_txn txn;
+    l2_snoop_txn snoop_txn;
+    l2_mem_txn fill;
+    line_data_t written;
+    written = random_line();
+    memory.line_beat_gap[line_of(addr)] = 12;
+    memory.line_excl[line_of(addr)] = 1;
+    first = send(0, by_write ? OP_WRITE : OP_READ, addr, written);
+    while (!(scoreboard.open_fills.exists(line_of(addr)) && scoreboard.open_fills[line_of(addr)].started))
+      cycles(1);
+    fill = scoreboard.open_fills[line_of(addr)];
+    snoop(by_write ? SNP_INVALID : SNP_SHARED, addr, 0, snoop_txn);
+    wait_done(first);
+    memory.line_beat_gap.delete(line_of(addr));
+    memory.line_excl.delete(line_of(addr));
+    if (!fill.done || fill.done_time >= snoop_txn.first_time)
+      fail($sformatf("%s behind the first beat of %s was answered before the fill ended", snoop_txn.describe(),
+                     fill.describe()));
+    if (!snoop_txn.hit || snoop_txn.dirty != by_write || (by_write && snoop_txn.data !== written))
+      fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d, want hit 1 dirty %0d",
+                     snoop_txn.describe(), fill.describe(), snoop_txn.hit, snoop_txn.dirty, by_write));
+    if (by_write) begin
+      read(2, addr, txn);
+      if (!txn.fetch_seen)
+        fail($sformatf("%s hit a line that the snoop had invalidated", txn.describe()));
+    end
+    else begin
+      write(2, addr, random_line(), txn);
+      if (!txn.fetch_seen)
+        fail($sformatf("%s to a line left in S by the snoop sent no READ_UNIQUE", txn.describe()));
+    end
+  endtask
+
+  // Two snoops of a victim whose WRITE_BACK waits at the port. The first
+  // takes the line from the eviction buffer. The second comes while the
+  // WRITE_BACK still waits and must miss, because the line was handed over.
+  task second_buffer_snoop(int bank, int set, logic [1:0] first_op, logic [1:0] second_op);
+    l2_core_txn miss;
+    l2_snoop_txn first;
+    l2_snoop_txn second;
+    logic [39:0] victim;
+    line_data_t line_value;
+    int dropped;
+    bit still_held;
+    string what;
+    dirty_set(bank, set);
+    dropped = memory.dropped_writebacks;
+    memory.hold_writebacks = 1;
+    miss = send(2, OP_READ, addr_of(bank, set, WAYS + 1));
+    for (int n = 0; n < 500 && !(memory.vif.req_valid && memory.vif.req_op == MEM_WRITE_BACK); n++)
+      cycles(1);
+    if (!(memory.vif.req_valid && memory.vif.req_op == MEM_WRITE_BACK)) begin
+      fail($sformatf("bench: the miss of %s sent no WRITE_BACK", miss.describe()));
+      memory.hold_writebacks = 0;
+      return;
+    end
+    victim = memory.vif.req_addr;
+    what = $sformatf("two snoops of %010h while its WRITE_BACK waits at the port", victim);
+    cycles(10);
+    line_value = coherent(victim);
+
+    first = send_snoop(first_op, victim, first_op != SNP_SHARED);
+    for (int n = 0; n < 300 && !first.done; n++)
+      cycles(1);
+    if (!first.done) begin
+      fail($sformatf("%s: %s waited 300 cycles for the write-back", what, first.describe()));
+      memory.hold_writebacks = 0;
+      while (!first.done)
+        cycles(1);
+      wait_done(miss);
+      check_answer(first, line_value, what);
+      return;
+    end
+
+    second = send_snoop(second_op, victim, 0);
+    for (int n = 0; n < 300 && !second.done; n++)
+      cycles(1);
+    still_held = memory.vif.req_valid && memory.vif.req_op == MEM_WRITE_BACK && memory.vif.req_addr == victim;
+    memory.hold_writebacks = 0;
+    while (!second.done)
+      cycles(1);
+    wait_done(miss);
+    if (!still_held)
+      fail($sformatf("bench: %s: the WRITE_BACK left before %s was answered", what, second.describe()));
+    if (second.hit || second.dirty)
+      fail($sformatf("%s: %s answered hit %0d dirty %0d after %s took the line from the eviction buffer, want a miss",
+                     what, second.describe(), second.hit, second.dirty, first.describe()));
+    check_answer(first, line_value, what);
+    if (first.dirty && memory.dropped_writebacks != dropped + 1)
+      fail($sformatf("%s: the WRITE_BACK after the dirty answer was not dropped", what));
+  endtask
+
   task body();
     l2_core_txn txn;
     l2_core_txn first;
@@ -162,6 +394,7 @@ class l2_test_snoop extends l2_env;
     int seen;
     int index;
 
+    deadline(19000, "test=snoop");
     memory.latency_min = 4;
     memory.latency_max = 16;
 
@@ -273,7 +506,8 @@ class l2_test_snoop extends l2_env;
     if (first.read_data !== snoop_txn.new_data)
       fail("the fill ordered behind a snoop did not carry the other agent's data");
 
-    // a snoop and a READ of a line in an eviction buffer wait for the acknowledge
+    // a snoop of a line in an eviction buffer is answered from it, and a READ
+    // of the line waits for the acknowledge
     for (int tag = 1; tag <= WAYS; tag++)
       make_state(addr_of(1, 56, tag), MESI_M);
     memory.writeback_latency_min = 60;
@@ -288,12 +522,35 @@ class l2_test_snoop extends l2_env;
     second = send(3, OP_READ, request.addr);
     wait_done(second);
     wait_quiet();
-    if (snoop_txn.hit || request.done_time > snoop_txn.first_time)
-      fail("a snoop of a line in an eviction buffer did not wait for the acknowledge and miss");
+    if (!snoop_txn.hit || !snoop_txn.dirty || snoop_txn.data !== written)
+      fail($sformatf("%s of a line in an eviction buffer answered hit %0d dirty %0d, want the buffer's line",
+                     snoop_txn.describe(), snoop_txn.hit, snoop_txn.dirty));
+    if (request.done_time <= snoop_txn.first_time)
+      fail($sformatf("%s of a line in an eviction buffer waited for the acknowledge", snoop_txn.describe()));
     if (request.done_time > second.first_time || second.read_data !== written)
       fail("a READ of a line in an eviction buffer did not wait for the acknowledge");
     memory.writeback_latency_min = 4;
     memory.writeback_latency_max = 4;
+
+    // victims whose WRITE_BACK waits at the port or whose acknowledge is held
+    memory.latency_min = 6;
+    memory.latency_max = 12;
+    held_write_back(1, 20, SNP_INVALID);
+    held_write_back(2, 21, SNP_SHARED);
+    slow_acknowledge(3, 22, SNP_INVALID);
+    slow_acknowledge(4, 23, SNP_SHARED);
+    second_buffer_snoop(5, 26, SNP_SHARED, SNP_INVALID);
+    second_buffer_snoop(6, 26, SNP_INVALID, SNP_SHARED);
+    $display("%0d WRITE_BACKs arrived after a dirty snoop answer and were dropped", memory.dropped_writebacks);
+
+    // snoops before a fill's first beat and between its beats
+    snoop_before_fill(addr_of(5, 24, 1), SNP_INVALID);
+    snoop_before_fill(addr_of(6, 24, 1), SNP_SHARED);
+    snoop_during_fill(addr_of(7, 25, 1), 0);
+    snoop_during_fill(addr_of(0, 25, 1), 1);
+    wait_quiet();
+    memory.latency_min = 4;
+    memory.latency_max = 16;
 
     // snoops and fills at the tightest timing the memory side allows
     snoop_after_fill_beat(addr_of(0, 57, 1), 0);

@@ -1,18 +1,68 @@
-// Sustained READ hits from all four ports, one bank each
+// Sustained READ hits, then WRITE hits, from all four ports, one bank each
 class l2_test_workload extends l2_env;
   logic [39:0] lines[PORTS][$];
   bit streaming;
 
-  task stream(int port);
+  task stream(int port, logic [1:0] op);
     int next;
     next = 0;
     while (streaming) begin
       if (core[port].pending.size() < 2 && open_on_port(port) < 12) begin
-        void'(send(port, OP_READ, lines[port][next]));
+        void'(send(port, op, lines[port][next], (op == OP_WRITE) ? random_line() : '0));
         next = (next + 1) % lines[port].size();
       end
       @(posedge ctrl.clk);
     end
+  endtask
+
+  // Four ports stream WRITE hits to lines in M, each port to its own bank.
+  // A WRITE carries four request beats and gets one acknowledge, so the
+  // rate is counted in request beats, against the same bound of one beat
+  // per port per cycle.
+  task write_stream();
+    longint first_beats[PORTS];
+    longint first_stalls[PORTS];
+    longint first_cycle;
+    longint window;
+    real total;
+
+    foreach (lines[p]) begin
+      for (int n = 0; n < lines[p].size(); n++)
+        void'(send(p, OP_WRITE, lines[p][n], random_line()));
+    end
+    wait_quiet();
+    cycles(20);
+
+    streaming = 1;
+    foreach (core[p]) begin
+      automatic int port = p;
+      fork
+        stream(port, OP_WRITE);
+      join_none
+    end
+    cycles(200);
+    #(period * 0.2);
+    foreach (core[p]) begin
+      first_beats[p] = core[p].beats_sent;
+      first_stalls[p] = core[p].req_stalls;
+    end
+    first_cycle = core[0].cycle;
+    cycles(2000);
+    #(period * 0.2);
+    window = core[0].cycle - first_cycle;
+    total = 0.0;
+    foreach (core[p]) begin
+      longint beats;
+      beats = core[p].beats_sent - first_beats[p];
+      total += beats;
+      $display("port %0d: %0d WRITE data beats in %0d cycles, %0d cycles with req_ready low", p, beats, window,
+               core[p].req_stalls - first_stalls[p]);
+      if (beats < window)
+        fail($sformatf("port %0d carried %0d WRITE hit beats in %0d cycles, below one a cycle", p, beats, window));
+    end
+    streaming = 0;
+    $display("FIGURE write_beats_per_port_cycle %0.2f", total / (PORTS * window));
+    wait_quiet();
   endtask
 
   task body();
@@ -44,7 +94,7 @@ class l2_test_workload extends l2_env;
     foreach (core[p]) begin
       automatic int port = p;
       fork
-        stream(port);
+        stream(port, OP_READ);
       join_none
     end
     cycles(200);
@@ -72,6 +122,8 @@ class l2_test_workload extends l2_env;
     $display("FIGURE steady_start_ns %0.1f", start_ns);
     $display("FIGURE steady_end_ns %0.1f", end_ns);
     wait_quiet();
+
+    write_stream();
     $display("FIGURE cycles %0d", core[0].cycle);
   endtask
 endclass
