@@ -558,6 +558,10 @@ Where requests meet
    * - Two READ misses to one line in successive cycles
      - One fill. The second READ finds the first's fill buffer and waits in
        the hold queue for the install.
+   * - A WRITE hit, then a snoop of its line, in one bank
+     - The snoop answer carries the written data. The WRITE's acknowledge
+       and the snoop answer leave the bank in classes of their own, so the
+       acknowledge may reach its port after the snoop answer.
    * - Memory requests held back by ``mem_req_ready`` while a snoop of the
        same bank is outstanding
      - The snoop is answered. Memory requests and snoop responses have

@@ -403,11 +403,13 @@ bank at the top) carry one beat a cycle, where a single slot would carry one
 beat in five. The core buffer also lets a port's response crossbar switch
 banks at a line boundary without a bubble, because the next bank's beats are
 already waiting. Memory requests and snoop responses are not part of the hit
-rate, and two slots carry two beats in five cycles, so a WRITE_BACK leaves in
-about ten cycles and a dirty snoop answer in about eight.
+rate, and two slots carry two beats in five cycles. With no other traffic a
+WRITE_BACK spans eleven cycles on the link and seven at the memory port, and a
+dirty snoop answer six at the snoop port.
 
 Memory requests and status answers are sent from registers and take the link
-in cycles that the data stage leaves free. While one is waiting and its class
+in cycles that the data stage leaves free. A status answer shares the core
+class's credits with the data stage, so it waits until the data stage is idle. While one is waiting and its class
 has a credit, it claims the link, which stops T1 from starting a new job. A
 claim without a credit would let a held ``mem_req_ready`` stop the bank's
 pipeline, so it is dropped until the credit returns. Snoop answers and core
