@@ -642,13 +642,13 @@ stay in the band. M8 and M9 carry only the top's supply mesh.
 Wires against tracks
 ~~~~~~~~~~~~~~~~~~~~
 
-A bank link has 300 wires that belong to it alone.
+A bank link has 344 wires that belong to it alone.
 
 ======================================  =====
 Group                                   Wires
 ======================================  =====
-Inbound beat and credit (``in_*``)      138
-Outbound beat and credit (``out_*``)    142
+Inbound beat, header and credit         180
+Outbound beat and credits               144
 Wake request, class and grant           3
 ``init_done``                           1
 Scan in and out, eight chains           16
@@ -656,10 +656,12 @@ Scan in and out, eight chains           16
 
 The configuration bus, ``rst_n`` and ``scan_en`` (30 wires) run once along the
 band. Six links pass east of the hub, so the band's cross-section at the hub's
-east edge carries about 1,830 wires. The 80 um band has 1,666 M4 tracks (48 nm
-pitch) and 1,250 M6 tracks (64 nm), 2,916 in all, so the links take 63% of
+east edge carries about 2,100 wires. The 80 um band has 1,666 M4 tracks (48 nm
+pitch) and 1,250 M6 tracks (64 nm), 2,916 in all, so the links take 72% of
 them and M2 is left for local wiring. A 12 um channel holds only about 750
 horizontal tracks on M2, M4 and M6, which is why no link runs in a channel.
+Before the header wires were added (design review R15) a link had 300 wires
+and took 63% of the tracks.
 
 The global route of run 111 has no overflow. The table gives its routed
 length over the track length at each place.
@@ -923,18 +925,20 @@ match. Nothing was padded or cut.
 ===================  ========  ===============================================
 Item                 Planned   Measured at synthesis
 ===================  ========  ===============================================
-Bank                 23,000    23,158 cells, 5,756 registers (run 050)
-Top, own logic       30,000    29,930 cells, 10,841 registers (run 103)
-8 banks and the top  214,000   215,194 cells
+Bank                 24,300    24,265 cells, 6,328 registers (run 011)
+Top, own logic       37,000    36,954 cells, 15,361 registers (run 124)
+8 banks and the top  231,400   231,074 cells
 ===================  ========  ===============================================
 
 ``HOLD_DEPTH`` moves the bank's size most. At depths 3 and 4 trial synthesis
 gave 25,065 and 27,322 cells with 6,323 and 6,892 registers (run 050), about
 570 registers and 2,100 cells an entry, so the default is 2, the depth nearest
-the first estimate.
+the first estimate. The third core entry added about 570 registers a bank.
 
-The top came out at about twice its first estimate. The response buffers take
-about 9,600 cells (8 banks x 5 beats x about 141 bits), the core ingress skid
-buffers about 5,200, the crossbars about 7,800, and the output skid buffers on
-the core, memory and snoop outputs about 6,500. The top's locked ceiling is
-also 30,000 cells, so it has about 70 cells of room at synthesis.
+The top came out at about two and a half times its first estimate. The
+response buffers take about 9,600 cells (8 banks x 5 beats x about 141 bits),
+the memory and snoop buffers of the outbound classes about 4,300 more
+registers, the core ingress skid buffers about 5,200 cells, the crossbars about
+7,800, and the output skid buffers on the core, memory and snoop outputs about
+6,500. The sign-off size check allows one and a half times the locked 30,000
+cells at synthesis (45,000), and the top takes 36,946 of them.
