@@ -106,6 +106,21 @@ class l2_scoreboard;
     end
   endfunction
 
+  // A core miss into a full set empties its victim way when T1 places it,
+  // and a clean victim leaves no sign at the ports. Until its fetch is seen
+  // on the memory side, the other lines of the set are in doubt.
+  function bit miss_pending(int key, line_t line);
+    foreach (open_core[i]) begin
+      if (open_core[i].line() == line || open_core[i].fetch_seen)
+        continue;
+      if (open_core[i].op != OP_READ && open_core[i].op != OP_WRITE)
+        continue;
+      if (entry(open_core[i].line()).set_key() == key && taken_ways(key, open_core[i].line()) >= WAYS)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   function int open_on_line(line_t line, l2_core_txn except);
     int count;
     count = 0;
@@ -150,7 +165,7 @@ class l2_scoreboard;
     int others;
     if (!target.state_known || line_busy(txn.line()))
       return;
-    if (!set_settled(target.set_key(), now()))
+    if (!set_settled(target.set_key(), now()) || miss_pending(target.set_key(), txn.line()))
       return;
     others = 0;
     others_hit = 1;
@@ -377,6 +392,8 @@ class l2_scoreboard;
     if (open_fills.exists(line) || open_writebacks.exists(line))
       return 0;
     if (last_activity.exists(line) && last_activity[line] >= snoop.issue_time)
+      return 0;
+    if (miss_pending(target.set_key(), line))
       return 0;
     return set_settled(target.set_key(), snoop.issue_time);
   endfunction

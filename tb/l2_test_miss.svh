@@ -53,6 +53,78 @@ class l2_test_miss extends l2_env;
     end
   endtask
 
+  // Tree pseudo-LRU over eight ways. A touch points every node on the way's
+  // path at the other half, and the victim walk follows the nodes.
+  function int tree_victim(int touches[$]);
+    bit tree[7];
+    int node;
+    int way;
+    foreach (touches[i]) begin
+      node = 0;
+      for (int level = 2; level >= 0; level--) begin
+        tree[node] = !touches[i][level];
+        node = 2 * node + 1 + touches[i][level];
+      end
+    end
+    node = 0;
+    way = 0;
+    for (int level = 0; level < 3; level++) begin
+      way = 2 * way + tree[node];
+      node = 2 * node + 1 + tree[node];
+    end
+    return way;
+  endfunction
+
+  function int writebacks_of_set(int bank, int set, int from, output logic [39:0] last_addr);
+    int count;
+    count = 0;
+    last_addr = '0;
+    for (int i = from; i < memory.writebacks_seen.size(); i++) begin
+      if (memory.writebacks_seen[i].addr[SET_LSB +: SET_W] == set
+          && memory.writebacks_seen[i].addr[BANK_LSB +: BANK_W] == bank) begin
+        count++;
+        last_addr = memory.writebacks_seen[i].addr;
+      end
+    end
+    return count;
+  endfunction
+
+  // Eight WRITE misses fill an empty set in way order, READ hits then touch
+  // the ways in the order victim ^ 0 to victim ^ 7, and a ninth line must
+  // evict the chosen way's line with a WRITE_BACK. In that order each node's
+  // last touch is on the side away from the victim, so every node of the
+  // tree is checked in both directions over the eight victims.
+  task victim_order(int bank, int set, int victim, int port);
+    l2_core_txn txn;
+    int touches[$];
+    int seen;
+    int found;
+    logic [39:0] evicted;
+    seen = memory.writebacks_seen.size();
+    for (int way = 0; way < WAYS; way++) begin
+      write(port, addr_of(bank, set, way + 1), random_line(), txn);
+      touches.push_back(way);
+    end
+    for (int step = 0; step < WAYS; step++) begin
+      read(port, addr_of(bank, set, (victim ^ step) + 1), txn);
+      if (txn.fetch_seen)
+        fail($sformatf("%s missed in a full set", txn.describe()));
+      touches.push_back(victim ^ step);
+    end
+    if (tree_victim(touches) != victim)
+      fail($sformatf("bench: the touch order of set %0d leads the tree to way %0d, not %0d", set,
+                     tree_victim(touches), victim));
+    read(port, addr_of(bank, set, WAYS + 1), txn);
+    for (int n = 0; n < 300 && writebacks_of_set(bank, set, seen, evicted) == 0; n++)
+      cycles(1);
+    cycles(40);
+    found = writebacks_of_set(bank, set, seen, evicted);
+    if (found != 1)
+      fail($sformatf("%s to a full set of M lines gave %0d WRITE_BACKs", txn.describe(), found));
+    else if (evicted != addr_of(bank, set, victim + 1))
+      fail($sformatf("%s evicted %010h, want the line of way %0d, %010h", txn.describe(), evicted, victim,
+                     addr_of(bank, set, victim + 1)));
+  endtask
 
   task body();
     l2_core_txn txn;
@@ -145,6 +217,24 @@ class l2_test_miss extends l2_env;
     core[0].push(pair[1]);
     wait_done(pair[0]);
     wait_done(pair[1]);
+
+    // victims chosen by the pseudo-LRU tree, one set for each way
+    begin
+      int finished;
+      finished = 0;
+      for (int way = 0; way < WAYS; way++) begin
+        fork
+          automatic int victim = way;
+          begin
+            victim_order(0, 56 + victim, victim, victim % PORTS);
+            finished++;
+          end
+        join_none
+      end
+      while (finished < WAYS)
+        cycles(1);
+      wait_quiet();
+    end
 
     // R1: a clean victim in a sleeping subarray
     configure(1, 4, 2, 8);

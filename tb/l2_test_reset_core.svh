@@ -159,6 +159,29 @@ class l2_test_reset_core extends l2_env;
     if (txn.latency() != awake_latency + 3 + 8 + 1)
       fail($sformatf("a transfer held by a stopped pclk did not enable sleep once pclk ran (latency %0d, awake %0d)",
                      txn.latency(), awake_latency));
+
+    // rst_n while bank 0 has one subarray waking and the others asleep
+    read(0, addr_of(0, 9, 1), txn);
+    wait_asleep(0, 8'hff);
+    configure(0, 2, 1, 63);
+    bank_status(0, status);
+    if (status[7:0] != 8'hff)
+      fail($sformatf("clearing SLEEP_EN woke bank 0 subarrays without an access (status %08h)", status));
+    txn = send(0, OP_READ, addr_of(0, 9, 1));
+    cycles(30);
+    assert_core_reset();
+    cycles(20);
+    release_core_reset();
+    bank_status(0, status);
+    if (status != 0)
+      fail($sformatf("bank 0 reads BANK_STATUS %08h after rst_n, want every subarray awake", status));
+    read(1, addr_of(0, 9, 1), txn);
+    read(1, addr_of(0, 9, 1), txn);
+    if (txn.fetch_seen || txn.latency() != awake_latency)
+      fail($sformatf("%s after rst_n took %0d cycles, want an awake hit in %0d", txn.describe(), txn.latency(),
+                     awake_latency));
+    apb_expect(REG_WAKE_DEMAND, 0, "WAKE_DEMAND after rst_n with subarrays asleep");
+    apb_expect(REG_WAKE_HINT, 0, "WAKE_HINT after rst_n with subarrays asleep");
     configure(0, 1024, 8, 8);
   endtask
 endclass

@@ -381,6 +381,107 @@ class l2_test_snoop extends l2_env;
       fail($sformatf("%s: the WRITE_BACK after the dirty answer was not dropped", what));
   endtask
 
+  // Two dirty victims of one bank, so both eviction buffers hold a line,
+  // with both acknowledges held back. A snoop of each line is answered from
+  // its buffer, and a READ of each waits for its own acknowledge.
+  task both_eviction_buffers(int bank, int first_set, int second_set);
+    l2_core_txn misses[2];
+    l2_core_txn reads[2];
+    l2_snoop_txn snoops[2];
+    l2_mem_txn requests[2];
+    int seen;
+    int waited;
+    string what;
+    dirty_set(bank, first_set);
+    dirty_set(bank, second_set);
+    memory.writeback_latency_min = 400;
+    memory.writeback_latency_max = 400;
+    seen = memory.writebacks_seen.size();
+    misses[0] = send(2, OP_READ, addr_of(bank, first_set, WAYS + 1));
+    misses[1] = send(0, OP_READ, addr_of(bank, second_set, WAYS + 1));
+    waited = 0;
+    while (memory.writebacks_seen.size() < seen + 2 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    memory.writeback_latency_min = 4;
+    memory.writeback_latency_max = 4;
+    if (memory.writebacks_seen.size() != seen + 2) begin
+      fail($sformatf("bench: two misses with dirty victims in bank %0d gave %0d WRITE_BACKs", bank,
+                     memory.writebacks_seen.size() - seen));
+      wait_quiet();
+      return;
+    end
+    requests[0] = memory.writebacks_seen[seen];
+    requests[1] = memory.writebacks_seen[seen + 1];
+    if (requests[0].id[1:0] == requests[1].id[1:0])
+      fail($sformatf("%s and %s are outstanding in one eviction buffer", requests[0].describe(),
+                     requests[1].describe()));
+
+    foreach (requests[n]) begin
+      snoops[n] = send_snoop(SNP_SHARED, requests[n].addr);
+      reads[n] = send(1 + 2 * n, OP_READ, requests[n].addr);
+    end
+    foreach (requests[n]) begin
+      wait_done(reads[n]);
+      while (!snoops[n].done)
+        cycles(1);
+    end
+    wait_done(misses[0]);
+    wait_done(misses[1]);
+
+    foreach (requests[n]) begin
+      what = $sformatf("%s, held in eviction buffer %0d beside another", requests[n].describe(),
+                       requests[n].id[1:0] - FILL_BUFFERS);
+      if (!snoops[n].hit || !snoops[n].dirty || snoops[n].data !== requests[n].data)
+        fail($sformatf("%s: %s answered hit %0d dirty %0d, want the buffer's line", what, snoops[n].describe(),
+                       snoops[n].hit, snoops[n].dirty));
+      if (requests[n].done_time <= snoops[n].first_time)
+        fail($sformatf("%s: %s waited for the acknowledge", what, snoops[n].describe()));
+      if (requests[n].done_time > reads[n].first_time)
+        fail($sformatf("%s: %s was answered before the acknowledge", what, reads[n].describe()));
+      if (!reads[n].fetch_seen || reads[n].read_data !== requests[n].data)
+        fail($sformatf("%s: %s did not fetch the written-back line", what, reads[n].describe()));
+    end
+  endtask
+
+  // A snoop that waits for a slow fill of its line waits in its input
+  // entry, so a READ hit of another line of the bank goes ahead of it and
+  // keeps close to the awake hit latency.
+  task parked_snoop_beside_hit(logic [39:0] fill_addr, logic [39:0] hit_addr);
+    l2_core_txn miss;
+    l2_core_txn hit;
+    l2_snoop_txn snoop_txn;
+    l2_mem_txn fill;
+    preload(1, hit_addr, 1);
+    memory.line_beat_gap[line_of(fill_addr)] = 40;
+    memory.line_excl[line_of(fill_addr)] = 1;
+    miss = send(0, OP_READ, fill_addr);
+    while (!(scoreboard.open_fills.exists(line_of(fill_addr)) && scoreboard.open_fills[line_of(fill_addr)].started))
+      cycles(1);
+    fill = scoreboard.open_fills[line_of(fill_addr)];
+    snoop_txn = send_snoop(SNP_SHARED, fill_addr);
+    while (!snoop_txn.issued)
+      cycles(1);
+    cycles(8);
+    hit = send(1, OP_READ, hit_addr);
+    wait_done(hit);
+    wait_done(miss);
+    while (!snoop_txn.done)
+      cycles(1);
+    memory.line_beat_gap.delete(line_of(fill_addr));
+    memory.line_excl.delete(line_of(fill_addr));
+    $display("%s took %0d cycles beside a parked snoop", hit.describe(), hit.latency());
+    if (fill.done_time <= hit.issue_time)
+      fail($sformatf("bench: %s ended before %s was sent", fill.describe(), hit.describe()));
+    if (hit.fetch_seen || hit.latency() > 12)
+      fail($sformatf("%s took %0d cycles beside %s waiting for a fill, want a hit in at most 12",
+                     hit.describe(), hit.latency(), snoop_txn.describe()));
+    if (!snoop_txn.hit || snoop_txn.dirty || fill.done_time >= snoop_txn.first_time)
+      fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d, want a clean hit after the install",
+                     snoop_txn.describe(), fill.describe(), snoop_txn.hit, snoop_txn.dirty));
+  endtask
+
   task body();
     l2_core_txn txn;
     l2_core_txn first;
@@ -493,6 +594,7 @@ class l2_test_snoop extends l2_env;
     if (!request.done || request.done_time >= snoop_txn.first_time)
       fail("the snoop behind a fill's first beat was answered before the fill ended");
     wait_done(first);
+    parked_snoop_beside_hit(addr_of(0, 61, 1), addr_of(0, 60, 2));
 
     // a snoop while the fill has no beat yet answers from the tags
     memory.line_latency[line_of(addr_of(2, 55, 1))] = 80;
@@ -531,6 +633,7 @@ class l2_test_snoop extends l2_env;
       fail("a READ of a line in an eviction buffer did not wait for the acknowledge");
     memory.writeback_latency_min = 4;
     memory.writeback_latency_max = 4;
+    both_eviction_buffers(0, 27, 28);
 
     // victims whose WRITE_BACK waits at the port or whose acknowledge is held
     memory.latency_min = 6;
