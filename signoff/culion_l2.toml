@@ -45,6 +45,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word aligned, so the decode ignores the byte offset"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest writable register (DECAY_TICK) has 16 bits, so the upper half of a write is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]", "core0_req_addr[4]", "core0_req_addr[5]", "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "core1_req_addr[4]", "core1_req_addr[5]", "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]", "core2_req_addr[4]", "core2_req_addr[5]", "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]", "core3_req_addr[4]", "core3_req_addr[5]", "snp_req_addr[0]", "snp_req_addr[1]", "snp_req_addr[2]", "snp_req_addr[3]", "snp_req_addr[4]", "snp_req_addr[5]"]
+reason = "requests are for whole lines, and the interface ignores the offset in the line (addr[5:0]), so the bank link carries addr[39:6] only"
+
+# clock-domain crossings
+# The configuration transfer is a four-phase handshake. Request and
+# acknowledge pass two-flop synchronizers, and each side loads the other's
+# held words only once the synchronized handshake shows them stable.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.transfer_request", "u_cfg_cross.current", "u_cfg_cross.transfer_ack"]
+reason = "request and acknowledge of the configuration transfer, and the flag that the clk side holds the current configuration"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.transfer_read", "u_apb_regs.transfer_select", "u_apb_regs.transfer_sleep_en", "u_apb_regs.transfer_tick_interval", "u_apb_regs.transfer_decay_limit", "u_apb_regs.transfer_wake_time", "u_apb_regs.transfer_inject"]
+reason = "held from before the request rises until the acknowledge returns, and read on the clk side only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.read_data"]
+reason = "held from before the acknowledge rises until the request falls, and read on the pclk side only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core-clock reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the APB reset synchronizer"
+
 # clock, reset and scan ports in functional mode
 [[timing.port]]
 name = "*"
