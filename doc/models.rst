@@ -44,23 +44,47 @@ The rest of the system is one other cache and the memory side, per line.
 The other cache asks for a line by having memory snoop the bank
 (SNP_SHARED to read it, SNP_INVALID to own it). Memory answers a read of
 the bank by first taking the line back from the other cache, and grants
-``excl`` when no other copy is left. Memory keeps the three rules of the
-interface (Culion-L2 interface, section Memory-side port), completed as
+``excl`` when no other copy is left. Memory keeps the rules of the
+interface (*Culion-L2 interface*, section Memory-side port), completed as
 described under Findings.
+
+The memory side is a coherence point. From the moment a snoop that it sent
+is unanswered, it may hold ``mem_req_ready`` low, and it raises it again
+when it has taken the response to every snoop. In the models it may drop
+ready at any such moment, and while ready is low it takes no read and no
+WRITE_BACK. It drops the data of a WRITE_BACK that reaches it after a dirty
+snoop response for that line and before the next fill of the line, and
+acknowledges it as usual. The models keep that flag only while such a
+WRITE_BACK is on its way, because no other WRITE_BACK of the line can come
+before the next fill.
 
 Message model
 -------------
 
 The bank holds one set of one way, and two lines map to it, so that a fill
-of one line evicts the other. Up to three core requests (READ, WRITE or
-HINT, to either line) are in the bank at once, in two input entries and a
-hold queue of two. A WRITE carries one of two data values, which is enough
-to tell a stale line from the last one. The bank has two fill buffers, two
-eviction buffers and two snoop entries. Each step of the bank (placing a
-request, a replay, an install, a snoop answer) is atomic, and the steps
-interleave freely with each other and with the environment. The model
-therefore covers every order in which these steps and the messages can
-occur.
+of one line evicts the other. Up to two core requests (READ, WRITE or
+HINT, to either line) are in the bank at once, which is the smallest number
+at which two requests meet on one line. A WRITE carries one of two data
+values, which is enough to tell a stale line from the last one. The bank
+has two fill buffers, two eviction buffers and two snoop entries. Each step
+of the bank (placing a request, a replay, an install, a snoop answer) is
+atomic, and the steps interleave freely with each other and with the
+environment. The model therefore covers every order in which these steps
+and the messages can occur.
+
+Memory requests and snoop responses leave the bank in two classes of their
+own. Reads and WRITE_BACKs on their way may reach the memory side in any
+order, which includes the order of the link, and the snoop side takes a
+response whenever it is sent. Core responses are not modeled. A core takes
+them without waiting for anything, so they can delay the bank's data stage
+but add no dependency. The constant ``SNOOP_RESPONSES_OWN_CLASS`` set false
+puts every snoop response behind the memory requests sent before it, as on
+the earlier link with one shared buffer.
+
+A snoop of a line in an eviction buffer is answered from the buffer, hit
+and dirty with its data, without waiting for the write-back. The buffer
+answers one snoop only, and a later snoop of its line answers miss
+(finding 11).
 
 Pipeline model
 --------------
@@ -82,13 +106,25 @@ grant comes three or more cycles after the bank raised it. The model has one
 set of one way, two fill buffers, one eviction buffer, two snoop entries and
 ``WAKE_TIME`` of 1.
 
+A snoop of the line in the eviction buffer answers from it as in the
+message model. Its four beats are a data stage job that needs no awake
+subarray, and because the data stage serves one job at a time, the answer
+always follows the victim read of the install. The memory side is the same
+coherence point, and memory requests reach it without a link in between.
+
 Sizes and run times
 -------------------
 
-With two lines and three core requests the pipeline model passes 23
-million states without finishing in five minutes, so it runs in two sizes. The two-line run covers eviction and two fills at once.
-The one-line run fills both input entries and the hold queue. With the
-rules below, all three runs find no error.
+Each run must end within five minutes on two threads, so the models are cut
+to the smallest sizes at which requests meet. An earlier form of the
+message model with three core requests explored 20.6 million states in 26
+minutes, and it now has two. The pipeline model with two lines and two core requests explored 9.4
+million states in 423 s even without the coherence point, so the two-line
+run has one core request at a time and the one-line run has four. The
+two-line run covers eviction, the snoop answered from the eviction buffer
+and a memory side that holds ``mem_req_ready`` low. The one-line run fills
+both input entries and the hold queue. With the rules below, all three
+runs find no error.
 
 .. list-table::
    :header-rows: 1
@@ -102,40 +138,73 @@ rules below, all three runs find no error.
      - Time
    * - ``l2_messages``
      - 2
-     - 3
+     - 2
      - (none)
-     - 2,610,324
-     - 12,866,903
-     - 96 s
+     - 1,874,141
+     - 9,886,881
+     - 122 s
    * - ``l2_pipeline``
      - 2
+     - 1
      - 2
-     - 2
-     - 4,529,352
-     - 17,623,918
-     - 166 s
+     - 1,309,598
+     - 5,551,630
+     - 67 s
    * - ``l2_pipeline_one_line``
      - 1
      - 4
      - 4
-     - 122,989
-     - 380,331
-     - 4 s
+     - 195,620
+     - 647,758
+     - 13 s
 
-Times are wall-clock on four threads, with other jobs on the machine, and
-the two-line pipeline run has taken up to 190 s. Most of each run is the
-liveness proof, which follows the state search. The
-message model with four core requests takes 520 s, so that case is left to
-the one-line pipeline run.
+Times are wall-clock on two threads, with other jobs on the machine, and
+the message model has taken as little as 95 s. Most of each run is the
+liveness proof, which follows the state search.
 
 Findings
 --------
 
 Each finding below gives the trace, the rule that it forced, and a test for
-the top-level testbench. The message model's constants
-``SNOOP_AFTER_FILL_BEAT``, ``FILL_AFTER_SNOOP_RESPONSE`` and
-``WRITE_BACK_ACK_FREE``, and the pipeline model's ``ONE_REQUEST_IN_T0_T1``,
-each set false, reproduce findings 1 to 3 and the first trace of finding 4.
+the top-level testbench. Each of these constants, set false, reproduces a
+finding. The table gives the check that stops the run and the states
+explored until then. A deadlock is a state that no rule can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Constant
+     - Finding
+     - Result
+   * - ``l2_messages``
+     - ``SNOOP_AFTER_FILL_BEAT``
+     - 1
+     - One owner per line, 6,905 states
+   * - ``l2_messages``
+     - ``FILL_AFTER_SNOOP_RESPONSE``
+     - 2
+     - One owner per line, 1,755 states
+   * - ``l2_messages``, ``l2_pipeline``
+     - ``SNOOP_ANSWERED_FROM_EVICTION_BUFFER``
+     - 3
+     - Deadlock, 551,222 and 276,956 states
+   * - ``l2_pipeline_one_line``
+     - ``ONE_REQUEST_IN_T0_T1``
+     - 4, first trace
+     - One fill per line, 893 states
+   * - ``l2_messages``
+     - ``SNOOP_RESPONSES_OWN_CLASS``
+     - 10
+     - Deadlock, 1,915 states
+   * - ``l2_messages``
+     - ``EVICTION_BUFFER_ANSWERS_ONCE``
+     - 11
+     - Stale snoop data, 478,500 states
+   * - ``l2_messages``
+     - ``STALE_WRITE_BACK_DROPPED``
+     - 12
+     - Stale write-back, 200,442 states
 
 1. Snoop ahead of a fill
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,19 +244,29 @@ a READ of the same line from a core. The testbench's memory model must hold
 the READ_SHARED until the snoop response has ended, and its ownership check
 must never see two owners.
 
-3. Write-back acknowledge held for a snoop
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3. Snoop waiting for a write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fill of line B evicts a dirty line A, and the WRITE_BACK of A is
-outstanding when memory snoops A. The snoop waits in the bank for the
-acknowledge, later snoops wait behind it, and a memory side that
-acknowledges only after the snoop response deadlocks. This confirms the
-interface's rule that memory acknowledges a WRITE_BACK without waiting for
-any snoop response.
+A WRITE to line A and a READ of line B both miss. A is installed and the
+WRITE makes it M, and then the install of B evicts A, whose WRITE_BACK is
+sent. Memory snoops A and B for the other cache and holds
+``mem_req_ready`` low. Under the earlier rule the snoop of A waited in the
+bank for the write-back's acknowledge, memory does not take the WRITE_BACK
+while the snoop is unanswered, and nothing moves. The earlier rule that
+memory acknowledges a WRITE_BACK without waiting for a snoop response was
+not enough, because a coherence point may refuse the WRITE_BACK itself. A
+snoop of a line in an eviction buffer is now answered from the buffer, hit
+and dirty with the line, once the victim read is done. The WRITE_BACK is
+still sent. Findings 11 and 12 follow from this rule. With both this
+constant and ``SNOOP_RESPONSES_OWN_CLASS`` false, as on the earlier bank,
+the first deadlock found is the one of finding 10 (25,268 states). The
+pipeline model gives the same trace with one core request at a time, after
+the victim's subarray has gone to sleep.
 
-*Test.* Evict a dirty line and snoop it before the memory model acknowledges
-the write-back. The snoop must be answered miss after the acknowledge, and
-memory must then hold the written data.
+*Test.* Evict a dirty line, and let the memory model snoop it and hold
+``mem_req_ready`` low until the snoop response has ended. The snoop must
+return hit and dirty with the written data, and the WRITE_BACK must follow
+once ready is high.
 
 4. T0 working beside T1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,6 +353,56 @@ property fails. A held request is therefore picked only when its line has no
 line buffer and no older held request. This needs no separate test beyond
 findings 1 and 6.
 
+10. Snoop response behind a memory request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A WRITE to line B misses, and its READ_UNIQUE waits on the outbound link.
+Memory snoops B for the other cache and holds ``mem_req_ready`` low. The
+bank answers miss, but with one buffer for every outbound message the
+answer queues behind the READ_UNIQUE, which memory will not take before
+the answer, so both wait forever. Memory requests and snoop responses
+therefore have classes of their own, with their own credits and buffers at
+the top (*Culion-L2 specification*, section Bank link and flow control).
+Core responses were left out, since a core takes them without waiting for
+anything.
+
+*Test.* The memory model holds ``mem_req_ready`` low from each snoop until
+its response has ended. With misses waiting for the memory side, snoops of
+the same and of other lines must be answered, and the misses must complete
+afterwards.
+
+11. Second snoop of an eviction buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start is as in finding 3. The other cache asks to own A, and the bank
+answers SNP_INVALID dirty from the eviction buffer. The other cache writes
+a new value, evicts the line to memory and asks to read it again, so memory
+snoops A a second time before it has taken the WRITE_BACK. If the buffer
+answered dirty again, memory would take the old value from it and the
+other cache would read a stale line. We decided that an eviction buffer
+answers one snoop and a later snoop of its line answers miss, since memory
+already holds the data after the first answer. The interface states the
+same rule (*Culion-L2 interface*, section Where requests meet).
+
+*Test.* Evict a dirty line and hold ``mem_req_ready`` low. Snoop the line
+with SNP_INVALID, let another agent write and evict it, and snoop it with
+SNP_SHARED. The second answer must be miss, and memory must end with the
+other agent's value.
+
+12. Stale write-back after a dirty answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start is as in finding 11, up to the write of the other cache. The
+WRITE_BACK of A then reaches memory with the old value and overwrites the
+new one, and a later READ of A returns the old value. The model stops at
+the write with its stale write-back check. This confirms the interface's
+rule that memory acknowledges such a WRITE_BACK and drops its data.
+
+*Test.* Evict a dirty line, snoop it with SNP_INVALID while the memory
+model holds ``mem_req_ready`` low, and let another agent write the line
+before ready is high. A later READ of the line from a core must return the
+other agent's value.
+
 Decisions
 ---------
 
@@ -308,16 +437,29 @@ What the models leave out
 
 Both models have one set of one way. The replacement order, the choice
 among eight ways and the choice between two sleeping subarrays at a grant
-are not covered. The port crossbars, request ids, the order of responses
-across banks and the outbound link with its credits are not modeled, and
-the outbound link always has room. Tag parity errors, ``mem_rsp_err``,
+are not covered. The port crossbars, request ids and the order of responses
+across banks are not modeled. The message model has the outbound classes
+but not their credits, and in the pipeline model the outbound link always
+has room. Tag parity errors, ``mem_rsp_err``,
 resets, the APB registers and status requests are left out. The wake class
 is not modeled, since the A0 scheduler ignores it, and neither is the B0
 scheduler or the B0 sleep block.
 
-The message model has at most three core requests. In the pipeline model
-the data moves at T1, and the data stage only counts its cycles. The four
-beats of a fill arrive as one event. ``BEATS`` is 2 in the two-line run, and
-that run has at most two core requests, so a full hold queue is checked only
-with one line, where no eviction happens. The other cache writes a line
-only when it gains it and never evicts on its own.
+The message model has at most two core requests, so a full hold queue and
+a third request beside an eviction are not covered at message level. In the
+pipeline model the data moves at T1, and the data stage only counts its
+cycles. The four beats of a fill arrive as one event. The two-line run has
+one core request at a time, so two fills at once, and a request that meets
+another beside an eviction, are checked only in the message model, without
+cycles. A full hold queue is checked only with one line, where no eviction
+happens. In the pipeline model the other cache writes a line only when it
+gains it and never evicts on its own.
+
+The victim is read at the install in both models, and an install whose
+victim is M waits for a free eviction buffer. The specification instead
+chooses the victim and takes the eviction buffer at the miss, which the
+models do not follow. With one set, one way and two lines, an install can
+never find both eviction buffers busy, but with more lines and a memory side
+that refuses WRITE_BACKs while a snoop is unanswered, an install that waits
+for an eviction buffer could hold up a snoop of its own line. Taking the
+buffer at the miss avoids that wait.

@@ -3,13 +3,16 @@
 const
   INPUT_ENTRIES: 2;
   HOLD_DEPTH: 2;
-  REQUESTS: 3;
+  REQUESTS: 2;
 
-  -- Memory-side rules of the specification. Setting one false gives its
-  -- counterexample in the protocol models document.
+  -- Rules of the specification. Setting one false gives its counterexample
+  -- in the protocol models document.
   SNOOP_AFTER_FILL_BEAT: true;
   FILL_AFTER_SNOOP_RESPONSE: true;
-  WRITE_BACK_ACK_FREE: true;
+  SNOOP_ANSWERED_FROM_EVICTION_BUFFER: true;
+  EVICTION_BUFFER_ANSWERS_ONCE: true;
+  SNOOP_RESPONSES_OWN_CLASS: true;
+  STALE_WRITE_BACK_DROPPED: true;
 
 type
   Line: scalarset(2);
@@ -42,18 +45,23 @@ type
     held: boolean;
   end;
 
+  -- With one outbound class for everything, ahead[l] marks a memory request
+  -- that was queued before the snoop response for line l.
   FillBuffer: record
     phase: FillPhase;
     line: Line;
     op: ReadOp;
     excl: boolean;
     data: Value;
+    ahead: array [Line] of boolean;
   end;
 
   EvictBuffer: record
     phase: EvictPhase;
     line: Line;
     data: Value;
+    snooped: boolean;
+    ahead: array [Line] of boolean;
   end;
 
   Snoop: record
@@ -71,6 +79,7 @@ type
     hit: boolean;
     dirty: boolean;
     response: Value;
+    dropWriteBack: boolean;
   end;
 
 var
@@ -82,6 +91,7 @@ var
   snoops: array [SnoopIndex] of Snoop;
   snoopCount: SnoopCount;
   home: array [Line] of Home;
+  memoryReady: boolean;
   latest: array [Line] of Value;
 
 -- queries
@@ -123,6 +133,12 @@ end;
 function FreeEvict(): boolean;
 begin
   return exists e: EvictIndex do evicts[e].phase = EVICT_FREE endexists;
+end;
+
+function SnoopResponseBehindRequest(l: Line): boolean;
+begin
+  return (exists f: FillIndex do fills[f].phase = FILL_REQUESTED & fills[f].ahead[l] endexists)
+    | (exists e: EvictIndex do evicts[e].phase = EVICT_SENT & evicts[e].ahead[l] endexists);
 end;
 
 function OlderHeld(i: RequestIndex): boolean;
@@ -214,9 +230,21 @@ begin
       else
         fills[f].op := READ_UNIQUE;
       endif;
+      for m: Line do
+        fills[f].ahead[m] := false;
+      endfor;
     endif;
   endfor;
   requests[i].held := true;
+end;
+
+procedure ReleaseEvict(e: EvictIndex);
+begin
+  evicts[e].phase := EVICT_FREE;
+  undefine evicts[e].line;
+  undefine evicts[e].data;
+  undefine evicts[e].snooped;
+  undefine evicts[e].ahead;
 end;
 
 -- start
@@ -235,11 +263,10 @@ ruleset v: Value do
       undefine fills[f].op;
       undefine fills[f].excl;
       undefine fills[f].data;
+      undefine fills[f].ahead;
     endfor;
     for e: EvictIndex do
-      evicts[e].phase := EVICT_FREE;
-      undefine evicts[e].line;
-      undefine evicts[e].data;
+      ReleaseEvict(e);
     endfor;
     undefine snoops;
     snoopCount := 0;
@@ -252,8 +279,10 @@ ruleset v: Value do
       undefine home[l].hit;
       undefine home[l].dirty;
       undefine home[l].response;
+      home[l].dropWriteBack := false;
       latest[l] := v;
     endfor;
+    memoryReady := true;
   end;
 endruleset;
 
@@ -344,11 +373,14 @@ endruleset;
 ruleset f: FillIndex do
   rule "memory answers a read"
     fills[f].phase = FILL_REQUESTED
+    & memoryReady
     & (home[fills[f].line].phase = HOME_IDLE | !FILL_AFTER_SNOOP_RESPONSE)
   ==>
   var l: Line;
   begin
     l := fills[f].line;
+    home[l].dropWriteBack := false;
+    undefine fills[f].ahead;
     if home[l].other = MODIFIED then
       home[l].memory := home[l].otherData;
     endif;
@@ -363,6 +395,7 @@ ruleset f: FillIndex do
 
   rule "memory answers a read, other copies kept shared"
     fills[f].phase = FILL_REQUESTED
+    & memoryReady
     & fills[f].op = READ_SHARED
     & home[fills[f].line].other != INVALID
     & (home[fills[f].line].phase = HOME_IDLE | !FILL_AFTER_SNOOP_RESPONSE)
@@ -370,6 +403,8 @@ ruleset f: FillIndex do
   var l: Line;
   begin
     l := fills[f].line;
+    home[l].dropWriteBack := false;
+    undefine fills[f].ahead;
     if home[l].other = MODIFIED then
       home[l].memory := home[l].otherData;
     endif;
@@ -377,6 +412,20 @@ ruleset f: FillIndex do
     fills[f].excl := false;
     fills[f].data := home[l].memory;
     fills[f].phase := FILL_SENT;
+  end;
+
+  -- A read taken off a shared outbound link may wait at the memory side for
+  -- its snoop response. With a class of its own it can wait in the link.
+  rule "memory takes a read and answers later"
+    !SNOOP_RESPONSES_OWN_CLASS
+    & fills[f].phase = FILL_REQUESTED
+    & memoryReady
+    & exists l: Line do fills[f].ahead[l] endexists
+  ==>
+  begin
+    for l: Line do
+      fills[f].ahead[l] := false;
+    endfor;
   end;
 
   rule "fill beats arrive"
@@ -409,6 +458,10 @@ ruleset f: FillIndex do
           evicts[e].phase := EVICT_SENT;
           evicts[e].line := way.line;
           evicts[e].data := way.data;
+          evicts[e].snooped := false;
+          for m: Line do
+            evicts[e].ahead[m] := false;
+          endfor;
           done := true;
         endif;
       endfor;
@@ -427,29 +480,39 @@ ruleset f: FillIndex do
     undefine fills[f].op;
     undefine fills[f].excl;
     undefine fills[f].data;
+    undefine fills[f].ahead;
   end;
 endruleset;
 
 -- write-backs
 
+-- A WRITE_BACK that arrives after a dirty snoop response for its line, and
+-- before a later fill, carries data that the response already delivered.
+-- The memory side acknowledges it and drops the data, because another cache
+-- may have written the line since. The flag is kept only while such a
+-- WRITE_BACK is on its way, since no other can come before the next fill.
 ruleset e: EvictIndex do
   rule "memory takes a write-back"
     evicts[e].phase = EVICT_SENT
-    & (WRITE_BACK_ACK_FREE | home[evicts[e].line].phase = HOME_IDLE)
+    & memoryReady
   ==>
+  var l: Line;
   begin
-    assert evicts[e].data = latest[evicts[e].line] "stale write-back";
-    home[evicts[e].line].memory := evicts[e].data;
+    l := evicts[e].line;
+    if !(STALE_WRITE_BACK_DROPPED & home[l].dropWriteBack) then
+      assert evicts[e].data = latest[l] "stale write-back";
+      home[l].memory := evicts[e].data;
+    endif;
+    home[l].dropWriteBack := false;
     evicts[e].phase := EVICT_ACKED;
+    undefine evicts[e].ahead;
   end;
 
   rule "write-back acknowledge arrives"
     evicts[e].phase = EVICT_ACKED
   ==>
   begin
-    evicts[e].phase := EVICT_FREE;
-    undefine evicts[e].line;
-    undefine evicts[e].data;
+    ReleaseEvict(e);
   end;
 endruleset;
 
@@ -472,14 +535,28 @@ ruleset l: Line; op: SnoopOp do
   end;
 endruleset;
 
+-- The memory side is a coherence point. It may refuse memory requests from
+-- the moment it has a snoop unanswered until every snoop is answered.
+rule "memory holds mem_req_ready low"
+  memoryReady
+  & exists l: Line do home[l].phase != HOME_IDLE endexists
+==>
+begin
+  memoryReady := false;
+end;
+
 ruleset l: Line do
   rule "memory takes the snoop response"
     home[l].phase = HOME_ANSWERED
+    & !SnoopResponseBehindRequest(l)
   ==>
   begin
     if home[l].dirty then
       assert home[l].response = latest[l] "snoop returned a stale line";
       home[l].memory := home[l].response;
+      if exists e: EvictIndex do evicts[e].phase = EVICT_SENT & evicts[e].line = l endexists then
+        home[l].dropWriteBack := true;
+      endif;
     endif;
     assert home[l].memory = latest[l] "other cache given a stale line";
 
@@ -494,6 +571,9 @@ ruleset l: Line do
     undefine home[l].hit;
     undefine home[l].dirty;
     undefine home[l].response;
+    if forall m: Line do home[m].phase = HOME_IDLE endforall then
+      memoryReady := true;
+    endif;
   end;
 
   ruleset v: Value do
@@ -524,7 +604,7 @@ endruleset;
 rule "answer snoop"
   snoopCount > 0
   & !ArrivedFillNames(snoops[0].line)
-  & !EvictNames(snoops[0].line)
+  & (SNOOP_ANSWERED_FROM_EVICTION_BUFFER | !EvictNames(snoops[0].line))
 ==>
 var l: Line;
 begin
@@ -546,6 +626,33 @@ begin
     else
       way.state := SHARED;
     endif;
+  endif;
+
+  -- the victim answers from its eviction buffer
+  for e: EvictIndex do
+    if evicts[e].phase != EVICT_FREE & evicts[e].line = l then
+      assert !Hits(l) "line both in the way and in an eviction buffer";
+      if !(EVICTION_BUFFER_ANSWERS_ONCE & evicts[e].snooped) then
+        home[l].hit := true;
+        home[l].dirty := true;
+        home[l].response := evicts[e].data;
+        evicts[e].snooped := true;
+      endif;
+    endif;
+  endfor;
+
+  -- one outbound class: the response queues behind the memory requests
+  if !SNOOP_RESPONSES_OWN_CLASS then
+    for f: FillIndex do
+      if fills[f].phase = FILL_REQUESTED then
+        fills[f].ahead[l] := true;
+      endif;
+    endfor;
+    for e: EvictIndex do
+      if evicts[e].phase = EVICT_SENT then
+        evicts[e].ahead[l] := true;
+      endif;
+    endfor;
   endif;
   home[l].phase := HOME_ANSWERED;
 

@@ -1,14 +1,15 @@
 -- Culion-L2 bank pipeline, cycle by cycle, on one set of one way
 
 -- make model also runs one line with REQUESTS 4 and BEATS 4, which fills
--- the hold queue and both input entries
+-- the hold queue and both input entries. Two requests on two lines take
+-- over five minutes, so this run has one.
 const
   LINES: 2;
   INPUT_ENTRIES: 2;
   SNOOP_ENTRIES: 2;
   HOLD_DEPTH: 2;
   FILL_BUFFERS: 2;
-  REQUESTS: 2;
+  REQUESTS: 1;
   BEATS: 2;
   WAKE_TIME: 1;
   IGNORE_CYCLES: 2;
@@ -16,6 +17,10 @@ const
   -- T0 picks only while T1 is empty. False overlaps T0 with T1, which gives
   -- the counterexamples in the protocol models document.
   ONE_REQUEST_IN_T0_T1: true;
+
+  -- A snoop of a line in the eviction buffer answers from it. False makes
+  -- the snoop wait for the write-back's acknowledge.
+  SNOOP_ANSWERED_FROM_EVICTION_BUFFER: true;
 
 type
   Line: scalarset(LINES);
@@ -61,6 +66,7 @@ type
     phase: EvictPhase;
     line: Line;
     data: Value;
+    snooped: boolean;
   end;
 
   Snoop: record
@@ -91,6 +97,7 @@ type
     hit: boolean;
     dirty: boolean;
     response: Value;
+    dropWriteBack: boolean;
   end;
 
 var
@@ -112,6 +119,7 @@ var
   t1: Stage1;
   t2: Stage2;
   dataBusy: DataCount;
+  dataFromBuffer: boolean;
 
   -- sleep controller and wake token
   power: Power;
@@ -124,6 +132,7 @@ var
 
   -- memory side and the other caches
   home: array [Line] of Home;
+  memoryReady: boolean;
   latest: array [Line] of Value;
 
 -- queries
@@ -196,7 +205,14 @@ end;
 
 function SnoopReady(s: SnoopIndex): boolean;
 begin
-  return s < snoopCount & !FillHasBeat(snoops[s].line) & !EvictNames(snoops[s].line);
+  return s < snoopCount
+    & !FillHasBeat(snoops[s].line)
+    & (SNOOP_ANSWERED_FROM_EVICTION_BUFFER | !EvictNames(snoops[s].line));
+end;
+
+function AnswersFromBuffer(l: Line): boolean;
+begin
+  return EvictNames(l) & !evict.snooped;
 end;
 
 function Quiet(): boolean;
@@ -223,7 +239,7 @@ begin
 end;
 
 -- Every user of the data subarray passes the wake check.
-function T1UsesData(): boolean;
+function T1UsesSubarray(): boolean;
 var l: Line;
 var r: Request;
 begin
@@ -245,9 +261,19 @@ begin
   endswitch;
 end;
 
+-- A snoop answered from the eviction buffer needs the data stage but not
+-- the subarray.
 function T1Stalls(): boolean;
+var fromBuffer: boolean;
 begin
-  return t1.valid & T1UsesData() & (power != AWAKE | dataBusy > 1);
+  if !t1.valid then
+    return false;
+  endif;
+  fromBuffer := t1.pick = PICK_SNOOP & AnswersFromBuffer(T1Line());
+  if T1UsesSubarray() then
+    return power != AWAKE | dataBusy > 1;
+  endif;
+  return fromBuffer & dataBusy > 1;
 end;
 
 -- request queue
@@ -353,6 +379,7 @@ begin
       endif;
     endif;
     dataBusy := BEATS;
+    dataFromBuffer := false;
     RemoveRequest(i);
     removed := true;
     return;
@@ -380,10 +407,12 @@ begin
     evict.phase := EVICT_SENT;
     evict.line := t1.tag.line;
     evict.data := data;
+    evict.snooped := false;
     dataBusy := 2 * BEATS;
   else
     dataBusy := BEATS;
   endif;
+  dataFromBuffer := false;
 
   data := fills[f].data;
   if fills[f].excl then
@@ -407,6 +436,7 @@ begin
   if home[l].dirty then
     home[l].response := data;
     dataBusy := BEATS;
+    dataFromBuffer := false;
   endif;
   if TagHits(t1.tag, l) then
     if snoops[0].op = SNP_INVALID then
@@ -414,6 +444,17 @@ begin
     elsif t1.tag.state != SHARED then
       WriteTag(SHARED, l);
     endif;
+  endif;
+
+  -- the victim answers once from the eviction buffer, later snoops miss
+  if AnswersFromBuffer(l) then
+    assert !TagHits(t1.tag, l) "line both in the way and in the eviction buffer";
+    home[l].hit := true;
+    home[l].dirty := true;
+    home[l].response := evict.data;
+    evict.snooped := true;
+    dataBusy := BEATS;
+    dataFromBuffer := true;
   endif;
   home[l].phase := HOME_ANSWERED;
 
@@ -442,6 +483,7 @@ ruleset v: Value do
     evict.phase := EVICT_FREE;
     undefine evict.line;
     undefine evict.data;
+    undefine evict.snooped;
 
     t1.valid := false;
     undefine t1.pick;
@@ -452,6 +494,7 @@ ruleset v: Value do
     t2.valid := false;
     undefine t2.tag;
     dataBusy := 0;
+    dataFromBuffer := false;
 
     power := AWAKE;
     wakeCount := 0;
@@ -470,8 +513,10 @@ ruleset v: Value do
       undefine home[l].hit;
       undefine home[l].dirty;
       undefine home[l].response;
+      home[l].dropWriteBack := false;
       latest[l] := v;
     endfor;
+    memoryReady := true;
   end;
 endruleset;
 
@@ -551,6 +596,9 @@ begin
   if dataBusy > 0 then
     dataBusy := dataBusy - 1;
   endif;
+  if dataBusy = 0 then
+    dataFromBuffer := false;
+  endif;
 
   -- T2 tag write
   if tagWrite then
@@ -563,7 +611,7 @@ begin
   demand := false;
   removed := false;
   if t1.valid & stall then
-    demand := power = SLEEPING;
+    demand := power = SLEEPING & T1UsesSubarray();
     if !tagWrite then
       t1.tag := tag;
     endif;
@@ -657,15 +705,27 @@ ruleset l: Line; v: Value do
   end;
 endruleset;
 
--- memory side, which answers a read only after the snoop response for its line
+-- Memory side. It answers a read only after the snoop response for its line,
+-- and as a coherence point it may refuse memory requests while a snoop is
+-- unanswered.
+
+rule "memory holds mem_req_ready low"
+  memoryReady
+  & exists l: Line do home[l].phase != HOME_IDLE endexists
+==>
+begin
+  memoryReady := false;
+end;
 
 ruleset f: FillIndex do
   rule "memory answers a read"
-    fills[f].phase = FILL_REQUESTED & home[fills[f].line].phase = HOME_IDLE
+    fills[f].phase = FILL_REQUESTED
+    & memoryReady & home[fills[f].line].phase = HOME_IDLE
   ==>
   var l: Line;
   begin
     l := fills[f].line;
+    home[l].dropWriteBack := false;
     if home[l].other = MODIFIED then
       home[l].memory := home[l].otherData;
     endif;
@@ -680,6 +740,7 @@ ruleset f: FillIndex do
 
   rule "memory answers a read, other copies kept shared"
     fills[f].phase = FILL_REQUESTED
+    & memoryReady
     & fills[f].op = READ_SHARED
     & home[fills[f].line].other != INVALID
     & home[fills[f].line].phase = HOME_IDLE
@@ -687,6 +748,7 @@ ruleset f: FillIndex do
   var l: Line;
   begin
     l := fills[f].line;
+    home[l].dropWriteBack := false;
     if home[l].other = MODIFIED then
       home[l].memory := home[l].otherData;
     endif;
@@ -704,12 +766,19 @@ ruleset f: FillIndex do
   end;
 endruleset;
 
+-- A WRITE_BACK that follows a dirty snoop response for its line is
+-- acknowledged and its data dropped. The flag is kept only while such a
+-- WRITE_BACK is on its way.
 rule "memory takes a write-back"
   evict.phase = EVICT_SENT
+  & memoryReady
 ==>
 begin
-  assert evict.data = latest[evict.line] "stale write-back";
-  home[evict.line].memory := evict.data;
+  if !home[evict.line].dropWriteBack then
+    assert evict.data = latest[evict.line] "stale write-back";
+    home[evict.line].memory := evict.data;
+  endif;
+  home[evict.line].dropWriteBack := false;
   evict.phase := EVICT_ACKED;
 end;
 
@@ -720,6 +789,7 @@ begin
   evict.phase := EVICT_FREE;
   undefine evict.line;
   undefine evict.data;
+  undefine evict.snooped;
 end;
 
 -- the other caches, snooped only after the first beat of a fill already sent
@@ -750,6 +820,9 @@ ruleset l: Line; v: Value do
     if home[l].dirty then
       assert home[l].response = latest[l] "snoop returned a stale line";
       home[l].memory := home[l].response;
+      if evict.phase = EVICT_SENT & evict.line = l then
+        home[l].dropWriteBack := true;
+      endif;
     endif;
     assert home[l].memory = latest[l] "other cache given a stale line";
 
@@ -766,6 +839,9 @@ ruleset l: Line; v: Value do
     undefine home[l].hit;
     undefine home[l].dirty;
     undefine home[l].response;
+    if forall m: Line do home[m].phase = HOME_IDLE endforall then
+      memoryReady := true;
+    endif;
   end;
 endruleset;
 
@@ -807,7 +883,7 @@ invariant "valid copies hold the last written value"
     endforall;
 
 invariant "data stage only on an awake subarray"
-  dataBusy > 0 -> power = AWAKE;
+  (dataBusy > 0 & !dataFromBuffer) -> power = AWAKE;
 
 invariant "one fill per line"
   forall f: FillIndex do

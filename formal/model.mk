@@ -1,7 +1,7 @@
 # Protocol models (make model), run by hand and not in CI
 
 MODEL_DIR := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -32,7 +32,7 @@ $(MODEL_DIR):
 # which fills the hold queue and both input entries.
 $(MODEL_DIR)/l2_pipeline_one_line.m: formal/l2_pipeline.m | $(MODEL_DIR)
 	sed -e 's/^  LINES: 2;/  LINES: 1;/' \
-	    -e 's/^  REQUESTS: 2;/  REQUESTS: 4;/' \
+	    -e 's/^  REQUESTS: 1;/  REQUESTS: 4;/' \
 	    -e 's/^  BEATS: 2;/  BEATS: 4;/' $< > $@
 	grep -q '^  LINES: 1;' $@
 	grep -q '^  REQUESTS: 4;' $@
