@@ -2,7 +2,7 @@
 # chain and the SLVT share, each with a case that must fail
 
 # The checkpoint checked at each level, placed by default (6_final for the
-# routed bank, 5_route for the routed top)
+# routed bank, 6_eco for the routed top)
 TEST_DIR := $(BUILD)/tests
 TEST_STAGE ?= 3_place
 BANK_TEST_STAGE ?= $(TEST_STAGE)
@@ -17,7 +17,7 @@ TOP_TEST_DEF ?= $(TOP_DIR)/$(TOP_TEST_STAGE).def
 own-checks: xcheck scan-shift check-vt
 
 # netlists of the top's checkpoints, banks as instances
-TOP_NETLIST_STAGES := 3_place 3_spares 4_cts 5_route
+TOP_NETLIST_STAGES := 3_place 3_spares 4_cts 5_route 6_eco
 
 $(foreach stage,$(TOP_NETLIST_STAGES),$(TOP_DIR)/$(stage).v): $(TOP_DIR)/%.v: $(TOP_DIR)/%.odb flow/netlist.tcl $(TOP_LOAD)
 	$(call layout,flow/netlist.tcl,$(TOP_DIR)/logs/$*.netlist.log,$(TOP_LAYOUT_ENV) NETLIST_STAGE=$*)

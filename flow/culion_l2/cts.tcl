@@ -137,6 +137,31 @@ while {[llength $emptied]} {
 }
 puts "cts: [tcl::mathop::+ 0 {*}[dict values $joined]] of [llength $spare_flops] spare flops joined register leaves, $removed clock buffers removed"
 
+# Register tree delay
+# A bank's clk pin must see the clock its insertion delay (about 230 ps)
+# ahead of the top's registers, and the farthest bank driver lies about
+# 500 um from the root. With taps on the tree alone, that driver's repeater
+# chain came 150 ps late (run 124). CLOCK_ROOT_STAGES buffers therefore go
+# in after the root buffer, ahead of the registers' tree only, and the bank
+# branches below hang on the root net ahead of them.
+set root_net [[[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+lassign [$root_buffer getLocation] root_x root_y
+for {set stage 0} {$stage < $::env(CLOCK_ROOT_STAGES)} {incr stage} {
+  insert_buffer -buffer_cell $::env(CLOCK_REPEATER) -load_pins $root_loads \
+    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+    -buffer_name register_clock_delay -net_name register_clock_delay
+  set root_loads [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $root_loads 0]] -filter "direction == output"]] -filter "direction == input"]
+}
+puts "cts: [$root_net getName] feeds the register tree through $::env(CLOCK_ROOT_STAGES) buffers"
+detailed_placement
+
 # Port budgets
 # The constraints count the ports from the mean clock arrival of the
 # registers once the tree stands, so they are read again.
@@ -198,18 +223,36 @@ foreach inst [$block getInsts] {
 foreach driver $bank_drivers {
   lassign [$driver getLocation] x y
   set latest [expr {$mean - [insertion 0] - $::env(CLOCK_TAP_MARGIN)}]
-  set tap [[$block findBTerm clk] getNet]
-  set best 1e12
+  set tap $root_net
+  set best [expr {abs($root_x - $x) + abs($root_y - $y)}]
+  set from [list $root_x $root_y]
   foreach candidate $taps {
     lassign $candidate inst tap_x tap_y arrival
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$arrival <= $latest && $distance < $best} {
       set tap [[$inst findITerm Y] getNet]
       set best $distance
+      set from [list $tap_x $tap_y]
     }
   }
   [$driver findITerm A] connect $tap
-  puts "cts: [$driver getName] hangs on [$tap getName]"
+  puts [format "cts: %s hangs on %s, %.0f um away" [$driver getName] [$tap getName] [expr {$best / double($dbu)}]]
+
+  # Repeaters
+  # The early taps lie high in the tree, up to about 200 um from the driver,
+  # and the bare wire gave the driver's input over 500 ps of slew (run 200).
+  # A repeater goes in every CLOCK_REPEAT_PITCH um along the way, the first
+  # next to the driver.
+  set repeaters [expr {int($best / ($::env(CLOCK_REPEAT_PITCH) * $dbu))}]
+  set load [get_pins [$driver getName]/A]
+  lassign $from tap_x tap_y
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {($index - 0.5) / double($repeaters + 1)}]
+    set location [list [expr {($x + $share * ($tap_x - $x)) / double($dbu)}] [expr {($y + $share * ($tap_y - $y)) / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(CLOCK_REPEATER) -load_pins $load -location $location \
+      -buffer_name bank_clock_repeater -net_name bank_clock_repeater
+    set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] -filter "direction == input"]
+  }
 }
 
 global_route -allow_congestion
@@ -219,7 +262,7 @@ foreach driver $bank_drivers {
   set driver [get_cells [$driver getName]]
   set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]] -filter "direction == input"]
   set added 0
-  while {$added < 16} {
+  while {$added < 24} {
     set offset [expr {[get_property $pin arrival_max_rise] + [insertion [get_property $pin slew_max_rise]] - $mean}]
     if {$offset > -$::env(CLOCK_TOLERANCE)} {
       break
@@ -234,7 +277,7 @@ foreach driver $bank_drivers {
   }
   puts [format "cts: %s %.1f ps from the register mean, %d delay buffers" [get_full_name $pin] $offset $added]
 }
-set_dont_touch [get_cells {u_bank*_clock_driver bank_clock_delay*}]
+set_dont_touch [get_cells {u_bank*_clock_driver bank_clock_delay* bank_clock_repeater* register_clock_delay*}]
 detailed_placement
 report_clock_skew -include_internal_latency
 

@@ -78,13 +78,10 @@ check_antennas -report_file $reports/5_route.antenna.rpt
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
-file mkdir $::env(RESULTS_DIR)/final
-write_def $::env(RESULTS_DIR)/final/culion_l2.def
-
 # Routed timing
 # Extraction drops the router's patches, so it follows the writes.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/final/culion_l2.spef
+set spef $::env(RESULTS_DIR)/5_route.spef
 write_spef $spef
 foreach corner $corners {
   read_spef -corner $corner $spef

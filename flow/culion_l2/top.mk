@@ -20,7 +20,7 @@ TOP_LOAD := flow/load.tcl $(TOP_SDC)
 TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
 .PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails \
-  top-spares top-cts top-route top-gds top-route-picture check-top-spares
+  top-spares top-cts top-route top-eco top-gds top-route-picture check-top-spares
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
@@ -92,8 +92,8 @@ TOP_BANK_FF_LIB := $(BUILD)/l2_bank/views/l2_bank_ff.lib
 TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) LIB_CORNERS='SS FF' FAST_MACRO_LIBS='$(TOP_BANK_FF_LIB)' \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
-  CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_TOLERANCE=10 CLOCK_TAP_MARGIN=60 SPARE_LEAF_REACH=30 \
-  SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=30 M7_ADJUSTMENT=0.5 ROUTE_PASSES=20 \
+  CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_REPEATER=BUFx12f_ASAP7_75t_L CLOCK_REPEAT_PITCH=60 CLOCK_ROOT_STAGES=7 CLOCK_TOLERANCE=10 CLOCK_TAP_MARGIN=60 SPARE_LEAF_REACH=30 \
+  SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=50 M7_ADJUSTMENT=0.5 ROUTE_PASSES=20 \
   DECAP_CELLS='$(foreach vt,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))' \
   FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
 TOP_BACKEND_HOOKS := tools/hooks/noise_cures_off.tcl
@@ -115,7 +115,15 @@ top-route: $(TOP_DIR)/final/culion_l2.def
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/culion_l2/route.tcl $(TOP_LOAD)
 	$(call layout,flow/culion_l2/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_BACKEND_ENV))
 
-$(TOP_DIR)/final/culion_l2.def: $(TOP_DIR)/5_route.odb
+# timing ECO on the routed database
+top-eco: $(TOP_DIR)/6_eco.odb
+
+$(TOP_DIR)/6_eco.odb: private FLOW_HOOKS += $(TOP_BACKEND_HOOKS)
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb flow/culion_l2/eco.tcl $(TOP_LOAD)
+	$(call layout,flow/culion_l2/eco.tcl,$(TOP_DIR)/logs/6_eco.log,$(TOP_BACKEND_ENV))
+
+$(TOP_DIR)/final/culion_l2.def: $(TOP_DIR)/6_eco.odb
 	test -f $@
 
 # spare share, distance, ties, clock leaves and chain lengths, on the final
