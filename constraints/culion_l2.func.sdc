@@ -70,16 +70,22 @@ set_output_delay {*}$apb_clock -min 0 [get_ports -filter "direction == output" a
 
 # scan ports, south edge
 # Chains 0 to 75 run on clk and chain 76 on pclk. They carry nothing in
-# functional operation and get the memory side's budget and the APB's.
+# functional operation, where the tester holds them still, and keep 200 ps
+# of external delay there only so that they stay timed. A north-row bank's
+# scan input lies about 450 um from its pin and needs the rest of the cycle
+# (run 125 missed by 82 ps with the memory side's 500 ps). Shift timing is
+# in its own mode.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 76} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock -max 500 [get_ports [list scan_en {*}$clk_scan_in]]
-set_input_delay {*}$core_clock -min 0 [get_ports [list scan_en {*}$clk_scan_in]]
-set_output_delay {*}$core_clock -max 500 [get_ports $clk_scan_out]
+set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -max 200 [get_ports $clk_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$core_clock -max 200 [get_ports $clk_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[76]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[76]}]

@@ -23,8 +23,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-# The north-row banks' outputs drive about 35 fF of M7 at the top.
+# The north-row banks' outputs drive about 35 fF of M7 at the top, spread
+# over 235 um of wire across the south row with no room for a repeater. A
+# driver sized for a lumped 40 fF left 550 ps of slew at the far end (run
+# 125), so the outputs are also held to 100 ps at the pin.
 set_load 40 [all_outputs]
+set_max_transition 100 [all_outputs]
 
 # bank link
 # Every bank port is registered at the bank edge. The top takes 650 ps of

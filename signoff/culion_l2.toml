@@ -93,10 +93,12 @@ modes = ["func"]
 reason = "asserted asynchronously, released through the APB reset synchronizer"
 
 # clock, reset and scan ports in functional mode
+# The scan ports are held still in functional operation and keep 200 ps of
+# external delay. rst_n and scan_en keep 500 ps in the constraints.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
