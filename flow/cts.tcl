@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr none \
   {*}$::env(CTS_ARGS)
 
+set joined {}
 foreach spare $spare_flops {
   lassign [$spare getLocation] x y
   set nearest ""
@@ -46,7 +47,28 @@ foreach spare $spare_flops {
     }
   }
   [$spare findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  dict set joined [[$nearest findITerm CLK] getNet] 1
 }
+
+# Leaves that took spares
+# Their extra wire put 12 spare clock pins at 69 ps of slew at the typical
+# corner, over the 60 ps limit (run 012), so the driver of each such leaf
+# becomes the largest tree buffer.
+set largest [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set resized 0
+dict for {net flag} $joined {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] getType] eq "CORE" && [[$driver getMaster] getName] ne [$largest getName]
+          && [string match BUF* [[$driver getMaster] getName]]} {
+        $driver swapMaster $largest
+        incr resized
+      }
+    }
+  }
+}
+puts "cts: [dict size $joined] leaves took spare flops, $resized of their drivers resized"
 
 # port budgets
 # The constraints count the ports from the mean clock arrival of the
