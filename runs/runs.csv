@@ -21,3 +21,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 120,culion_l2,route,-0.003,-0.003,-0.020,0,0,,b404f89,bank routed views; spares and tree with bank pins as sinks (latency 460 to 671 ps); sign-off slack run; 147 slew pins
 121,culion_l2,route,0.000,0.000,-0.001,0,0,8385,b404f89,bank pins hung after the tree (latency 435 to 449 ps); sign-off setup +0.040; 160 slew pins; core1_rsp_ready lost its port buffer
 122,culion_l2,route,-0.017,-0.017,-0.009,0,0,8379,b404f89,spare leaves and port buffers; half of M7 held back; whole sign-off; IR drop 15.2%; 161 slew pins
+009,l2_bank,route,0.017,0.000,0.012,0,0,,60a144c,40 fF on every output; routed clean with the 0.192 um macro gap
+010,l2_bank,route,0.037,0.000,0.007,0,0,,e106dc7,header wires and three core entries; 24224 cells
+011,l2_bank,route,0.034,0.000,0.010,0,0,,2c0501a,outbound classes and snoops from eviction buffers; 24265 cells
+123,culion_l2,route,-0.073,,-0.015,0,0,,60a144c,west-band straps and 40 fF bank views; slew 70 pins (bank clock driver 519 ps)
+124,culion_l2,route,-0.028,-0.033,-0.000,0,0,,2c0501a,link change; 36954 cells; bank clock drivers on the root; u_bank4 pin 152 ps late
+125,culion_l2,route,-0.082,,-0.008,0,0,,f850b83,registers' tree delayed by seven buffers; bank pins within 15 ps; scan_in budget and north-row slew miss
+126,culion_l2,eco,-0.050,-0.270,0.012,0,0,,f850b83,ECO on run 125: 4330 hold buffers; routed clean
