@@ -36,7 +36,7 @@ help:
 	@echo "make signoff     every level to GDS and the whole sign-off"
 
 # design and bench, each level in its own folder
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	status=0; \
 	for level in $(LEVELS); do \

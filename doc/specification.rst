@@ -904,6 +904,12 @@ unknown after reset (``make xcheck``) and a scan shift through each chain
 (``make scan-shift``). Gate-level runs from random and all-ones states are
 not written yet.
 
+The RTL is frozen at commit 2c0501a, the last change to ``rtl/``, after the
+link change of design review R12 to R15 and its bench runs. A later change to
+the RTL names its reason in the commit message: a sign-off report, a review
+finding or a failing test. From the freeze on, CI runs coverage (90% of lines
+and branches) with the bench and the mutants.
+
 The protocol is model-checked in Murphi at the smallest size where requests
 collide. ``formal/l2_messages.m`` models the messages against the MESI state,
 and ``formal/l2_pipeline.m`` models the bank pipeline cycle by cycle with its
