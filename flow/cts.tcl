@@ -34,41 +34,47 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr none \
   {*}$::env(CTS_ARGS)
 
-set joined {}
+# Each spare joins the leaf of the nearest register whose leaf drives
+# fewer than SPARE_LEAF_LOADS pins. Joining the nearest leaf alone put
+# spares on leaves of up to 69 pins, and 12 spare clock pins reached 69 ps
+# of slew at the typical corner, over the 60 ps limit (run 012).
+set loads {}
+foreach register $registers {
+  set net [[$register findITerm CLK] getNet]
+  if {$net ne "NULL" && ![dict exists $loads $net]} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    dict set loads $net $count
+  }
+}
+set joined 0
 foreach spare $spare_flops {
   lassign [$spare getLocation] x y
   set nearest ""
   foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict get $loads $net] >= $::env(SPARE_LEAF_LOADS)} {
+      continue
+    }
     lassign [$register getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $register
+      set nearest $net
       set best $distance
     }
   }
-  [$spare findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-  dict set joined [[$nearest findITerm CLK] getNet] 1
-}
-
-# Leaves that took spares
-# Their extra wire put 12 spare clock pins at 69 ps of slew at the typical
-# corner, over the 60 ps limit (run 012), so the driver of each such leaf
-# becomes the largest tree buffer.
-set largest [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
-set resized 0
-dict for {net flag} $joined {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[[$driver getMaster] getType] eq "CORE" && [[$driver getMaster] getName] ne [$largest getName]
-          && [string match BUF* [[$driver getMaster] getName]]} {
-        $driver swapMaster $largest
-        incr resized
-      }
-    }
+  if {$nearest eq ""} {
+    error "cts: no leaf of fewer than $::env(SPARE_LEAF_LOADS) pins for [$spare getName]"
   }
+  [$spare findITerm CLK] connect $nearest
+  dict incr loads $nearest
+  incr joined
 }
-puts "cts: [dict size $joined] leaves took spare flops, $resized of their drivers resized"
+puts "cts: $joined spare flops joined leaves of fewer than $::env(SPARE_LEAF_LOADS) pins"
 
 # port budgets
 # The constraints count the ports from the mean clock arrival of the

@@ -130,7 +130,7 @@ bank-placed-equivalence-bad:
 # repair margins in ps, at the slow and fast corners together
 BANK_REPAIR_ENV = LIB_CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10
 BANK_CTS_ENV = CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
-  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)'
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)' SPARE_LEAF_LOADS=56
 BANK_FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 BANK_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 BANK_CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

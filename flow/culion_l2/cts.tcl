@@ -68,9 +68,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # The tree gives the spare flops, which stand alone at the group centres,
 # leaf buffers of their own. A spare joins the leaf net of the nearest
 # register instead where that register is within SPARE_LEAF_REACH um and
-# the leaf has taken fewer than three spares, and the clock buffers left
+# the leaf has taken fewer than four spares, and the clock buffers left
 # without a load go. Joining every spare to its nearest leaf put 77 flops on
-# one west-band leaf, with 730 ps of slew. The rest keep their own leaves.
+# one west-band leaf, with 730 ps of slew, and a reach of 30 um left 124 of
+# 206 on leaves of their own (run 125). The driver of a leaf that takes
+# spares becomes the largest tree buffer. The rest keep their own leaves.
 set leaves {}
 set spare_flops {}
 foreach inst [$block getInsts] {
@@ -97,7 +99,7 @@ foreach spare $spare_flops {
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best && (![dict exists $joined [$net getName]] || [dict get $joined [$net getName]] < 3)} {
+    if {$distance < $best && (![dict exists $joined [$net getName]] || [dict get $joined [$net getName]] < 4)} {
       set nearest $net
       set best $distance
     }
@@ -134,6 +136,15 @@ while {[llength $emptied]} {
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   incr removed
+}
+set largest [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+foreach name [dict keys $joined] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      $driver swapMaster $largest
+    }
+  }
 }
 puts "cts: [tcl::mathop::+ 0 {*}[dict values $joined]] of [llength $spare_flops] spare flops joined register leaves, $removed clock buffers removed"
 
@@ -175,7 +186,10 @@ report_clock_latency -include_internal_latency -clock clk
 # A bank pin must see the clock its own insertion delay ahead of the top's
 # registers, so that the bank's registers line up with them. Each driver
 # takes its clock from the tree buffer nearest to it among those that
-# reach it CLOCK_TAP_MARGIN ahead of that time. On global routes at the
+# reach it CLOCK_TAP_MARGIN ahead of that time, counting CLOCK_WIRE_DELAY
+# ps a um for the repeated wire on the way (about 0.62 in run 125). Without
+# that count, the far banks took early but distant taps and came up to
+# 131 ps late. On global routes at the
 # slow corner, buffers then go in ahead of the driver, next to it, one at
 # a time, until the pin's arrival plus the insertion delay is no more than
 # CLOCK_TOLERANCE from the registers' mean. A late pin is reported and left.
@@ -229,7 +243,8 @@ foreach driver $bank_drivers {
   foreach candidate $taps {
     lassign $candidate inst tap_x tap_y arrival
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$arrival <= $latest && $distance < $best} {
+    set reach [expr {$distance / double($dbu) * $::env(CLOCK_WIRE_DELAY)}]
+    if {$arrival + $reach <= $latest && $distance < $best} {
       set tap [[$inst findITerm Y] getNet]
       set best $distance
       set from [list $tap_x $tap_y]
