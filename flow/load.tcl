@@ -26,7 +26,15 @@ foreach lib_corner $corners {
       }
     }
   }
-  foreach lib $::env(MACRO_LIBS) {
+  # A session with the fast corner takes the macros' fast views alone there.
+  # Read over the slow views, they kept the slow clock latency inside the
+  # bank, and the top's hold repair put in 5,362 buffers for misses that
+  # sign-off, one corner at a time, did not see (run 127).
+  set macro_libs $::env(MACRO_LIBS)
+  if {$lib_corner eq "FF" && [info exists ::env(FAST_MACRO_LIBS)]} {
+    set macro_libs $::env(FAST_MACRO_LIBS)
+  }
+  foreach lib $macro_libs {
     read_liberty {*}$scope $lib
   }
 }

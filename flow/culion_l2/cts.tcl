@@ -4,13 +4,6 @@
 set flow_input $::env(RESULTS_DIR)/3_spares.odb
 source [file dirname [info script]]/../load.tcl
 
-# Fast views of the banks
-# The common loader reads every macro view into each corner. A later view
-# of the same cell sets its delays, so the fast corner gets its own.
-foreach lib $::env(FAST_MACRO_LIBS) {
-  read_liberty -corner FF $lib
-}
-
 estimate_parasitics -placement
 
 # Port buffers
@@ -297,17 +290,18 @@ detailed_placement
 report_clock_skew -include_internal_latency
 
 # Timing repair
-# Setup is repaired at the slow corner and hold at the fast one, both in
-# this session, on the global routes for the same reason as above. scan_en
-# is freed for the design repair, because the spare flops hang on its nets
-# and a port under case analysis gets no buffers.
+# Setup is repaired at the slow corner on the global routes, for the same
+# reason as above. Hold waits for the ECO stage and the extracted wires:
+# repaired here on estimates, it put in 12,851 buffers (run 127), which
+# crowded the band's north edge and left 13,000 M7 shorts in the detailed
+# route. scan_en is freed for the design repair, because the spare flops
+# hang on its nets and a port under case analysis gets no buffers.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Legal placement
 detailed_placement

@@ -4,12 +4,35 @@
 set ::clock_tree_built 1
 set flow_input $::env(RESULTS_DIR)/5_route.odb
 source [file dirname [info script]]/../load.tcl
-foreach lib $::env(FAST_MACRO_LIBS) {
-  read_liberty -corner FF $lib
-}
 
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
+
+# Nets with routing markers
+# Their wires go first, since extraction refuses shorts, and the router
+# lays them again below. In run 127 two pairs of north-row link nets shared
+# an M7 track over 220 um, and the routing stage's later passes did not
+# part them.
+set touched {}
+set markers $reports/5_route.drc.rpt
+if {[file exists $markers]} {
+  set report [open $markers]
+  foreach name [regexp -all -inline {net:[^ \t\n]+} [read $report]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $report
+}
+puts "eco: [dict size $touched] nets with routing markers"
+if {[dict size $touched]} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
+}
 
 # Parasitics of the routed wires
 proc read_extraction {} {
@@ -48,7 +71,6 @@ check_placement -verbose
 
 # Wires of every net on a new or moved cell are removed, and the router
 # lays them again.
-set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {

@@ -6,9 +6,6 @@
 set ::clock_tree_built 1
 set flow_input $::env(RESULTS_DIR)/4_cts.odb
 source [file dirname [info script]]/../load.tcl
-foreach lib $::env(FAST_MACRO_LIBS) {
-  read_liberty -corner FF $lib
-}
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -38,7 +35,6 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -79,8 +75,13 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
 # Routed timing
-# Extraction drops the router's patches, so it follows the writes.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extraction drops the router's patches, so it follows the writes. It
+# refuses a layout with shorts, which the ECO stage routes again, and the
+# stage then ends with the markers as its report.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route: no extraction, $message; the ECO stage routes the nets with markers again"
+  return
+}
 set spef $::env(RESULTS_DIR)/5_route.spef
 write_spef $spef
 foreach corner $corners {
