@@ -69,7 +69,7 @@ set_output_delay {*}$apb_clock -max 4000 [get_ports -filter "direction == output
 set_output_delay {*}$apb_clock -min 0 [get_ports -filter "direction == output" apb_*]
 
 # scan ports, south edge
-# Chains 0 to 75 run on clk and chain 76 on pclk. They carry nothing in
+# Chains 0 to 80 run on clk and chain 81 on pclk. They carry nothing in
 # functional operation, where the tester holds them still, and keep 200 ps
 # of external delay there only so that they stay timed. A north-row bank's
 # scan input lies about 450 um from its pin and needs the rest of the cycle
@@ -77,7 +77,7 @@ set_output_delay {*}$apb_clock -min 0 [get_ports -filter "direction == output" a
 # in its own mode.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 76} {incr chain} {
+for {set chain 0} {$chain < 81} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -87,7 +87,7 @@ set_input_delay {*}$core_clock -max 200 [get_ports $clk_scan_in]
 set_input_delay {*}$core_clock -min 0 [get_ports $clk_scan_in]
 set_output_delay {*}$core_clock -max 200 [get_ports $clk_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[76]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[76]}]
-set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[76]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[76]}]
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[81]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[81]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[81]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[81]}]

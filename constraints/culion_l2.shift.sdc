@@ -37,7 +37,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # port budgets
-# Chain 76 and the APB run on pclk, every other port on clk.
+# Chain 81 and the APB run on pclk, every other port on clk.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
@@ -47,7 +47,7 @@ set apb_inputs [get_ports -filter "direction == input" apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 76} {incr chain} {
+for {set chain 0} {$chain < 81} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -63,9 +63,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports $clk_scan_out]
 
 set_input_delay {*}$apb_clock -max 4000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
-set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[76]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[76]}]
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[81]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[81]}]
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
-set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[76]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[76]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[81]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[81]}]

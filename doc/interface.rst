@@ -35,11 +35,11 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional operation.
-   * - ``scan_in[76:0]``, ``scan_out[76:0]``
+   * - ``scan_in[81:0]``, ``scan_out[81:0]``
      - in, out
      - Scan chains: chains 0 to 63 run through the banks (eight a bank,
-       bank ``b`` owns chains ``8b`` to ``8b+7``), 64 to 75 through the top's
-       ``clk`` registers and 76 through its ``pclk`` registers. A reset must
+       bank ``b`` owns chains ``8b`` to ``8b+7``), 64 to 80 through the top's
+       ``clk`` registers and 81 through its ``pclk`` registers. A reset must
        follow every scan test.
 
 Address

@@ -789,14 +789,16 @@ tags, so none of that data can be read.
 ===================  ===========  =============================================
 Chains               Domain       Flops
 ===================  ===========  =============================================
-0 to 63, 8 a bank    ``clk``      every bank register, at most 720 a chain
-64 to 75             ``clk``      at most 890 a chain
-76                   ``pclk``     the APB block
+0 to 63, 8 a bank    ``clk``      every bank register, at most 830 a chain
+64 to 80             ``clk``      at most about 960 a chain
+81                   ``pclk``     the APB block
 ===================  ===========  =============================================
 
-The top's 13 chains hold 10,835 scan flops, its registers less the six flops
-of its three reset synchronizers. The 77 chains in all are the scan ports of
-the *Culion-L2 interface*.
+The top's 18 chains hold about 15,550 scan flops, its registers less the six
+flops of its three reset synchronizers, with the spare flops. The outbound
+buffers of design review R14 added about 4,500 registers, and twelve ``clk``
+chains then held up to 1,357 flops (run 129), so the top has seventeen. The
+82 chains in all are the scan ports of the *Culion-L2 interface*.
 
 Spare cells and the B0 stepping
 -------------------------------

@@ -9,8 +9,8 @@ module culion_l2
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [76:0]  scan_in,
-  output logic [76:0]  scan_out,
+  input  logic [81:0]  scan_in,
+  output logic [81:0]  scan_out,
 
   // core port 0
   input  logic         core0_req_valid,
@@ -576,9 +576,9 @@ module culion_l2
     .cfg_inject(cfg_inject)
   );
 
-  // The top's own chains (64 to 71 on clk, 72 on pclk) are stitched in the
+  // The top's own chains (64 to 80 on clk, 81 on pclk) are stitched in the
   // layout, so they read 0 here.
-  assign scan_out[76:64] = 13'd0;
+  assign scan_out[81:64] = 18'd0;
 
   // banks
   l2_bank u_bank0 (

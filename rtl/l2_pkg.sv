@@ -23,7 +23,7 @@ package l2_pkg;
 
   // scan chains
   localparam int BANK_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 13;
+  localparam int TOP_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // core operations

@@ -149,8 +149,8 @@ endmodule
 module scan_top_tb;
 
   logic clk = 0;
-  logic [76:0] scan_in;
-  logic [76:0] scan_out;
+  logic [81:0] scan_in;
+  logic [81:0] scan_out;
 
   always #5 clk = ~clk;
 
@@ -252,7 +252,7 @@ module scan_top_tb;
     .apb_pslverr()
   );
 
-  scan_flush #(.CHAINS(77), .NAME("culion_l2")) u_flush (
+  scan_flush #(.CHAINS(82), .NAME("culion_l2")) u_flush (
     .clk(clk),
     .scan_in(scan_in),
     .scan_out(scan_out)

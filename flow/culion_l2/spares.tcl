@@ -71,7 +71,7 @@ puts "spares: [llength $regions] regions, [llength $centres] groups"
 # Chain flops on the ungated clk
 # Spare flops join only these. A flop behind a response-buffer clock gate
 # would sit on a gated leaf, and one of the APB block on pclk would mix
-# the domains of chain 76.
+# the domains of chain 81.
 set clock [[$block findBTerm clk] getNet]
 set chain_flops {}
 foreach iterm [$clock getITerms] {

@@ -9,13 +9,13 @@ TOP_BANK_LIB := $(BUILD)/l2_bank/views/l2_bank_ss.lib
 
 # settings of the layout stages
 # Signals route on M2 to M7 and the supply mesh takes M8 and M9. Chains 64
-# to 75 run through the top's clk flops and chain 76 through its pclk
+# to 80 run through the top's clk flops and chain 81 through its pclk
 # flops; chains 0 to 63 pass through the banks.
 TOP_LAYOUT_ENV = DESIGN_NAME=culion_l2 RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
   SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS='$(TOP_BANK_LEF)' MACRO_LIBS='$(TOP_BANK_LIB)' \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-  PLACE_DENSITY=0.50 SCAN_DOMAINS='clk {64 12} pclk {76 1}'
+  PLACE_DENSITY=0.50 SCAN_DOMAINS='clk {64 17} pclk {81 1}'
 TOP_LOAD := flow/load.tcl $(TOP_SDC)
 TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
