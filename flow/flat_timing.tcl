@@ -48,8 +48,9 @@ if {$::env(FLAT_CHECK) eq "setup"} {
 }
 puts $out "flat $::env(FLAT_CHECK) mode $mode corner $corner banks [llength $banks]"
 puts $out [format "worst_slack_ps %.1f" $worst]
+# A path's slack comes in seconds, the worst slack in the libraries' ps.
 foreach path $paths {
-  puts $out [format "%9.1f  %s -> %s" [$path slack] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  puts $out [format "%9.1f  %s -> %s" [expr {[$path slack] * 1e12}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 
 # clock arrival at the registers of each level

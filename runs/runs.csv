@@ -28,3 +28,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 124,culion_l2,route,-0.028,-0.033,-0.000,0,0,,2c0501a,link change; 36954 cells; bank clock drivers on the root; u_bank4 pin 152 ps late
 125,culion_l2,route,-0.082,,-0.008,0,0,,f850b83,registers' tree delayed by seven buffers; bank pins within 15 ps; scan_in budget and north-row slew miss
 126,culion_l2,eco,-0.050,-0.270,0.012,0,0,,f850b83,ECO on run 125: 4330 hold buffers; routed clean
+127,culion_l2,route,,,,0,13000,,2caf4fb,hold repaired on estimates after the tree: 12851 buffers; detailed route stalled on M7 shorts
+128,culion_l2,route,0.028,0.000,-0.082,0,6,,8062da7,no hold repair before routing; two pairs of north-row nets on one M7 track
+129,culion_l2,eco,-0.005,-0.005,0.011,0,0,,8062da7,ECO routes the marker nets again; 13394 hold buffers; whole sign-off run
