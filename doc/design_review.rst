@@ -151,7 +151,7 @@ recorded in runs/. A check marked planned has not been run yet.
      - None needed. T0 picks only while T1 is empty and T2 is not writing,
        so every request reads the tags after the previous one has written
        them (the *Culion-L2 protocol models*, findings 4 and 5).
-     - ``test=order`` (a WRITE hit then a snoop of the line in the next
+     - ``test=hold`` (a WRITE hit then a snoop of the line in the next
        cycle, two READ misses to one line back to back)
    * - R13
      - Dirty line X is in an eviction buffer and its WRITE_BACK waits. A
@@ -165,8 +165,10 @@ recorded in runs/. A check marked planned has not been run yet.
        memory side drops the data of a WRITE_BACK that reaches it after such
        an answer. The fill-snoop order was already stated at the memory-side
        port.
-     - ``test=evict_snoop``, the message model (deadlock with the old rule,
-       stale data without the drop rule)
+     - ``test=snoop`` (both eviction buffers of a bank with their
+       write-backs held, a second snoop of the line), the message and
+       pipeline models (dead-lock with the old rule, stale data without the
+       drop rule)
    * - R14
      - Memory requests, snoop responses and core responses share one buffer
        a bank at the top. The memory side holds ``mem_req_ready`` low until
@@ -178,8 +180,9 @@ recorded in runs/. A check marked planned has not been run yet.
        snoop responses), interleaved on the link. A memory request claims the
        link only while its class has a credit. Cores and the snoop side
        accept responses without waiting on other transfers.
-     - ``test=mem_block`` (memory side holds ``mem_req_ready`` low while a
-       snoop is unanswered), the message model
+     - ``test=miss`` (last phase: the memory side holds ``mem_req_ready``
+       low while a snoop is unanswered; it dead-locked on the previous RTL),
+       the message model
    * - R15
      - With the address as a header beat on the link, a WRITE takes five link
        cycles for four data beats, and a port streaming WRITE hits gets 0.8
