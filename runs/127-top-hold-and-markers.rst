@@ -54,8 +54,32 @@ it extracts, then repairs slew, hold and setup on the extracted wires.
      - 0
 
 The ECO put in 372 slew buffers and 13,394 hold buffers. The bank pins
-landed within -8 to +27 ps of the registers' mean. The whole sign-off run
-of run 129 is summarized in the README. The own checks on it: the twelve
+landed within -8 to +27 ps of the registers' mean.
+
+Sign-off of run 129
+-------------------
+
+The whole run passed structure, crossings, grid, equivalence, rtl, LVS,
+routing (0 markers), power, bench, coverage and mutants::
+
+  OPEN  slack        41 of 42 items passed
+          fail setup/func/SS: -0.027619 ns, u_bank7/out_data[70] to
+          g_out_buffer[7].u_mem_buffer.g_slot[1].slot[70]; 8 of 32731 endpoints miss
+  OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 93 pins over; worst u_bank6/cfg_tick_interval[5] 0.4635 ns
+  OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.5193 % (at most 2), 24.6 mV at u_bank7
+  OPEN  gatesim      0 of 24 items passed
+          fail synth/test=workload: Assertion failed in ...u_bank0.u_out_arb.g_credit[2]
+
+The slack lines are those of t129, a rerun of the timing checks on the same
+layout: the whole run's timing step read the constraints of the scan chain
+change, made while it ran, and its shift-mode results are void. The timing
+audit behind the sdc, exceptions, clocks and constrained checks had not
+finished after the command's 60 minutes. The run was stopped during DRC,
+with 448 of about 840 windows checked, which hold the rule classes of run
+122 (GCUT.AUX.1 714, M4.W.5 246, M5.W.5 52, M2.A.1 33 markers and a few
+more). The own checks on it: the twelve
 top clk chains held 1,261 to 1,357 flops against the 1,000 limit, since
 fixed with seventeen chains (not yet through the layout); 85 top spare
 flops still hang on leaves of their own; the four-state check passes.
