@@ -3,6 +3,7 @@
   "files": [
     "rtl/l2_pkg.sv",
     "rtl/l2_clock_gate.sv",
+    "rtl/l2_reset_seen.sv",
     "rtl/l2_tag_ram.sv",
     "rtl/l2_data_ram.sv",
     "rtl/l2_plru.sv",

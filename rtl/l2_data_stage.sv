@@ -84,6 +84,15 @@ module l2_data_stage
   output logic                        core_freed
 );
 
+  // assertions judge the design once a reset has acted
+  logic reset_seen;
+
+`ifdef SYNTHESIS
+  assign reset_seen = 1'b1;
+`else
+  l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
+`endif
+
   // job registers
   logic [WAYS-1:0]       way;
   logic                  write;
@@ -249,7 +258,7 @@ module l2_data_stage
 
   // one job at a time
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n & reset_seen)
       assert (!(job_start & busy));
   end
 

@@ -67,6 +67,15 @@ module l2_in_buffer
   input  logic                                   status_sent
 );
 
+  // assertions judge the design once a reset has acted
+  logic reset_seen;
+
+`ifdef SYNTHESIS
+  assign reset_seen = 1'b1;
+`else
+  l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
+`endif
+
   logic beat_in;
   logic core_in;
   logic snoop_in;
@@ -94,6 +103,15 @@ module l2_in_buffer
 
   function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
     return (entry == ENTRY_W'(CORE_ENTRIES - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  // The index of an entry that is read. An index past the last entry, which
+  // only an unset register holds before its first write, reads the last
+  // entry, so that every read has a defined value: synthesis reported each
+  // read past the end (SV-276), and the equivalence of the netlist and the
+  // RTL stayed undecided on the values that the two chose there.
+  function automatic logic [ENTRY_W-1:0] read_at(input logic [ENTRY_W-1:0] entry);
+    return (int'(entry) >= CORE_ENTRIES) ? ENTRY_W'(CORE_ENTRIES - 1) : entry;
   endfunction
 
   logic [CORE_ENTRIES-1:0]                       core_ready;
@@ -199,12 +217,12 @@ module l2_in_buffer
       placed_entry <= core_head;
   end
 
-  assign core_valid = core_ready[core_head] & ~core_parked;
-  assign core_port = core_ports[core_head];
-  assign core_id = core_ids[core_head];
-  assign core_op = core_ops[core_head];
-  assign core_line = core_lines[core_head];
-  assign core_error = core_errors[core_head];
+  assign core_valid = core_ready[read_at(core_head)] & ~core_parked;
+  assign core_port = core_ports[read_at(core_head)];
+  assign core_id = core_ids[read_at(core_head)];
+  assign core_op = core_ops[read_at(core_head)];
+  assign core_line = core_lines[read_at(core_head)];
+  assign core_error = core_errors[read_at(core_head)];
 
   // The tag pipeline and the data stage name an entry by one bit, the parity
   // of its turn in the queue. Only the head and the entry placed last can be
@@ -216,8 +234,8 @@ module l2_in_buffer
   assign core_entry = head_parity;
   assign read_index = (read_entry == head_parity) ? core_head : placed_entry;
   assign copy_index = (copy_entry == head_parity) ? core_head : placed_entry;
-  assign read_data = core_data[read_index][read_beat];
-  assign copy_data = core_data[copy_index];
+  assign read_data = core_data[read_at(read_index)][read_beat];
+  assign copy_data = core_data[read_at(copy_index)];
 
   // snoop entries
   logic [SNOOP_ENTRIES-1:0]                  snoop_ready;
@@ -289,7 +307,7 @@ module l2_in_buffer
 
   // T1 is empty while the data stage runs, so the two never meet
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n & reset_seen)
       assert (!(core_place & core_freed));
   end
 

@@ -82,6 +82,15 @@ module l2_line_buffers
   output logic [WAYS-1:0]                           named_ways
 );
 
+  // assertions judge the design once a reset has acted
+  logic reset_seen;
+
+`ifdef SYNTHESIS
+  assign reset_seen = 1'b1;
+`else
+  l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
+`endif
+
   localparam int LINE_SET_LSB = SET_LSB - BANK_LSB;
 
   logic response;
@@ -227,7 +236,7 @@ module l2_line_buffers
 
   // a buffer answers once, and only with all its beats
   always_ff @(posedge clk) begin
-    if (rst_n & evict_answer_start)
+    if (rst_n & reset_seen & evict_answer_start)
       assert (evict_valid[buffer_index] & evict_read_done[buffer_index] & ~evict_answered[buffer_index]);
   end
 

@@ -60,6 +60,15 @@ module l2_out_arb
   input  logic [2:0]                                out_credit
 );
 
+  // assertions judge the design once a reset has acted
+  logic reset_seen;
+
+`ifdef SYNTHESIS
+  assign reset_seen = 1'b1;
+`else
+  l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
+`endif
+
   localparam logic [2:0][2:0] CREDIT_SLOTS = {3'(OUT_SNOOP_CREDITS), 3'(OUT_MEM_CREDITS), 3'(OUT_CORE_CREDITS)};
 
   // credits, one counter a class
@@ -89,7 +98,7 @@ module l2_out_arb
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n & reset_seen) begin
         assert (!take[class_index] || credit_ok[class_index]);
         assert (credits_kept[class_index] <= CREDIT_SLOTS[class_index]);
       end
@@ -232,22 +241,22 @@ module l2_out_arb
 
   // message order on the link
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_seen) begin
       assert (!(go & source_status & core_credit_take));
       assert (!(claim_set & active));
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     active & ~(go & message_last) |=> source == $past(source));
 
   // beats of one class in successive cycles belong to one message until its
   // last beat
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(out_valid & (out_kind == OUT_CORE_RSP) & ~out_last) & out_valid & ((out_kind == OUT_CORE_RSP) | (out_kind == OUT_STATUS))
     |-> (out_kind == OUT_CORE_RSP) & (out_port == $past(out_port)) & (out_id == $past(out_id)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(out_valid & (out_kind == OUT_SNOOP_RSP) & ~out_last) & out_valid & (out_kind == OUT_SNOOP_RSP)
     |-> out_id == $past(out_id));
 

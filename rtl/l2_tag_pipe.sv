@@ -160,6 +160,15 @@ module l2_tag_pipe
   output logic [15:0]                               parity_count
 );
 
+  // assertions judge the design once a reset has acted
+  logic reset_seen;
+
+`ifdef SYNTHESIS
+  assign reset_seen = 1'b1;
+`else
+  l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
+`endif
+
   localparam int LINE_TAG_LSB = TAG_LSB - BANK_LSB;
   localparam int LINE_SET_LSB = SET_LSB - BANK_LSB;
   localparam int STATE_LSB = TAG_W;
@@ -659,7 +668,7 @@ module l2_tag_pipe
 
   // a set never holds one line twice, nor a line of an eviction buffer
   always_ff @(posedge clk) begin
-    if (rst_n & lookup) begin
+    if (rst_n & reset_seen & lookup) begin
       assert ((hit & (hit - 1'b1)) == '0);
       assert (!(checked & evict_wait & any_hit));
     end
