@@ -52,6 +52,7 @@ foreach register $registers {
   }
 }
 set joined 0
+set far {}
 foreach spare $spare_flops {
   lassign [$spare getLocation] x y
   set nearest ""
@@ -65,15 +66,46 @@ foreach spare $spare_flops {
     if {$nearest eq "" || $distance < $best} {
       set nearest $net
       set best $distance
+      set anchor [list $rx $ry]
     }
   }
   if {$nearest eq ""} {
     error "cts: no leaf of fewer than $::env(SPARE_LEAF_LOADS) pins for [$spare getName]"
   }
-  [$spare findITerm CLK] connect $nearest
   dict incr loads $nearest
   incr joined
+  # A spare farther than SPARE_LEAF_REACH (um) from its leaf's nearest
+  # register is reached through a repeater halfway between the two.
+  # The strip above the data macros holds spare groups and no register
+  # within 85 um, and its spare clock pins had 69 ps of slew at the
+  # typical corner, over the 60 ps limit (run 013).
+  if {$best > $::env(SPARE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    regexp {^(spare_[0-9]+)_} [$spare getName] -> group
+    dict lappend far $group [list $spare $nearest $anchor]
+  } else {
+    [$spare findITerm CLK] connect $nearest
+  }
 }
+set repeater_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_REPEATER)]
+# The flops of one group share its repeater, on the leaf of the first.
+dict for {group members} $far {
+  lassign [lindex $members 0] spare leaf anchor
+  lassign $anchor ax ay
+  lassign [$spare getLocation] sx sy
+  set ax [expr {($ax + $sx) / 2}]
+  set ay [expr {($ay + $sy) / 2}]
+  set repeater [odb::dbInst_create $block $repeater_master clkrep_${group}_0]
+  set output [odb::dbNet_create $block clknet_${group}_0]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $leaf
+  [$repeater findITerm Y] connect $output
+  foreach member $members {
+    [[lindex $member 0] findITerm CLK] connect $output
+  }
+  $repeater setLocation $ax $ay
+  $repeater setPlacementStatus PLACED
+}
+puts "cts: [dict size $far] spare groups reach their leaf through a repeater"
 puts "cts: $joined spare flops joined leaves of fewer than $::env(SPARE_LEAF_LOADS) pins"
 
 # port budgets
@@ -91,7 +123,12 @@ report_clock_latency
 # Both corners are loaded, so hold is repaired where it is worst (FF). The
 # SI pins keep their hold checks while scan_en is held at 0, so the chains
 # are repaired here too.
+# scan_en is freed for repair_design, since a port under case analysis
+# gets no repair and the spare flops joined its nets after placement: 22
+# spare SE pins had 0.337 ns of slew, over the 0.32 ns limit (run 013).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

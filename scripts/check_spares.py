@@ -179,6 +179,15 @@ def main():
         if spare.group(2) != "flop":
             continue
         clock = net_of.get((name, "CLK"))
+        # A spare far from every register reaches a register leaf through
+        # clock repeaters of its own group (clkrep_spare_N...), which the
+        # clock tree stage places between the two.
+        prefix = f"clkrep_spare_{spare.group(1)}"
+        for _ in range(16):
+            repeaters = [i for i, p in nets.get(clock, []) if p == "Y" and i.startswith(prefix)]
+            if not repeaters:
+                break
+            clock = net_of.get((repeaters[0], "A"))
         leaf = [i for i, p in nets.get(clock, []) if p == "CLK" and i != name and not SPARE.match(i)
                 and components.get(i, ("",))[0].startswith(("SDF", "DFF"))]
         if not leaf:
