@@ -87,11 +87,7 @@ module l2_data_stage
   // assertions judge the design once a reset has acted
   logic reset_seen;
 
-`ifdef SYNTHESIS
-  assign reset_seen = 1'b1;
-`else
   l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
-`endif
 
   // job registers
   logic [WAYS-1:0]       way;

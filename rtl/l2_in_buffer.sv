@@ -70,11 +70,7 @@ module l2_in_buffer
   // assertions judge the design once a reset has acted
   logic reset_seen;
 
-`ifdef SYNTHESIS
-  assign reset_seen = 1'b1;
-`else
   l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
-`endif
 
   logic beat_in;
   logic core_in;
@@ -103,15 +99,6 @@ module l2_in_buffer
 
   function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
     return (entry == ENTRY_W'(CORE_ENTRIES - 1)) ? '0 : entry + 1'b1;
-  endfunction
-
-  // The index of an entry that is read. An index past the last entry, which
-  // only an unset register holds before its first write, reads the last
-  // entry, so that every read has a defined value: synthesis reported each
-  // read past the end (SV-276), and the equivalence of the netlist and the
-  // RTL stayed undecided on the values that the two chose there.
-  function automatic logic [ENTRY_W-1:0] read_at(input logic [ENTRY_W-1:0] entry);
-    return (int'(entry) >= CORE_ENTRIES) ? ENTRY_W'(CORE_ENTRIES - 1) : entry;
   endfunction
 
   logic [CORE_ENTRIES-1:0]                       core_ready;
@@ -217,12 +204,36 @@ module l2_in_buffer
       placed_entry <= core_head;
   end
 
-  assign core_valid = core_ready[read_at(core_head)] & ~core_parked;
-  assign core_port = core_ports[read_at(core_head)];
-  assign core_id = core_ids[read_at(core_head)];
-  assign core_op = core_ops[read_at(core_head)];
-  assign core_line = core_lines[read_at(core_head)];
-  assign core_error = core_errors[read_at(core_head)];
+  // Reads go through copies of the entries padded with zero entries up to
+  // the index range. An index past the last entry, which only an unset
+  // register holds before its first write, so reads zero: synthesis
+  // reported each read past the end (SV-276), and the equivalence of the
+  // netlist and the RTL stayed undecided on the values that the two chose
+  // there.
+  localparam int SLOTS = 2 ** ENTRY_W;
+
+  logic [SLOTS-1:0]                       ready_slots;
+  logic [SLOTS-1:0]                       error_slots;
+  logic [SLOTS-1:0][1:0]                  port_slots;
+  logic [SLOTS-1:0][3:0]                  id_slots;
+  logic [SLOTS-1:0][1:0]                  op_slots;
+  logic [SLOTS-1:0][LINE_ADDR_W-1:0]      line_slots;
+  logic [SLOTS-1:0][BEATS-1:0][DATA_W-1:0] data_slots;
+
+  assign ready_slots = SLOTS'(core_ready);
+  assign error_slots = SLOTS'(core_errors);
+  assign port_slots = (SLOTS * 2)'(core_ports);
+  assign id_slots = (SLOTS * 4)'(core_ids);
+  assign op_slots = (SLOTS * 2)'(core_ops);
+  assign line_slots = (SLOTS * LINE_ADDR_W)'(core_lines);
+  assign data_slots = (SLOTS * BEATS * DATA_W)'(core_data);
+
+  assign core_valid = ready_slots[core_head] & ~core_parked;
+  assign core_port = port_slots[core_head];
+  assign core_id = id_slots[core_head];
+  assign core_op = op_slots[core_head];
+  assign core_line = line_slots[core_head];
+  assign core_error = error_slots[core_head];
 
   // The tag pipeline and the data stage name an entry by one bit, the parity
   // of its turn in the queue. Only the head and the entry placed last can be
@@ -234,8 +245,8 @@ module l2_in_buffer
   assign core_entry = head_parity;
   assign read_index = (read_entry == head_parity) ? core_head : placed_entry;
   assign copy_index = (copy_entry == head_parity) ? core_head : placed_entry;
-  assign read_data = core_data[read_at(read_index)][read_beat];
-  assign copy_data = core_data[read_at(copy_index)];
+  assign read_data = data_slots[read_index][read_beat];
+  assign copy_data = data_slots[copy_index];
 
   // snoop entries
   logic [SNOOP_ENTRIES-1:0]                  snoop_ready;

@@ -63,11 +63,7 @@ module l2_out_arb
   // assertions judge the design once a reset has acted
   logic reset_seen;
 
-`ifdef SYNTHESIS
-  assign reset_seen = 1'b1;
-`else
   l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
-`endif
 
   localparam logic [2:0][2:0] CREDIT_SLOTS = {3'(OUT_SNOOP_CREDITS), 3'(OUT_MEM_CREDITS), 3'(OUT_CORE_CREDITS)};
 

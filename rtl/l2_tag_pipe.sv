@@ -163,11 +163,7 @@ module l2_tag_pipe
   // assertions judge the design once a reset has acted
   logic reset_seen;
 
-`ifdef SYNTHESIS
-  assign reset_seen = 1'b1;
-`else
   l2_reset_seen u_reset_seen (.clk, .rst_n, .seen(reset_seen));
-`endif
 
   localparam int LINE_TAG_LSB = TAG_LSB - BANK_LSB;
   localparam int LINE_SET_LSB = SET_LSB - BANK_LSB;
