@@ -34,66 +34,76 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr none \
   {*}$::env(CTS_ARGS)
 
-# Each spare joins the leaf of the nearest register whose leaf drives
-# fewer than SPARE_LEAF_LOADS pins. Joining the nearest leaf alone put
-# spares on leaves of up to 69 pins, and 12 spare clock pins reached 69 ps
-# of slew at the typical corner, over the 60 ps limit (run 012).
+# Each spare joins the leaf whose driving buffer stands nearest to it,
+# among leaves that drive fewer than SPARE_LEAF_LOADS pins and have taken
+# fewer than SPARE_LEAF_SPARES spares. A spare within
+# SPARE_LEAF_REACH um of that buffer hangs on the leaf net itself; a group
+# farther away shares a repeater on it, placed SPARE_REPEATER_SHARE of the
+# way from the buffer to the group. Joining the leaf of the nearest register
+# put spares on leaves of up to 69 pins (run 012), and spares far from
+# their leaf's buffer reached 69 to 77 ps of clock slew at the typical
+# corner, over the 60 ps limit (runs 013 and 014): a leaf can span 70 um,
+# and the strip above the data macros has no register within 85 um.
 set loads {}
+set drivers {}
 foreach register $registers {
   set net [[$register findITerm CLK] getNet]
-  if {$net ne "NULL" && ![dict exists $loads $net]} {
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr count
-      }
+  if {$net eq "NULL" || [dict exists $loads $net]} {
+    continue
+  }
+  set count 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
+  }
+  if {$driver ne ""} {
     dict set loads $net $count
+    dict set drivers $net [$driver getLocation]
   }
 }
+set reach [expr {$::env(SPARE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set joined 0
 set far {}
+set spares_on {}
 foreach spare $spare_flops {
   lassign [$spare getLocation] x y
   set nearest ""
-  foreach register $registers {
-    set net [[$register findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict get $loads $net] >= $::env(SPARE_LEAF_LOADS)} {
+  dict for {net location} $drivers {
+    if {[dict get $loads $net] >= $::env(SPARE_LEAF_LOADS)
+        || ([dict exists $spares_on $net] && [dict get $spares_on $net] >= $::env(SPARE_LEAF_SPARES))} {
       continue
     }
-    lassign [$register getLocation] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    lassign $location dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $net
       set best $distance
-      set anchor [list $rx $ry]
     }
   }
   if {$nearest eq ""} {
     error "cts: no leaf of fewer than $::env(SPARE_LEAF_LOADS) pins for [$spare getName]"
   }
   dict incr loads $nearest
+  dict incr spares_on $nearest
   incr joined
-  # A spare farther than SPARE_LEAF_REACH (um) from its leaf's nearest
-  # register is reached through a repeater halfway between the two.
-  # The strip above the data macros holds spare groups and no register
-  # within 85 um, and its spare clock pins had 69 ps of slew at the
-  # typical corner, over the 60 ps limit (run 013).
-  if {$best > $::env(SPARE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+  if {$best > $reach} {
     regexp {^(spare_[0-9]+)_} [$spare getName] -> group
-    dict lappend far $group [list $spare $nearest $anchor]
+    dict lappend far $group [list $spare $nearest]
   } else {
     [$spare findITerm CLK] connect $nearest
   }
 }
+# The flops of one group share the repeater, on the leaf of the first.
 set repeater_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_REPEATER)]
-# The flops of one group share its repeater, on the leaf of the first.
 dict for {group members} $far {
-  lassign [lindex $members 0] spare leaf anchor
-  lassign $anchor ax ay
+  lassign [lindex $members 0] spare leaf
+  lassign [dict get $drivers $leaf] dx dy
   lassign [$spare getLocation] sx sy
-  set ax [expr {($ax + $sx) / 2}]
-  set ay [expr {($ay + $sy) / 2}]
+  set share $::env(SPARE_REPEATER_SHARE)
   set repeater [odb::dbInst_create $block $repeater_master clkrep_${group}_0]
   set output [odb::dbNet_create $block clknet_${group}_0]
   $output setSigType CLOCK
@@ -102,7 +112,7 @@ dict for {group members} $far {
   foreach member $members {
     [[lindex $member 0] findITerm CLK] connect $output
   }
-  $repeater setLocation $ax $ay
+  $repeater setLocation [expr {round($dx + $share * ($sx - $dx))}] [expr {round($dy + $share * ($sy - $dy))}]
   $repeater setPlacementStatus PLACED
 }
 puts "cts: [dict size $far] spare groups reach their leaf through a repeater"
