@@ -912,6 +912,25 @@ the RTL names its reason in the commit message: a sign-off report, a review
 finding or a failing test. From the freeze on, CI runs coverage (90% of lines
 and branches) with the bench and the mutants.
 
+Changes after the freeze, each with its reason:
+
+==========  ===================================================================
+Commit      Change and reason
+==========  ===================================================================
+99636b2     seventeen top clk scan chains (82 scan ports): the twelve chains of
+            whole run 129 held up to 1,357 flops against the 1,000 limit
+eeed478     the bank's assertions judge the design once a reset has acted: the
+            top's gate-level runs of whole run 129 tripped one from a random
+            start state before any reset
+1afe5cc     the core entries of the bank's inbound link are read through copies
+            padded to the index range, and the reset flag of the assertions is
+            a register that only assertions read: synthesis reported reads past
+            the end of the three entries (SV-276), the placed bank's
+            equivalence with the RTL stayed undecided in CI, sign-off's design
+            check refused an ifdef on the synthesis tool, and its coverage
+            build failed test=miss with the index function of eeed478
+==========  ===================================================================
+
 The protocol is model-checked in Murphi at the smallest size where requests
 collide. ``formal/l2_messages.m`` models the messages against the MESI state,
 and ``formal/l2_pipeline.m`` models the bank pipeline cycle by cycle with its

@@ -107,17 +107,19 @@ $(foreach stage,$(BANK_NETLIST_STAGES),$(BANK_DIR)/$(stage).v): $(BANK_DIR)/%.v:
 bank-placed-equivalence: $(BANK_DIR)/3_place.v
 	$(call scan_equivalence,$(BANK_DIR),placed,$<,l2_bank,$(BANK_RTL),clk,$(BANK_MACRO_LIBS),scan_en,scan_out)
 
-# The placed check, seen to fail: the first AO21 of a copy of the netlist
-# has its inputs A1 and B swapped.
+# The placed check, seen to fail: in a copy of the netlist the register
+# behind out_data[0] takes its scan input in place of its data input. (A
+# copy with two inputs of one AO21 swapped left the check undecided after
+# 600 s: that gate's difference lay behind the tag macros' write enables.)
 bank-placed-equivalence-fails: $(BANK_DIR)/3_place.v
 	mkdir -p $(BANK_DIR)/placed_bad
-	awk '/^ AO21x/ && !done {inst = 1} inst && sub(/\.A1\(/, ".B(") {print; next} inst && sub(/\.B\(/, ".A1(") {inst = 0; done = 1} {print}' \
+	awk '/u_out_arb\.out_data\[0\]\$$/ {inst = 1} inst && sub(/\.D\(/, ".SI(") {print; next} inst && sub(/\.SI\(/, ".D(") {inst = 0} {print}' \
 	  $< > $(BANK_DIR)/placed_bad/3_place.v
 	diff $< $(BANK_DIR)/placed_bad/3_place.v || true
 	! cmp -s $< $(BANK_DIR)/placed_bad/3_place.v
 	! $(MAKE) --no-print-directory bank-placed-equivalence-bad
 	$(call equivalence_refuted,$(BANK_DIR)/placed_bad/equivalence.log)
-	@echo "bank-placed-equivalence-fails: the check failed on a netlist with two inputs swapped, as it must"
+	@echo "bank-placed-equivalence-fails: the check failed on a netlist with one register on its scan input, as it must"
 
 bank-placed-equivalence-bad:
 	$(call scan_equivalence,$(BANK_DIR),placed_bad,$(BANK_DIR)/placed_bad/3_place.v,l2_bank,$(BANK_RTL),clk,$(BANK_MACRO_LIBS),scan_en,scan_out)
