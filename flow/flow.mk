@@ -138,7 +138,7 @@ BANK_CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
 BANK_CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BANK_FINAL := $(BANK_DIR)/final
 
-.PHONY: bank-spares bank-spares-check bank-spares-fails bank-spares-bad bank-cts bank-route bank-gds bank-route-picture
+.PHONY: bank-spares bank-spares-check bank-spares-fails bank-spares-bad bank-spares-leaf-fails bank-cts bank-route bank-gds bank-route-picture
 
 bank-spares: $(BANK_DIR)/3_spares.odb
 
@@ -202,6 +202,17 @@ bank-spares-fails: $(BANK_DIR)/3_spares.odb
 
 bank-spares-bad:
 	python3 scripts/check_spares.py --def $(BANK_DIR)/spares_bad/3_spares.def --lef $(BANK_SPARES_LEFS)
+
+# The clock-leaf rule, seen to fail: in a copy of the final DEF the spare
+# clock repeaters lose their inputs, so that their spares hang on no
+# register leaf.
+bank-spares-leaf-fails: $(BANK_FINAL)/l2_bank.def
+	mkdir -p $(BANK_DIR)/spares_bad
+	sed 's/( clkrep_spare_[0-9]*_0 A )//' $< > $(BANK_DIR)/spares_bad/l2_bank.def
+	! cmp -s $< $(BANK_DIR)/spares_bad/l2_bank.def
+	! python3 scripts/check_spares.py --def $(BANK_DIR)/spares_bad/l2_bank.def --lef $(BANK_SPARES_LEFS) > $(BANK_DIR)/spares_bad/leaf.log 2>&1
+	grep "is not on a clock leaf of the registers" $(BANK_DIR)/spares_bad/leaf.log | head -3
+	@echo "bank-spares-leaf-fails: the check failed on spares cut off from their leaves, as it must"
 
 # picture of the routed bank for the documents, at 0.4 um a pixel to stay
 # small
