@@ -6,15 +6,15 @@ l2_bank,bench_steady_end_ns,3455.7
 l2_bank,bench_steady_start_ns,1455.7
 l2_bank,bench_wake_grant_cycles,3
 l2_bank,bench_write_beats_per_port_cycle,1
-l2_bank,cell_area_um2,4631.89
+l2_bank,cell_area_um2,4666.59
 l2_bank,core_area_um2,30887.5
 l2_bank,die_area_um2,31671
 l2_bank,excepted_endpoints,0
 l2_bank,exceptions,2
-l2_bank,hold_slack_ns,0.010325
+l2_bank,hold_slack_ns,0.001776
 l2_bank,period_ns,1
-l2_bank,power_mw,66.0153
-l2_bank,setup_slack_ns,0.03418
-l2_bank,synth_cells,24249
+l2_bank,power_mw,66.1628
+l2_bank,setup_slack_ns,0.049909
+l2_bank,synth_cells,24306
 l2_bank,timed_endpoints,28644
-l2_bank,wire_length_um,301851
+l2_bank,wire_length_um,309453
