@@ -31,3 +31,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 127,culion_l2,route,,,,0,13000,,2caf4fb,hold repaired on estimates after the tree: 12851 buffers; detailed route stalled on M7 shorts
 128,culion_l2,route,0.028,0.000,-0.082,0,6,,8062da7,no hold repair before routing; two pairs of north-row nets on one M7 track
 129,culion_l2,eco,-0.005,-0.005,0.011,0,0,,8062da7,ECO routes the marker nets again; 13394 hold buffers; whole sign-off run
+014,l2_bank,route,,,,0,0,,1afe5cc,padded entry reads; spares by nearest register or a repeater; whole run 014: clocks fail on 4 spare pins (76.8 ps)
+015,l2_bank,route,0.034,0.000,0.011,0,0,,901237d,spares by nearest leaf buffer and 48-sink leaves; whole run 015 SIGNOFF PASS (setup +49.9 ps hold +1.8 ps)
