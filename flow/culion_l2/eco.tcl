@@ -61,10 +61,49 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Port buffers
+# Timing repair after global route rebuilt a cone behind core0_req_addr[28]
+# and took its port buffer with it, which the electrical check refused
+# (run 130). An input port whose loads are not all buffers gets one again,
+# next to its pin.
+set restored 0
+foreach port [get_ports -filter "direction == input"] {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set bare 0
+  foreach pin $loads {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name port_buffer -net_name port_buffer
+  puts "eco: [get_full_name $port] buffered again"
+  incr restored
+}
+puts "eco: $restored input ports buffered again"
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# The hold repair stops at its cap of buffers, 13,059 in run 130, where 9
+# scan inputs still missed hold by up to 7.3 ps. With the cap raised it put
+# in 22,371 buffers. Each endpoint still short gets a delay cell at its pin.
+set delayed 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] {
+  insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins [get_property $path endpoint] \
+    -buffer_name hold_delay -net_name hold_delay
+  incr delayed
+}
+puts "eco: $delayed hold endpoints take a delay cell"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -12,11 +12,44 @@ file mkdir $reports
 
 # Global route
 # Signals stay on M2 to M7 (the loader's layer range). M8 and M9 hold only
-# the supply mesh. Overflow stops the stage. Half of M7 is held back: the
-# north row's links climb over the south row on M7 from pins 0.1 um apart,
-# and with the whole layer offered the detailed router left pairs of them
-# on one track, its markers growing from 80 to 900 over six passes.
+# the supply mesh. Overflow stops the stage. Part of M7 is held back
+# (M7_ADJUSTMENT): the north row's links climb over the south row on M7
+# from pins 0.1 um apart, and with the whole layer offered the detailed
+# router left pairs of them on one track, its markers growing from 80 to
+# 900 over six passes. With the wider spacing below, holding back half of
+# M7 sent some of those nets round by up to 120 um, so 0.3 is held back.
 set_global_routing_layer_adjustment M7 $::env(M7_ADJUSTMENT)
+
+# North-row link wires
+# Every signal net of a north-row bank climbs about 235 um of M7 over the
+# south row, where the router packed them at the minimum pitch: 90% of such
+# a wire's capacitance was coupling to its neighbours (u_bank6/in_data[71]:
+# 56 of 63 fF, 3.1 kOhm), and 95 pins reached up to 0.45 ns of slew at SS
+# against 0.32 (run 130). These nets take NORTH_LINK_SPACING times the M7
+# spacing.
+create_ndr -name north_link -spacing [list M7 *$::env(NORTH_LINK_SPACING)]
+set block [ord::get_db_block]
+set bank_bottom 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "l2_bank"} {
+    set bank_bottom [expr {min($bank_bottom, [lindex [$inst getLocation] 1])}]
+  }
+}
+set spaced {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "l2_bank" || [lindex [$inst getLocation] 1] <= $bank_bottom} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $spaced [$net getName]]} {
+      continue
+    }
+    assign_ndr -ndr north_link -net [$net getName]
+    dict set spaced [$net getName] 1
+  }
+}
+puts "route: [dict size $spaced] north-row nets take the wider M7 spacing"
 set congestion $reports/5_route.congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion

@@ -19,7 +19,7 @@ TOP_LAYOUT_ENV = DESIGN_NAME=culion_l2 RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_
 TOP_LOAD := flow/load.tcl $(TOP_SDC)
 TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
-.PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails \
+.PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails top-checks \
   top-spares top-cts top-route top-eco top-gds top-route-picture check-top-spares
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -93,7 +93,7 @@ TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) LIB_CORNERS='SS FF' FAST_MACRO_LIBS='$(TOP_B
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
   CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_REPEATER=BUFx12f_ASAP7_75t_L CLOCK_REPEAT_PITCH=60 CLOCK_ROOT_STAGES=9 CLOCK_TOLERANCE=10 CLOCK_TAP_MARGIN=20 CLOCK_WIRE_DELAY=0.65 SPARE_LEAF_REACH=60 \
-  SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=50 M7_ADJUSTMENT=0.5 ROUTE_PASSES=20 \
+  SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=50 M7_ADJUSTMENT=0.3 ROUTE_PASSES=20 HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_R PORT_BUFFER=BUFx4_ASAP7_75t_R NORTH_LINK_SPACING=2 \
   DECAP_CELLS='$(foreach vt,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))' \
   FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
 TOP_BACKEND_HOOKS := tools/hooks/noise_cures_off.tcl
@@ -160,3 +160,16 @@ doc/images/culion_l2_route.png: $(TOP_DIR)/final/culion_l2.def flow/culion_l2/ro
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' VT_TAGS='$(VT_TAGS)' \
 	  MACRO_LEFS='$(TOP_BANK_LEF)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
 	  openroad -no_init -exit flow/culion_l2/route_picture.tcl > $(TOP_DIR)/logs/6_final.picture.log 2>&1
+
+# Constraint, macro and supply checks on the routed top (flow/checks.tcl):
+# unconstrained endpoints, unclocked registers, loops and constraint names
+# that match nothing. They stand in for sign-off's timing audit where that
+# does not finish (see signoff/pending).
+top-checks: $(TOP_DIR)/reports/6_eco.checks
+
+$(TOP_DIR)/reports/6_eco.checks: $(TOP_DIR)/6_eco.odb flow/checks.tcl $(TOP_LOAD)
+	mkdir -p $(TOP_DIR)/reports
+	$(call layout,flow/checks.tcl,$(TOP_DIR)/logs/6_eco.checks.log,$(TOP_BACKEND_ENV) CHECK_STAGE=6_eco)
+	$(call clean_constraints,$(TOP_DIR)/logs/6_eco.checks.log)
+	grep "^CHECK" $(TOP_DIR)/logs/6_eco.checks.log > $@
+	cat $@
