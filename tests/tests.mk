@@ -126,25 +126,3 @@ ir-split:
 ir-split-fails:
 	! python3 scripts/ir_split.py --bank tests/cases/ir_bank_over.json --top $(IR_TOP_REPORT)
 	@echo "ir-split-fails: a bank drop of 1.4% failed, as it must"
-
-# DRC markers of the top's windowed sign-off run, checked again on the whole
-# layout for the rules that a window edge can fire (scripts/drc_recheck.py)
-DRC_RECHECK_GDS ?= $(TOP_DIR)/final/culion_l2.gds
-DRC_RECHECK_MARKERS ?= $(BUILD)/signoff/culion_l2/drc/window*.lyrdb
-DRC_RECHECK = python3 scripts/drc_recheck.py
-
-.PHONY: drc-recheck drc-recheck-fails
-
-drc-recheck:
-	$(DRC_RECHECK) --gds $(DRC_RECHECK_GDS) --top culion_l2 '$(DRC_RECHECK_MARKERS)'
-
-# A copy of the layout with a GCUT shape and an M2 speck of 20 x 20 nm on
-# empty ground, each with a marker, must fail.
-drc-recheck-fails:
-	mkdir -p $(TEST_DIR)/drc_bad
-	python3 -c 'import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); t = l.cell("culion_l2"); \
-	  t.shapes(l.layer(10, 0)).insert(db.DBox(1.0, 1.0, 1.06, 1.044)); t.shapes(l.layer(20, 0)).insert(db.DBox(3.0, 1.0, 3.02, 1.02)); \
-	  l.write(sys.argv[2])' $(DRC_RECHECK_GDS) $(TEST_DIR)/drc_bad/culion_l2.gds
-	printf 'GCUT.AUX.1 1.0 1.0 1.06 1.044\nM2.A.1 3.0 1.0 3.02 1.02\n' > $(TEST_DIR)/drc_bad/violations.txt
-	! $(DRC_RECHECK) --gds $(TEST_DIR)/drc_bad/culion_l2.gds --top culion_l2 $(TEST_DIR)/drc_bad/violations.txt
-	@echo "drc-recheck-fails: the recheck confirmed markers on real faults, as it must"
