@@ -1,5 +1,6 @@
 include = "signoff/culion_l2.limits.toml"
 design = "designs/culion_l2.json"
+patience = 3
 
 [files]
 synth = "build/culion_l2/synth/culion_l2.v"
