@@ -33,3 +33,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 129,culion_l2,eco,-0.005,-0.005,0.011,0,0,,8062da7,ECO routes the marker nets again; 13394 hold buffers; whole sign-off run
 014,l2_bank,route,,,,0,0,,1afe5cc,padded entry reads; spares by nearest register or a repeater; whole run 014: clocks fail on 4 spare pins (76.8 ps)
 015,l2_bank,route,0.034,0.000,0.011,0,0,,901237d,spares by nearest leaf buffer and 48-sink leaves; whole run 015 SIGNOFF PASS (setup +49.9 ps hold +1.8 ps)
+130,culion_l2,eco,0.004,0.000,-0.007,0,0,,468063e,seventeen top clk chains; 13059 hold buffers; whole run: DRC passes; slew 94 north-row pins; hold 9 endpoints; audit time-out
+131,culion_l2,eco,0.004,0.000,0.001,0,0,,c61f223,scratch build: ECO restores port buffers and pads the last hold misses (north-row spacing left out); slack and port buffers pass
+132,culion_l2,eco,0.004,0.000,0.002,0,0,,c61f223,scratch build: north-row nets at twice the M7 spacing and 0.3 of M7 held back; one pin over the slew limit; audit passes with patience 3
+133,culion_l2,eco,0.004,0.000,0.002,0,0,,75867c7,run 132's layout in the project build; whole run

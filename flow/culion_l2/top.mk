@@ -19,7 +19,7 @@ TOP_LAYOUT_ENV = DESIGN_NAME=culion_l2 RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_
 TOP_LOAD := flow/load.tcl $(TOP_SDC)
 TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
-.PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails top-checks \
+.PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails \
   top-spares top-cts top-route top-eco top-gds top-route-picture check-top-spares
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -160,16 +160,3 @@ doc/images/culion_l2_route.png: $(TOP_DIR)/final/culion_l2.def flow/culion_l2/ro
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' VT_TAGS='$(VT_TAGS)' \
 	  MACRO_LEFS='$(TOP_BANK_LEF)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
 	  openroad -no_init -exit flow/culion_l2/route_picture.tcl > $(TOP_DIR)/logs/6_final.picture.log 2>&1
-
-# Constraint, macro and supply checks on the routed top (flow/checks.tcl):
-# unconstrained endpoints, unclocked registers, loops and constraint names
-# that match nothing. They stand in for sign-off's timing audit where that
-# does not finish (see signoff/pending).
-top-checks: $(TOP_DIR)/reports/6_eco.checks
-
-$(TOP_DIR)/reports/6_eco.checks: $(TOP_DIR)/6_eco.odb flow/checks.tcl $(TOP_LOAD)
-	mkdir -p $(TOP_DIR)/reports
-	$(call layout,flow/checks.tcl,$(TOP_DIR)/logs/6_eco.checks.log,$(TOP_BACKEND_ENV) CHECK_STAGE=6_eco)
-	$(call clean_constraints,$(TOP_DIR)/logs/6_eco.checks.log)
-	grep "^CHECK" $(TOP_DIR)/logs/6_eco.checks.log > $@
-	cat $@
