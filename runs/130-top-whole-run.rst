@@ -149,7 +149,10 @@ through a whole run::
 sdc, constrained and exceptions read like clocks: every item passed but
 the open row of run 130, which the run had read at its start. Setup +3.6
 ps, hold +1.5 ps, mutants 93.3%, clock slew 52 ps, port skew 30 ps,
-564.3 mW. The rows are removed. AUDIT134
+564.3 mW. The rows are removed. A rerun of the four checks
+alone on the same layout (run 134, ``--only``) was stopped at 16:18 with
+its audit past 1,026 of the 1,951 ports of its second pass, to land
+between runs; run 132 had passed all four on the same layout.
 
 The flow's own constraint check (check_setup) on this layout warns that
 rst_n and presetn have no input delay; their paths are bounded by the

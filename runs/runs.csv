@@ -37,3 +37,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 131,culion_l2,eco,0.004,0.000,0.001,0,0,,c61f223,scratch build: ECO restores port buffers and pads the last hold misses (north-row spacing left out); slack and port buffers pass
 132,culion_l2,eco,0.004,0.000,0.002,0,0,,c61f223,scratch build: north-row nets at twice the M7 spacing and 0.3 of M7 held back; one pin over the slew limit; audit passes with patience 3
 133,culion_l2,eco,0.004,0.000,0.002,0,0,,75867c7,run 132's layout in the project build; whole run
+134,culion_l2,eco,,,,0,0,,6902186,signoff --only clocks sdc constrained exceptions on run 133's layout; stopped at 16:18 before its audit ended
