@@ -96,3 +96,10 @@ max = 10
 [[goal]]
 figure = "bench_wake_grant_cycles"
 max = 3
+
+# outline at RTL freeze: bounding box of the L-shaped die, eight banks
+# with 12 um channels over the hub band (425,893 um2 in the routed layout
+# of commit 75867c7), with 1% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 430000

@@ -34,3 +34,9 @@ name = "clk"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the rectangle that 52% utilization gives
+# (31,671 um2 in the routed layout of commit 901237d), with 1% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 32000
