@@ -53,6 +53,9 @@ endef
 # macros are compared at their pins. The checker runs in the real folder,
 # with its inputs one folder below.
 EQCHECK_WALL ?= 3600
+
+# The landing checks prove the placed bank within 15 minutes of wall time.
+CI_EQUIVALENCE_SETTINGS := EQCHECK_WALL=900
 EQCHECK_LIBS = $(filter-out %FAKE.lib,$(wildcard $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)))
 
 define equivalence
