@@ -17,7 +17,11 @@ TOP_SYNTH_RTL := $(shell python3 -c 'import json, sys; bank = set(json.load(open
 include flow/flow.mk
 include flow/culion_l2/top.mk
 include tests/tests.mk
+include tests/states.mk
 -include formal/model.mk
+-include eco/eco.mk
+-include flow/b0/b0.mk
+-include flow/handoff.mk
 
 .PHONY: help bench ci early signoff clean top-synth check-floorplan flat-timing flat-timing-fails flat-timing-bad
 
@@ -52,7 +56,7 @@ early: $(BANK_DIR)/3_place.def $(BUILD)/culion_l2/synth/culion_l2.v
 # landing checks: bench, the bank through placement with its checks and
 # equivalence, early sign-off of both levels, floorplan targets. Every step
 # runs, and the target fails at the end if any step failed.
-CI_STEPS := bench "bank-place bank-checks" "bank-placed-equivalence EQCHECK_WALL=900" bank-views early check-floorplan
+CI_STEPS := bench "bank-place bank-checks" "bank-placed-equivalence $(CI_EQUIVALENCE_SETTINGS)" bank-views early check-floorplan
 
 ci:
 	failed=""; \
@@ -68,7 +72,7 @@ ci:
 # netlists. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
 SIGNOFF_STEPS := bank-gds bank-views top-gds signoff-bank signoff-top flat-timing ir-split \
-  xcheck scan-shift check-vt check-floorplan bank-spares-check check-top-spares
+  xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares
 SIGNOFF_RECORD ?=
 
 signoff:

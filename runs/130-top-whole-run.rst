@@ -80,8 +80,8 @@ on M1, while the bank's LEF has 42 M6 supply stripes across its width.
 All eight bank nodes read 23 to 25 mV (VDD) and 17 to 20 mV (VSS). The top's
 own cells read up to 21.7 mV (3.11%) on VDD and 17.4 mV (2.48%) on VSS,
 at the clock buffers of the hub band near (277, 35), so the top grid
-misses its 2% share without the bank nodes as well. A laypnr estimate
-with each bank at 66 mW spread over its pins put the banks' pins within
+misses its 2% share without the bank nodes as well. An estimate by the layout
+tool with each bank at 66 mW spread over its pins put the banks' pins within
 6 mV.
 
 Audit. The audit handles the top's 2,004 ports one at a time: after 36
