@@ -72,7 +72,7 @@ ci:
 # netlists. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
 SIGNOFF_STEPS := bank-gds bank-views top-gds signoff-bank signoff-top flat-timing ir-split \
-  xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares
+  xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares check-north-links
 SIGNOFF_RECORD ?=
 
 signoff:

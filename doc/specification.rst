@@ -812,6 +812,14 @@ outside its macros needs about 46 groups at that pitch. A script measures the
 distance from each placed cell to its nearest group and adds groups where it
 fails.
 
+At the top, a group carries its flop only where a register of the
+free-running clock lies within 60 um, so that the flop can join that
+register's clock leaf. The east half of the hub band holds the response
+buffers' slots, whose leaves are all behind clock gates, so its groups hold
+gates only (70 of the top's 174 groups in run 141). The west band keeps rows
+only up to 15 um above the last core port, since no logic needs to stand
+higher and groups there found no leaf.
+
 A0 tapes out with the spares. B0, the next stepping, is metal-only. Every layer
 below M1 and all placement stay as in A0, and each change uses at most 30 spare
 gates and flops. A0 already carries, as real functions, what B0 needs: the

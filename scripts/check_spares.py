@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--distance", type=float, default=20.0, help="largest distance to a group, um")
     parser.add_argument("--share", type=float, default=2.0, help="least spare share of cell area, percent")
     parser.add_argument("--chain", type=int, default=1000, help="most flops on a scan chain")
+    parser.add_argument("--leaf-reach", type=float, default=60.0,
+                        help="a group may go without a flop only this far (um) from every ungated register")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -139,10 +141,49 @@ def main():
     if share < args.share:
         failures.append(f"spare share {share:.2f}% is under {args.share}%")
 
+    # registers on the free-running clock, found by following each clock
+    # pin's net up through its drivers to a port without meeting a clock gate
+    driver_of = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            master = components.get(instance, ("",))[0]
+            if pin in masters.get(master, {}).get("outputs", ()):
+                driver_of[net] = instance
+
+    def ungated(net):
+        for _ in range(64):
+            if any(instance == "PIN" for instance, _ in nets.get(net, [])):
+                return True
+            driver = driver_of.get(net)
+            if driver is None or components[driver][0].startswith("ICG"):
+                return False
+            net = net_of.get((driver, "A"))
+        return False
+
+    free_registers = []
+    for name, (master, x, y) in components.items():
+        if SPARE.match(name) or not master.startswith(("SDF", "DFF")) or x is None:
+            continue
+        clock = net_of.get((name, "CLK"))
+        if clock is not None and ungated(clock):
+            width, height = masters[master]["size"]
+            free_registers.append((x / units + width / 2, y / units + height / 2))
+
+    # A group without a flop stands where no register of the free-running
+    # clock lies within reach, so that no spare flop would find a leaf.
     for group, present in sorted(kinds.items()):
         missing = [kind for kind in KINDS if kind not in present]
-        if missing:
+        if missing == ["flop"]:
+            members = groups[group]
+            gx = sum(c[0] for c in members) / len(members)
+            gy = sum(c[1] for c in members) / len(members)
+            nearest = min((abs(gx - rx) + abs(gy - ry) for rx, ry in free_registers), default=math.inf)
+            if nearest <= args.leaf_reach:
+                failures.append(f"group {group} lacks a flop, with a free-running register {nearest:.1f} um away")
+        elif missing:
             failures.append(f"group {group} lacks {', '.join(missing)}")
+    flopless = sum(1 for present in kinds.values() if "flop" not in present)
+    print(f"spares: {flopless} groups without a flop, {len(free_registers)} registers on the free-running clock")
 
     # distance from every placed cell to the centre of the nearest group
     centres = []

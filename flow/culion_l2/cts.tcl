@@ -61,7 +61,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # The tree gives the spare flops, which stand alone at the group centres,
 # leaf buffers of their own. A spare joins the leaf net of the nearest
 # register instead where that register is within SPARE_LEAF_REACH um and
-# the leaf has taken fewer than four spares, and the clock buffers left
+# the leaf has taken fewer than sixteen spares, and the clock buffers left
 # without a load go. Joining every spare to its nearest leaf put 77 flops on
 # one west-band leaf, with 730 ps of slew, and a reach of 30 um left 124 of
 # 206 on leaves of their own (run 125). The driver of a leaf that takes
@@ -92,7 +92,7 @@ foreach spare $spare_flops {
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best && (![dict exists $joined [$net getName]] || [dict get $joined [$net getName]] < 4)} {
+    if {$distance < $best && (![dict exists $joined [$net getName]] || [dict get $joined [$net getName]] < 16)} {
       set nearest $net
       set best $distance
     }

@@ -44,6 +44,30 @@ proc read_extraction {} {
   }
 }
 read_extraction
+
+# Scan order
+# The chains are stitched again in the order of the clock tree, and the
+# nets whose loads changed are routed and extracted before any repair, so
+# that the repairs see their wires. Repaired on the old wires, setup read
+# 10 ps better than after the route (run 138).
+source [file dirname [info script]]/scan_order.tcl
+remove_fillers
+global_route -start_incremental
+set rewired 0
+foreach net [scan_order $block $::env(SCAN_DOMAINS)] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: $rewired scan nets routed again"
+global_route -end_incremental
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
+read_extraction
+set touched {}
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -61,6 +85,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
 
 # Port buffers
 # Timing repair after global route rebuilt a cone behind core0_req_addr[28]
@@ -92,7 +117,13 @@ puts "eco: $restored input ports buffered again"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+
+# The hold repair may use the kit's delay cells, which the flow otherwise
+# keeps out with the other xp sizes. With buffers alone it put 12,421
+# cells on 4,918 endpoints (run 136), two or three BUFx2 a path.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # The hold repair stops at its cap of buffers, 13,059 in run 130, where 9
 # scan inputs still missed hold by up to 7.3 ps. With the cap raised it put
@@ -109,37 +140,67 @@ detailed_placement
 check_placement -verbose
 
 # Wires of every net on a new or moved cell are removed, and the router
-# lays them again.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# lays them again. As in the routing stage, decaps and fillers go in ahead
+# of the detailed router.
+proc route_changes {places touched} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-set rewired 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set rewired 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
   }
+  puts "eco: [dict size $touched] nets touched, $rewired wires removed"
+  global_route -end_incremental
+  filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+  check_placement -verbose
+  global_connect
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_PASSES) -output_drc $::env(REPORTS_DIR)/6_eco.drc.rpt -verbose 1
 }
-puts "eco: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental
 
-# Fill and route
-# As in the routing stage, decaps and fillers go in ahead of the detailed
-# router.
-filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+route_changes $places $touched
+read_extraction
+puts "eco: after the first repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Last setup repair
+# The repair above times the nets that it changes on global routes, and a
+# long core response path from the egress registers to the west edge read
+# 20 ps worse once routed (run 139). A second round repairs setup on the
+# extracted wires, and hold again where that round took any.
+set places [cell_places]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
 check_placement -verbose
-global_connect
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ROUTE_PASSES) -output_drc $reports/6_eco.drc.rpt -verbose 1
+route_changes $places {}
 check_antennas -report_file $reports/6_eco.antenna.rpt
 
 write_db $::env(RESULTS_DIR)/6_eco.odb
@@ -149,7 +210,7 @@ write_def $::env(RESULTS_DIR)/final/culion_l2.def
 
 # Routed timing
 read_extraction
-puts "eco: after the repair"
+puts "eco: after the last repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -84,13 +84,22 @@ foreach inst $banks {
 # Standard cells stay in the hub band and the west band, 2 um clear of every
 # bank. The channels carry only wires and the supply mesh, so the rows above
 # the band are cut back to the west band. The rest of the band's rows is
-# room for the clock tree, repair and the spare groups.
+# room for the clock tree, repair and the spare groups. The west band keeps
+# rows only up to 15 um above the last core port. Above that no logic needs
+# to stand, and cells there drove the north row's inputs along the channel
+# from up to 380 um away, and needed spare groups whose flops found no
+# register leaf within reach (run 133).
 set halo 2.0
 set band_top [expr {$south_y - $halo}]
 set west_edge [expr {$west_band - $halo}]
+set west_top 200.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[um [$box yMax]] <= $band_top + 0.001} {
+    continue
+  }
+  if {[um [$box yMax]] > $west_top} {
+    odb::dbRow_destroy $row
     continue
   }
   set name [$row getName]

@@ -45,6 +45,47 @@ foreach inst $north_banks {
   }
 }
 puts "place: $drivers north-row drivers"
+
+# North-row link inputs
+# A north-row input whose driver stands outside its bank's column, the
+# bank's width and a channel on each side, gets a repeater in the band
+# straight under its pin. In run 133 such pins were driven along the band
+# and the channel from up to 380 um away, and u_bank6/in_header[39] broke
+# the bank's slew limit.
+set channel 12.0
+set repeaters 0
+foreach inst $north_banks {
+  set left [expr {[lindex [$inst getLocation] 0] / double($dbu) - $channel}]
+  set right [expr {$left + [[$inst getMaster] getWidth] / double($dbu) + 2 * $channel}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver_x ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set box [[$other getInst] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    if {$driver_x eq "" || ($driver_x >= $left && $driver_x <= $right)} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -location [list $x $driver_y] \
+      -buffer_name north_repeater -net_name north_repeater]
+    set_dont_touch $buffer
+    incr repeaters
+  }
+}
+puts "place: $repeaters north-row repeaters"
 detailed_placement
 
 estimate_parasitics -placement

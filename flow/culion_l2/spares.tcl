@@ -88,16 +88,37 @@ puts "spares: [llength $chain_flops] chain flops on the ungated clk"
 # The cells of a group are set in rows of at most 4 um around the centre
 # and legalised below. Every input is tied low. Gates and ties are
 # dont_touch. The flops are not, because the clock tree must reach them.
+# A group gets its flop only where a chain flop on the ungated clk lies
+# within SPARE_LEAF_REACH um, so that the tree can hang it on that flop's
+# leaf. The east half of the hub band holds the response buffers' gated
+# slots, and there 79 spare flops found no such leaf and got leaves of their
+# own (run 135).
+set reach [expr {$::env(SPARE_LEAF_REACH) * $dbu}]
 set group 0
 set spare_area 0.0
+set flopless 0
 foreach centre $centres {
   lassign $centre cx cy
+  set nearest ""
+  set best 0
+  foreach flop $chain_flops {
+    lassign $flop other x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $other
+      set best $distance
+    }
+  }
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
   set low [odb::dbNet_create $block spare_${group}_low]
   [$tie findITerm L] connect $low
   set placed [list $tie]
 
   foreach {kind cell count} $group_cells {
+    if {$kind eq "flop" && $best > $reach} {
+      incr flopless
+      continue
+    }
     set master [$db findMaster $cell$vt]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master spare_${group}_$kind$index]
@@ -119,16 +140,6 @@ foreach centre $centres {
 
       # The flop goes into the chain just ahead of the nearest chain flop
       # and shares its scan enable net.
-      set nearest ""
-      set best 0
-      foreach flop $chain_flops {
-        lassign $flop other x y
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$nearest eq "" || $distance < $best} {
-          set nearest $other
-          set best $distance
-        }
-      }
       [$inst findITerm CLK] connect $clock
       [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
       set scan_input [$nearest findITerm SI]
@@ -166,6 +177,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
+puts "spares: $flopless groups without a flop"
 puts [format "spares: %d groups, %.1f um2 of %.1f um2 of cells (%.2f%%)" $group $spare_area $cell_area [expr {100.0 * $spare_area / $cell_area}]]
 
 # Legal placement and supplies

@@ -20,7 +20,8 @@ TOP_LOAD := flow/load.tcl $(TOP_SDC)
 TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
 .PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails \
-  top-spares top-cts top-route top-eco top-gds top-route-picture check-top-spares
+  top-spares top-cts top-route top-eco top-gds top-route-picture check-top-spares \
+  check-north-links check-north-links-fails
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
@@ -89,10 +90,11 @@ check-floorplan-fails: $(BANK_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 # with its own bank view. Buffering against crosstalk, which no limit asks
 # for, stays off from the tree on.
 TOP_BANK_FF_LIB := $(BUILD)/l2_bank/views/l2_bank_ff.lib
+TOP_SPARE_LEAF_REACH := 60
 TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) LIB_CORNERS='SS FF' FAST_MACRO_LIBS='$(TOP_BANK_FF_LIB)' \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
-  CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_REPEATER=BUFx12f_ASAP7_75t_L CLOCK_REPEAT_PITCH=60 CLOCK_ROOT_STAGES=9 CLOCK_TOLERANCE=10 CLOCK_TAP_MARGIN=20 CLOCK_WIRE_DELAY=0.65 SPARE_LEAF_REACH=60 \
+  CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L CLOCK_REPEATER=BUFx12f_ASAP7_75t_L CLOCK_REPEAT_PITCH=60 CLOCK_ROOT_STAGES=9 CLOCK_TOLERANCE=10 CLOCK_TAP_MARGIN=20 CLOCK_WIRE_DELAY=0.65 SPARE_LEAF_REACH=$(TOP_SPARE_LEAF_REACH) \
   SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=50 M7_ADJUSTMENT=0.3 ROUTE_PASSES=20 HOLD_DELAY_CELL=HB1xp67_ASAP7_75t_R PORT_BUFFER=BUFx4_ASAP7_75t_R NORTH_LINK_SPACING=2 \
   DECAP_CELLS='$(foreach vt,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))' \
   FILL_CELLS='$(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
@@ -101,7 +103,7 @@ TOP_BACKEND_HOOKS := tools/hooks/noise_cures_off.tcl
 top-spares: $(TOP_DIR)/3_spares.odb
 
 $(TOP_DIR)/3_spares.odb: $(TOP_DIR)/3_place.odb flow/culion_l2/spares.tcl $(TOP_LOAD)
-	$(call layout,flow/culion_l2/spares.tcl,$(TOP_DIR)/logs/3_spares.log,$(TOP_LAYOUT_ENV) SPARE_PITCH=20)
+	$(call layout,flow/culion_l2/spares.tcl,$(TOP_DIR)/logs/3_spares.log,$(TOP_LAYOUT_ENV) SPARE_PITCH=20 SPARE_LEAF_REACH=$(TOP_SPARE_LEAF_REACH))
 
 top-cts: $(TOP_DIR)/4_cts.odb
 
@@ -120,7 +122,7 @@ top-eco: $(TOP_DIR)/6_eco.odb
 
 $(TOP_DIR)/6_eco.odb: private FLOW_HOOKS += $(TOP_BACKEND_HOOKS)
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb flow/culion_l2/eco.tcl $(TOP_LOAD)
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb flow/culion_l2/eco.tcl flow/culion_l2/scan_order.tcl $(TOP_LOAD)
 	$(call layout,flow/culion_l2/eco.tcl,$(TOP_DIR)/logs/6_eco.log,$(TOP_BACKEND_ENV))
 
 $(TOP_DIR)/final/culion_l2.def: $(TOP_DIR)/6_eco.odb
@@ -133,6 +135,24 @@ TOP_SPARES_DEF ?= $(TOP_DIR)/final/culion_l2.def
 
 check-top-spares: $(TOP_SPARES_DEF)
 	python3 scripts/check_spares.py --def $< --lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
+
+# drivers of the north row's inputs against their bank columns, on the final
+# layout unless TOP_NORTH_DEF names another
+TOP_NORTH_DEF ?= $(TOP_DIR)/final/culion_l2.def
+CHECK_NORTH_LINKS = python3 scripts/check_north_links.py --lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
+
+check-north-links: $(TOP_NORTH_DEF)
+	$(CHECK_NORTH_LINKS) --def $<
+
+# The same check with one north-row driver moved to the west band must fail.
+check-north-links-fails: $(TOP_NORTH_DEF)
+	mkdir -p $(TOP_DIR)/check
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(- north_driver\S* \S+ (?:\+ SOURCE \S+ )?\+ PLACED \( )(\d+)( \d+ \))", lambda m: m.group(1) + "5000" + m.group(3) if int(m.group(2)) > 400000 else m.group(0), text, count=0); \
+	  open(sys.argv[2], "w").write(moved)' $< $(TOP_DIR)/check/north_moved.def
+	! cmp -s $< $(TOP_DIR)/check/north_moved.def
+	! $(CHECK_NORTH_LINKS) --def $(TOP_DIR)/check/north_moved.def > $(TOP_DIR)/check/north_moved.log
+	grep "driver outside the column" $(TOP_DIR)/check/north_moved.log
 
 # GDS
 # KLayout streams the final DEF through the layer map of the platform's
