@@ -251,7 +251,7 @@ def main():
                 master = components.get(instance, ("",))[0]
                 if pin == "SI":
                     return instance
-                if master.startswith(("BUF", "HB", "INV")) and pin == "A" and (instance, "Y") in net_of:
+                if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A" and (instance, "Y") in net_of:
                     queue.append(net_of[(instance, "Y")])
         return None
 

@@ -9,9 +9,10 @@
 # and its ports but is stitched again in the order of the clock tree: leaves
 # follow one another depth first, so that neighbours share the longest
 # common path, a later branch ahead of an earlier one at every fork, and
-# the flops of one leaf are walked in rows of 2 um. Setup repair put some
-# scan inputs behind inverters and buffers, which the walk along a chain
-# passes. The nets whose loads changed are returned.
+# the flops of one leaf are walked in rows of 2 um. Repair put some scan
+# inputs behind buffers and inverters, clock inverter cells among them,
+# which the walk along a chain passes. The nets whose loads changed are
+# returned.
 
 proc scan_next {net} {
   set nets [list $net]
@@ -32,7 +33,7 @@ proc scan_next {net} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -214,7 +215,7 @@ proc scan_order {block domains} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]
