@@ -38,6 +38,11 @@ help:
 	@echo "make top-groute  top level through global route"
 	@echo "make early       early sign-off of both levels"
 	@echo "make signoff     every level to GDS and the whole sign-off"
+	@echo "make states      gate-level runs of both levels from all-ones and random states"
+	@echo "make b0-source   the B0 sources: every patch of eco/ applied to a copy"
+	@echo "make b0-tests    the B0 directed tests (b0-tests-fail-on-a0: they fail on A0)"
+	@echo "make handoff-a0  hand-off views of A0 (handoff-b0 for B0)"
+	@echo "make b0-spare-use b0-layers   spare cells used by B0, and A0 and B0 compared below M1"
 
 # design and bench, each level in its own folder
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -71,7 +76,7 @@ ci:
 # layout, one whole run a level, then the project's own checks on the routed
 # netlists. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
-SIGNOFF_STEPS := bank-gds bank-views top-gds signoff-bank signoff-top flat-timing ir-split \
+SIGNOFF_STEPS := bank-gds bank-views top-gds check-power-sources signoff-bank signoff-top flat-timing ir-split \
   xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares check-north-links
 SIGNOFF_RECORD ?=
 

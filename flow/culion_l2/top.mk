@@ -21,7 +21,7 @@ TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
 .PHONY: top-floorplan top-pdn top-place top-groute top-picture check-floorplan check-floorplan-fails \
   top-spares top-cts top-route top-eco top-gds top-route-picture check-top-spares \
-  check-north-links check-north-links-fails
+  check-north-links check-north-links-fails check-power-sources check-power-sources-fails
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
@@ -135,6 +135,21 @@ TOP_SPARES_DEF ?= $(TOP_DIR)/final/culion_l2.def
 
 check-top-spares: $(TOP_SPARES_DEF)
 	python3 scripts/check_spares.py --def $< --lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
+
+# The sign-off configurations carry the feed points that the grid stage
+# wrote; a copy from an older grid stopped run 142's IR check.
+CHECK_SOURCES = python3 scripts/check_sources.py --generated $(TOP_DIR)/power_sources.toml
+
+check-power-sources: $(TOP_DIR)/2_pdn.odb
+	$(CHECK_SOURCES) signoff/culion_l2.toml $(wildcard signoff/culion_l2_b0.toml)
+
+# The same check on a configuration with one VDD point moved must fail.
+check-power-sources-fails: $(TOP_DIR)/2_pdn.odb
+	mkdir -p $(TOP_DIR)/check
+	sed 's/sources.VDD = \[\["M9", \([0-9]*\)\./sources.VDD = [["M9", 1\1./' signoff/culion_l2.toml > $(TOP_DIR)/check/sources_moved.toml
+	! cmp -s signoff/culion_l2.toml $(TOP_DIR)/check/sources_moved.toml
+	! $(CHECK_SOURCES) $(TOP_DIR)/check/sources_moved.toml > $(TOP_DIR)/check/sources_moved.log
+	grep "FAIL sources .* VDD: 1 generated points missing" $(TOP_DIR)/check/sources_moved.log
 
 # drivers of the north row's inputs against their bank columns, on the final
 # layout unless TOP_NORTH_DEF names another
