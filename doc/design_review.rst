@@ -82,8 +82,11 @@ recorded in runs/. A check marked planned has not been run yet.
        and snoop sides reset with ``rst_n``. Each reset release starts a
        configuration transfer, and sleep stays off until it lands.
      - ``test=reset_core``, ``test=reset_apb`` (each reset alone in
-       mid-traffic, an access in the first cycle after it ends). Gate-level
-       runs from random and all-ones states are planned.
+       mid-traffic, an access in the first cycle after it ends);
+       ``make states``, gate-level runs of the routed bank and top from
+       all-ones and random states (pass on runs 015 and 142; the bank with
+       its clear counter stuck fails with a write-back of a line never
+       written, ``make states-fails``)
    * - R6
      - Line X is in M and one tag bit flips. A READ misses and returns
        memory's stale copy with no error, and a snoop answers miss.
@@ -108,8 +111,10 @@ recorded in runs/. A check marked planned has not been run yet.
      - About 40 mW a bank and 350 mW in all, about 1 W/mm2, with feed points
        about 30 um apart on M9 and dense straps over the tag macros, keeping
        the 1% and 2% shares of the drop.
-     - planned: the sign-off power and IR checks at both levels, in the
-       first full sign-off pass
+     - the sign-off power and IR checks at both levels: bank run 015
+       passes (0.65% of its 1%); the top's run 133 read 3.53% against its
+       2% with each bank at 66 mW, and the grid was made denser (runs 135
+       to 142, see the top's row in the README); ``make ir-split``
    * - R9
      - Spare groups on a 28 um grid, one column in a 36 um macro channel,
        leave a cell at the macro pins about 23 um from the nearest group.
@@ -117,8 +122,10 @@ recorded in runs/. A check marked planned has not been run yet.
      - Groups placed by region at a pitch of at most 20 um, two columns to a
        wide channel, and a script that measures every placed cell and adds
        groups where needed.
-     - planned: the spare-distance script on both levels, in the first
-       full sign-off pass
+     - ``scripts/check_spares.py`` on both routed levels: every cell
+       within 13.2 um of a group in the bank (run 015) and 13.7 um at the
+       top (runs 133 and 142); ``make bank-spares-fails`` fails on a bank
+       with groups removed
    * - R10
      - A 70 um link spine between the two bank rows is a channel, which may
        be at most 12 um. 12 um holds about 750 tracks against about 1,800 link

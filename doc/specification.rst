@@ -827,17 +827,39 @@ class of each wake request at the scheduler, where it drives the wake counters,
 and the hint-pending flag of each subarray, which BANK_STATUS reports.
 
 =================================  ============  =============================
-B0 change                          Where         Estimate
+B0 change                          Where         Spare cells
 =================================  ============  =============================
-The scheduler grants demand wakes  top           about 23 gates. Requests are
-before hint wakes, replacing                     masked to demand ones while
-strict round-robin between them                  any demand is present (7 for
-                                                 that test, 2 a bank for the
-                                                 mask).
-A subarray whose hint-pending      bank master,  one or two gates a subarray,
-flag is set may not sleep          all eight     at most 16 a bank
-                                   instances
+The scheduler grants demand wakes  top           about 16. A spare flop
+before hint wakes, replacing                     registers the demand-present
+strict round-robin between them                  term of the incoming requests
+                                                 (4 AOI22, 2 NAND2, 1 OAI22),
+                                                 and an AOI22 a bank takes the
+                                                 place of the inverter in
+                                                 front of its eligible gate.
+A subarray whose hint-pending      bank master,  10 a bank: a NOR2 a
+flag is set may not sleep          all eight     subarray on its sleep entry,
+                                   instances     an inverter and a buffer
 =================================  ============  =============================
+
+In B0, hint requests compete only while no bank's registered request is a
+demand. The term is registered with the requests, so a demand that waits
+out the two cycles after its grant still holds hints off. A first form
+computed it from the eligible requests in the same cycle, and its ECO put
+five levels of spare gates on the arbitration path, which missed setup at
+SS by 0.451 ns.
+
+Two directed tests cover the changes, and both fail on A0.
+``test=demand_first`` lets every subarray sleep (DECAY_TICK 4, DECAY_LIMIT
+2, WAKE_TIME 8), sends HINTs to all eight ways of one set in seven banks,
+and then a demand READ to a sleeping subarray of the eighth bank 2 to 12
+cycles after the first HINT, 120 demands in all. A demand's grant delay is
+its latency less the awake latency, the wake time and one T1 cycle. B0
+grants a demand at its first decision unless two other demands are ahead
+of it, so the bound is 3 cycles. A0 gave 4 to 6 for 89 of the demands.
+``test=hint_sleep`` hints two sleeping ways of one bank and lets them idle
+past their decay count (DECAY_TICK 64, DECAY_LIMIT 2). BANK_STATUS must
+show them awake with the flag set until a READ clears it, after which they
+decay and sleep. A0 puts them to sleep with the flag set.
 
 Each change is a script on the A0 routed database. The RTL change is a patch
 that the build applies to a copy, the changed netlist is proved equivalent to
