@@ -77,7 +77,9 @@ ci:
 # netlists. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
 SIGNOFF_STEPS := bank-gds bank-views top-gds check-power-sources signoff-bank signoff-top flat-timing ir-split \
-  xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares check-north-links
+  xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares check-north-links \
+  b0-source b0 signoff-bank-b0 signoff-top-b0 flat-timing-b0 ir-split-b0 b0-spare-use b0-layers \
+  b0-tests-fail-on-a0 handoff-a0 handoff-b0
 SIGNOFF_RECORD ?=
 
 signoff:
@@ -89,28 +91,47 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"
 
-.PHONY: signoff-bank signoff-top
+.PHONY: signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 flat-timing-b0 ir-split-b0
 signoff-bank:
 	signoff run signoff/l2_bank.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/l2_bank
 
 signoff-top:
 	signoff run signoff/culion_l2.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/culion_l2
 
+signoff-bank-b0:
+	signoff run signoff/l2_bank_b0.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/l2_bank_b0
+
+signoff-top-b0:
+	signoff run signoff/culion_l2_b0.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/culion_l2_b0
+
+ir-split-b0:
+	$(MAKE) --no-print-directory ir-split IR_BANK_REPORT=$(BUILD)/signoff/l2_bank_b0/report.json \
+	  IR_TOP_REPORT=$(BUILD)/signoff/culion_l2_b0/report.json
+
 # flat timing across the hierarchy, from the last whole sign-off run of
-# each level: setup at SS and hold at FF, in both modes
-FLAT_DIR := $(BUILD)/flat
-FLAT_ENV = BANK_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v TOP_NETLIST=$(BUILD)/signoff/culion_l2/layout/final.v \
+# each level: setup at SS and hold at FF, in both modes. The reports are
+# made again whenever either run's report changes.
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_BANK_RUN ?= $(BUILD)/signoff/l2_bank
+FLAT_TOP_RUN ?= $(BUILD)/signoff/culion_l2
+FLAT_ENV = BANK_NETLIST=$(FLAT_BANK_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
   MACRO_LIBS='$(BANK_MACRO_LIBS)'
 FLAT_CASES := func-setup-SS func-hold-FF shift-setup-SS shift-hold-FF
 
 flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/$(case).rpt)
 
-$(FLAT_DIR)/%.rpt: constraints/culion_l2.func.sdc constraints/culion_l2.shift.sdc flow/flat_timing.tcl
+$(FLAT_DIR)/%.rpt: constraints/culion_l2.func.sdc constraints/culion_l2.shift.sdc flow/flat_timing.tcl \
+  $(FLAT_BANK_RUN)/report.json $(FLAT_TOP_RUN)/report.json
 	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(FLAT_ENV) \
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CHECK=$(word 2,$(subst -, ,$*)) FLAT_CORNER=$(word 3,$(subst -, ,$*)) \
 	  FLAT_SDC=constraints/culion_l2.$(word 1,$(subst -, ,$*)).sdc FLAT_REPORT=$@ \
-	  TOP_SPEF=$(BUILD)/signoff/culion_l2/parasitics/$(word 3,$(subst -, ,$*)).spef \
-	  BANK_SPEF=$(BUILD)/signoff/l2_bank/parasitics/$(word 3,$(subst -, ,$*)).spef)
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 3,$(subst -, ,$*)).spef \
+	  BANK_SPEF=$(FLAT_BANK_RUN)/parasitics/$(word 3,$(subst -, ,$*)).spef)
+
+# the same on B0's runs
+flat-timing-b0:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_b0 \
+	  FLAT_BANK_RUN=$(BUILD)/signoff/l2_bank_b0 FLAT_TOP_RUN=$(BUILD)/signoff/culion_l2_b0
 
 # seen to fail: the core clock cut to 800 ps
 flat-timing-fails:
@@ -124,7 +145,7 @@ flat-timing-bad:
 	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/bad/func-setup-SS.log,$(FLAT_ENV) \
 	  FLAT_MODE=func FLAT_CHECK=setup FLAT_CORNER=SS FLAT_SDC=$(FLAT_DIR)/bad/culion_l2.func.sdc \
 	  FLAT_REPORT=$(FLAT_DIR)/bad/func-setup-SS.rpt \
-	  TOP_SPEF=$(BUILD)/signoff/culion_l2/parasitics/SS.spef BANK_SPEF=$(BUILD)/signoff/l2_bank/parasitics/SS.spef)
+	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef BANK_SPEF=$(FLAT_BANK_RUN)/parasitics/SS.spef)
 
 clean:
 	rm -rf $(BUILD)/*
