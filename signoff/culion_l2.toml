@@ -36,7 +36,7 @@ model = ["sim/fakeram7_64x28.v"]
 # feed points on the M9 straps stand for. The two lines below are generated
 # by flow/culion_l2/pdn.tcl (build/culion_l2/power_sources.toml).
 [power]
-sources.VDD = [["M9", 767.660, 17.151], ["M9", 767.660, 47.151], ["M9", 767.660, 77.151], ["M9", 767.660, 107.151], ["M9", 767.660, 137.151], ["M9", 767.660, 167.151], ["M9", 767.660, 197.151], ["M9", 767.660, 227.151], ["M9", 767.660, 257.151], ["M9", 767.660, 287.151], ["M9", 737.660, 17.151], ["M9", 737.660, 47.151], ["M9", 737.660, 77.151], ["M9", 737.660, 107.151], ["M9", 737.660, 137.151], ["M9", 737.660, 167.151], ["M9", 737.660, 197.151], ["M9", 737.660, 227.151], ["M9", 737.660, 257.151], ["M9", 737.660, 287.151], ["M9", 707.660, 17.151], ["M9", 707.660, 47.151], ["M9", 707.660, 77.151], ["M9", 707.660, 107.151], ["M9", 707.660, 137.151], ["M9", 707.660, 167.151], ["M9", 707.660, 197.151], ["M9", 707.660, 227.151], ["M9", 707.660, 257.151], ["M9", 707.660, 287.151], ["M9", 677.660, 17.151], ["M9", 677.660, 47.151], ["M9", 677.660, 77.151], ["M9", 677.660, 107.151], ["M9", 677.660, 137.151], ["M9", 677.660, 167.151], ["M9", 677.660, 197.151], ["M9", 677.660, 227.151], ["M9", 677.660, 257.151], ["M9", 677.660, 287.151], ["M9", 647.660, 17.151], ["M9", 647.660, 47.151], ["M9", 647.660, 77.151], ["M9", 647.660, 107.151], ["M9", 647.660, 137.151], ["M9", 647.660, 167.151], ["M9", 647.660, 197.151], ["M9", 647.660, 227.151], ["M9", 647.660, 257.151], ["M9", 647.660, 287.151], ["M9", 617.660, 17.151], ["M9", 617.660, 47.151], ["M9", 617.660, 77.151], ["M9", 617.660, 107.151], ["M9", 617.660, 137.151], ["M9", 617.660, 167.151], ["M9", 617.660, 197.151], ["M9", 617.660, 227.151], ["M9", 617.660, 257.151], ["M9", 617.660, 287.151], ["M9", 587.660, 17.151], ["M9", 587.660, 47.151], ["M9", 587.660, 77.151], ["M9", 587.660, 107.151], ["M9", 587.660, 137.151], ["M9", 587.660, 167.151], ["M9", 587.660, 197.151], ["M9", 587.660, 227.151], ["M9", 587.660, 257.151], ["M9", 587.660, 287.151], ["M9", 557.660, 17.151], ["M9", 557.660, 47.151], ["M9", 557.660, 77.151], ["M9", 557.660, 107.151], ["M9", 557.660, 137.151], ["M9", 557.660, 167.151], ["M9", 557.660, 197.151], ["M9", 557.660, 227.151], ["M9", 557.660, 257.151], ["M9", 557.660, 287.151], ["M9", 527.660, 17.151], ["M9", 527.660, 47.151], ["M9", 527.660, 77.151], ["M9", 527.660, 107.151], ["M9", 527.660, 137.151], ["M9", 527.660, 167.151], ["M9", 527.660, 197.151], ["M9", 527.660, 227.151], ["M9", 527.660, 257.151], ["M9", 527.660, 287.151], ["M9", 497.660, 17.151], ["M9", 497.660, 47.151], ["M9", 497.660, 77.151], ["M9", 497.660, 107.151], ["M9", 497.660, 137.151], ["M9", 497.660, 167.151], ["M9", 497.660, 197.151], ["M9", 497.660, 227.151], ["M9", 497.660, 257.151], ["M9", 497.660, 287.151], ["M9", 467.660, 17.151], ["M9", 467.660, 47.151], ["M9", 467.660, 77.151], ["M9", 467.660, 107.151], ["M9", 467.660, 137.151], ["M9", 467.660, 167.151], ["M9", 467.660, 197.151], ["M9", 467.660, 227.151], ["M9", 467.660, 257.151], ["M9", 467.660, 287.151], ["M9", 467.660, 317.151], ["M9", 467.660, 347.151], ["M9", 467.660, 377.151], ["M9", 467.660, 407.151], ["M9", 467.660, 437.151], ["M9", 467.660, 467.151], ["M9", 467.660, 497.151], ["M9", 467.660, 527.151], ["M9", 437.660, 17.151], ["M9", 437.660, 47.151], ["M9", 437.660, 77.151], ["M9", 437.660, 107.151], ["M9", 437.660, 137.151], ["M9", 437.660, 167.151], ["M9", 437.660, 197.151], ["M9", 437.660, 227.151], ["M9", 437.660, 257.151], ["M9", 437.660, 287.151], ["M9", 437.660, 317.151], ["M9", 437.660, 347.151], ["M9", 437.660, 377.151], ["M9", 437.660, 407.151], ["M9", 437.660, 437.151], ["M9", 437.660, 467.151], ["M9", 437.660, 497.151], ["M9", 437.660, 527.151], ["M9", 407.660, 17.151], ["M9", 407.660, 47.151], ["M9", 407.660, 77.151], ["M9", 407.660, 107.151], ["M9", 407.660, 137.151], ["M9", 407.660, 167.151], ["M9", 407.660, 197.151], ["M9", 407.660, 227.151], ["M9", 407.660, 257.151], ["M9", 407.660, 287.151], ["M9", 407.660, 317.151], ["M9", 407.660, 347.151], ["M9", 407.660, 377.151], ["M9", 407.660, 407.151], ["M9", 407.660, 437.151], ["M9", 407.660, 467.151], ["M9", 407.660, 497.151], ["M9", 407.660, 527.151], ["M9", 377.660, 17.151], ["M9", 377.660, 47.151], ["M9", 377.660, 77.151], ["M9", 377.660, 107.151], ["M9", 377.660, 137.151], ["M9", 377.660, 167.151], ["M9", 377.660, 197.151], ["M9", 377.660, 227.151], ["M9", 377.660, 257.151], ["M9", 377.660, 287.151], ["M9", 377.660, 317.151], ["M9", 377.660, 347.151], ["M9", 377.660, 377.151], ["M9", 377.660, 407.151], ["M9", 377.660, 437.151], ["M9", 377.660, 467.151], ["M9", 377.660, 497.151], ["M9", 377.660, 527.151], ["M9", 347.660, 17.151], ["M9", 347.660, 47.151], ["M9", 347.660, 77.151], ["M9", 347.660, 107.151], ["M9", 347.660, 137.151], ["M9", 347.660, 167.151], ["M9", 347.660, 197.151], ["M9", 347.660, 227.151], ["M9", 347.660, 257.151], ["M9", 347.660, 287.151], ["M9", 347.660, 317.151], ["M9", 347.660, 347.151], ["M9", 347.660, 377.151], ["M9", 347.660, 407.151], ["M9", 347.660, 437.151], ["M9", 347.660, 467.151], ["M9", 347.660, 497.151], ["M9", 347.660, 527.151], ["M9", 317.660, 17.151], ["M9", 317.660, 47.151], ["M9", 317.660, 77.151], ["M9", 317.660, 107.151], ["M9", 317.660, 137.151], ["M9", 317.660, 167.151], ["M9", 317.660, 197.151], ["M9", 317.660, 227.151], ["M9", 317.660, 257.151], ["M9", 317.660, 287.151], ["M9", 317.660, 317.151], ["M9", 317.660, 347.151], ["M9", 317.660, 377.151], ["M9", 317.660, 407.151], ["M9", 317.660, 437.151], ["M9", 317.660, 467.151], ["M9", 317.660, 497.151], ["M9", 317.660, 527.151], ["M9", 287.660, 17.151], ["M9", 287.660, 47.151], ["M9", 287.660, 77.151], ["M9", 287.660, 107.151], ["M9", 287.660, 137.151], ["M9", 287.660, 167.151], ["M9", 287.660, 197.151], ["M9", 287.660, 227.151], ["M9", 287.660, 257.151], ["M9", 287.660, 287.151], ["M9", 287.660, 317.151], ["M9", 287.660, 347.151], ["M9", 287.660, 377.151], ["M9", 287.660, 407.151], ["M9", 287.660, 437.151], ["M9", 287.660, 467.151], ["M9", 287.660, 497.151], ["M9", 287.660, 527.151], ["M9", 257.660, 17.151], ["M9", 257.660, 47.151], ["M9", 257.660, 77.151], ["M9", 257.660, 107.151], ["M9", 257.660, 137.151], ["M9", 257.660, 167.151], ["M9", 257.660, 197.151], ["M9", 257.660, 227.151], ["M9", 257.660, 257.151], ["M9", 257.660, 287.151], ["M9", 257.660, 317.151], ["M9", 257.660, 347.151], ["M9", 257.660, 377.151], ["M9", 257.660, 407.151], ["M9", 257.660, 437.151], ["M9", 257.660, 467.151], ["M9", 257.660, 497.151], ["M9", 257.660, 527.151], ["M9", 227.660, 17.151], ["M9", 227.660, 47.151], ["M9", 227.660, 77.151], ["M9", 227.660, 107.151], ["M9", 227.660, 137.151], ["M9", 227.660, 167.151], ["M9", 227.660, 197.151], ["M9", 227.660, 227.151], ["M9", 227.660, 257.151], ["M9", 227.660, 287.151], ["M9", 227.660, 317.151], ["M9", 227.660, 347.151], ["M9", 227.660, 377.151], ["M9", 227.660, 407.151], ["M9", 227.660, 437.151], ["M9", 227.660, 467.151], ["M9", 227.660, 497.151], ["M9", 227.660, 527.151], ["M9", 197.660, 17.151], ["M9", 197.660, 47.151], ["M9", 197.660, 77.151], ["M9", 197.660, 107.151], ["M9", 197.660, 137.151], ["M9", 197.660, 167.151], ["M9", 197.660, 197.151], ["M9", 197.660, 227.151], ["M9", 197.660, 257.151], ["M9", 197.660, 287.151], ["M9", 197.660, 317.151], ["M9", 197.660, 347.151], ["M9", 197.660, 377.151], ["M9", 197.660, 407.151], ["M9", 197.660, 437.151], ["M9", 197.660, 467.151], ["M9", 197.660, 497.151], ["M9", 197.660, 527.151], ["M9", 167.660, 17.151], ["M9", 167.660, 47.151], ["M9", 167.660, 77.151], ["M9", 167.660, 107.151], ["M9", 167.660, 137.151], ["M9", 167.660, 167.151], ["M9", 167.660, 197.151], ["M9", 167.660, 227.151], ["M9", 167.660, 257.151], ["M9", 167.660, 287.151], ["M9", 167.660, 317.151], ["M9", 167.660, 347.151], ["M9", 167.660, 377.151], ["M9", 167.660, 407.151], ["M9", 167.660, 437.151], ["M9", 167.660, 467.151], ["M9", 167.660, 497.151], ["M9", 167.660, 527.151], ["M9", 137.660, 17.151], ["M9", 137.660, 47.151], ["M9", 137.660, 77.151], ["M9", 137.660, 107.151], ["M9", 137.660, 137.151], ["M9", 137.660, 167.151], ["M9", 137.660, 197.151], ["M9", 137.660, 227.151], ["M9", 137.660, 257.151], ["M9", 137.660, 287.151], ["M9", 137.660, 317.151], ["M9", 137.660, 347.151], ["M9", 137.660, 377.151], ["M9", 137.660, 407.151], ["M9", 137.660, 437.151], ["M9", 137.660, 467.151], ["M9", 137.660, 497.151], ["M9", 137.660, 527.151], ["M9", 107.660, 17.151], ["M9", 107.660, 47.151], ["M9", 107.660, 77.151], ["M9", 107.660, 107.151], ["M9", 107.660, 137.151], ["M9", 107.660, 167.151], ["M9", 107.660, 197.151], ["M9", 107.660, 227.151], ["M9", 107.660, 257.151], ["M9", 107.660, 287.151], ["M9", 107.660, 317.151], ["M9", 107.660, 347.151], ["M9", 107.660, 377.151], ["M9", 107.660, 407.151], ["M9", 107.660, 437.151], ["M9", 107.660, 467.151], ["M9", 107.660, 497.151], ["M9", 107.660, 527.151], ["M9", 77.660, 17.151], ["M9", 77.660, 47.151], ["M9", 77.660, 77.151], ["M9", 77.660, 107.151], ["M9", 77.660, 137.151], ["M9", 77.660, 167.151], ["M9", 77.660, 197.151], ["M9", 77.660, 227.151], ["M9", 77.660, 257.151], ["M9", 77.660, 287.151], ["M9", 77.660, 317.151], ["M9", 77.660, 347.151], ["M9", 77.660, 377.151], ["M9", 77.660, 407.151], ["M9", 77.660, 437.151], ["M9", 77.660, 467.151], ["M9", 77.660, 497.151], ["M9", 77.660, 527.151], ["M9", 47.660, 17.151], ["M9", 47.660, 47.151], ["M9", 47.660, 77.151], ["M9", 47.660, 107.151], ["M9", 47.660, 137.151], ["M9", 47.660, 167.151], ["M9", 47.660, 197.151], ["M9", 47.660, 227.151], ["M9", 47.660, 257.151], ["M9", 47.660, 287.151], ["M9", 47.660, 317.151], ["M9", 47.660, 347.151], ["M9", 47.660, 377.151], ["M9", 47.660, 407.151], ["M9", 47.660, 437.151], ["M9", 47.660, 467.151], ["M9", 47.660, 497.151], ["M9", 47.660, 527.151], ["M9", 17.660, 17.151], ["M9", 17.660, 47.151], ["M9", 17.660, 77.151], ["M9", 17.660, 107.151], ["M9", 17.660, 137.151], ["M9", 17.660, 167.151], ["M9", 17.660, 197.151], ["M9", 17.660, 227.151], ["M9", 17.660, 257.151], ["M9", 17.660, 287.151], ["M9", 17.660, 317.151], ["M9", 17.660, 347.151], ["M9", 17.660, 377.151], ["M9", 17.660, 407.151], ["M9", 17.660, 437.151], ["M9", 17.660, 467.151], ["M9", 17.660, 497.151], ["M9", 17.660, 527.151]]
+sources.VDD = [["M9", 763.910, 17.151], ["M9", 763.910, 47.151], ["M9", 763.910, 77.151], ["M9", 763.910, 107.151], ["M9", 763.910, 137.151], ["M9", 763.910, 167.151], ["M9", 763.910, 197.151], ["M9", 763.910, 227.151], ["M9", 763.910, 257.151], ["M9", 763.910, 287.151], ["M9", 733.910, 17.151], ["M9", 733.910, 47.151], ["M9", 733.910, 77.151], ["M9", 733.910, 107.151], ["M9", 733.910, 137.151], ["M9", 733.910, 167.151], ["M9", 733.910, 197.151], ["M9", 733.910, 227.151], ["M9", 733.910, 257.151], ["M9", 733.910, 287.151], ["M9", 703.910, 17.151], ["M9", 703.910, 47.151], ["M9", 703.910, 77.151], ["M9", 703.910, 107.151], ["M9", 703.910, 137.151], ["M9", 703.910, 167.151], ["M9", 703.910, 197.151], ["M9", 703.910, 227.151], ["M9", 703.910, 257.151], ["M9", 703.910, 287.151], ["M9", 673.910, 17.151], ["M9", 673.910, 47.151], ["M9", 673.910, 77.151], ["M9", 673.910, 107.151], ["M9", 673.910, 137.151], ["M9", 673.910, 167.151], ["M9", 673.910, 197.151], ["M9", 673.910, 227.151], ["M9", 673.910, 257.151], ["M9", 673.910, 287.151], ["M9", 643.910, 17.151], ["M9", 643.910, 47.151], ["M9", 643.910, 77.151], ["M9", 643.910, 107.151], ["M9", 643.910, 137.151], ["M9", 643.910, 167.151], ["M9", 643.910, 197.151], ["M9", 643.910, 227.151], ["M9", 643.910, 257.151], ["M9", 643.910, 287.151], ["M9", 613.910, 17.151], ["M9", 613.910, 47.151], ["M9", 613.910, 77.151], ["M9", 613.910, 107.151], ["M9", 613.910, 137.151], ["M9", 613.910, 167.151], ["M9", 613.910, 197.151], ["M9", 613.910, 227.151], ["M9", 613.910, 257.151], ["M9", 613.910, 287.151], ["M9", 583.910, 17.151], ["M9", 583.910, 47.151], ["M9", 583.910, 77.151], ["M9", 583.910, 107.151], ["M9", 583.910, 137.151], ["M9", 583.910, 167.151], ["M9", 583.910, 197.151], ["M9", 583.910, 227.151], ["M9", 583.910, 257.151], ["M9", 583.910, 287.151], ["M9", 553.910, 17.151], ["M9", 553.910, 47.151], ["M9", 553.910, 77.151], ["M9", 553.910, 107.151], ["M9", 553.910, 137.151], ["M9", 553.910, 167.151], ["M9", 553.910, 197.151], ["M9", 553.910, 227.151], ["M9", 553.910, 257.151], ["M9", 553.910, 287.151], ["M9", 523.910, 17.151], ["M9", 523.910, 47.151], ["M9", 523.910, 77.151], ["M9", 523.910, 107.151], ["M9", 523.910, 137.151], ["M9", 523.910, 167.151], ["M9", 523.910, 197.151], ["M9", 523.910, 227.151], ["M9", 523.910, 257.151], ["M9", 523.910, 287.151], ["M9", 493.910, 17.151], ["M9", 493.910, 47.151], ["M9", 493.910, 77.151], ["M9", 493.910, 107.151], ["M9", 493.910, 137.151], ["M9", 493.910, 167.151], ["M9", 493.910, 197.151], ["M9", 493.910, 227.151], ["M9", 493.910, 257.151], ["M9", 493.910, 287.151], ["M9", 463.910, 17.151], ["M9", 463.910, 47.151], ["M9", 463.910, 77.151], ["M9", 463.910, 107.151], ["M9", 463.910, 137.151], ["M9", 463.910, 167.151], ["M9", 463.910, 197.151], ["M9", 463.910, 227.151], ["M9", 463.910, 257.151], ["M9", 463.910, 287.151], ["M9", 463.910, 317.151], ["M9", 463.910, 347.151], ["M9", 463.910, 377.151], ["M9", 463.910, 407.151], ["M9", 463.910, 437.151], ["M9", 463.910, 467.151], ["M9", 463.910, 497.151], ["M9", 463.910, 527.151], ["M9", 433.910, 17.151], ["M9", 433.910, 47.151], ["M9", 433.910, 77.151], ["M9", 433.910, 107.151], ["M9", 433.910, 137.151], ["M9", 433.910, 167.151], ["M9", 433.910, 197.151], ["M9", 433.910, 227.151], ["M9", 433.910, 257.151], ["M9", 433.910, 287.151], ["M9", 433.910, 317.151], ["M9", 433.910, 347.151], ["M9", 433.910, 377.151], ["M9", 433.910, 407.151], ["M9", 433.910, 437.151], ["M9", 433.910, 467.151], ["M9", 433.910, 497.151], ["M9", 433.910, 527.151], ["M9", 403.910, 17.151], ["M9", 403.910, 47.151], ["M9", 403.910, 77.151], ["M9", 403.910, 107.151], ["M9", 403.910, 137.151], ["M9", 403.910, 167.151], ["M9", 403.910, 197.151], ["M9", 403.910, 227.151], ["M9", 403.910, 257.151], ["M9", 403.910, 287.151], ["M9", 403.910, 317.151], ["M9", 403.910, 347.151], ["M9", 403.910, 377.151], ["M9", 403.910, 407.151], ["M9", 403.910, 437.151], ["M9", 403.910, 467.151], ["M9", 403.910, 497.151], ["M9", 403.910, 527.151], ["M9", 373.910, 17.151], ["M9", 373.910, 47.151], ["M9", 373.910, 77.151], ["M9", 373.910, 107.151], ["M9", 373.910, 137.151], ["M9", 373.910, 167.151], ["M9", 373.910, 197.151], ["M9", 373.910, 227.151], ["M9", 373.910, 257.151], ["M9", 373.910, 287.151], ["M9", 373.910, 317.151], ["M9", 373.910, 347.151], ["M9", 373.910, 377.151], ["M9", 373.910, 407.151], ["M9", 373.910, 437.151], ["M9", 373.910, 467.151], ["M9", 373.910, 497.151], ["M9", 373.910, 527.151], ["M9", 343.910, 17.151], ["M9", 343.910, 47.151], ["M9", 343.910, 77.151], ["M9", 343.910, 107.151], ["M9", 343.910, 137.151], ["M9", 343.910, 167.151], ["M9", 343.910, 197.151], ["M9", 343.910, 227.151], ["M9", 343.910, 257.151], ["M9", 343.910, 287.151], ["M9", 343.910, 317.151], ["M9", 343.910, 347.151], ["M9", 343.910, 377.151], ["M9", 343.910, 407.151], ["M9", 343.910, 437.151], ["M9", 343.910, 467.151], ["M9", 343.910, 497.151], ["M9", 343.910, 527.151], ["M9", 313.910, 17.151], ["M9", 313.910, 47.151], ["M9", 313.910, 77.151], ["M9", 313.910, 107.151], ["M9", 313.910, 137.151], ["M9", 313.910, 167.151], ["M9", 313.910, 197.151], ["M9", 313.910, 227.151], ["M9", 313.910, 257.151], ["M9", 313.910, 287.151], ["M9", 313.910, 317.151], ["M9", 313.910, 347.151], ["M9", 313.910, 377.151], ["M9", 313.910, 407.151], ["M9", 313.910, 437.151], ["M9", 313.910, 467.151], ["M9", 313.910, 497.151], ["M9", 313.910, 527.151], ["M9", 283.910, 17.151], ["M9", 283.910, 47.151], ["M9", 283.910, 77.151], ["M9", 283.910, 107.151], ["M9", 283.910, 137.151], ["M9", 283.910, 167.151], ["M9", 283.910, 197.151], ["M9", 283.910, 227.151], ["M9", 283.910, 257.151], ["M9", 283.910, 287.151], ["M9", 283.910, 317.151], ["M9", 283.910, 347.151], ["M9", 283.910, 377.151], ["M9", 283.910, 407.151], ["M9", 283.910, 437.151], ["M9", 283.910, 467.151], ["M9", 283.910, 497.151], ["M9", 283.910, 527.151], ["M9", 253.910, 17.151], ["M9", 253.910, 47.151], ["M9", 253.910, 77.151], ["M9", 253.910, 107.151], ["M9", 253.910, 137.151], ["M9", 253.910, 167.151], ["M9", 253.910, 197.151], ["M9", 253.910, 227.151], ["M9", 253.910, 257.151], ["M9", 253.910, 287.151], ["M9", 253.910, 317.151], ["M9", 253.910, 347.151], ["M9", 253.910, 377.151], ["M9", 253.910, 407.151], ["M9", 253.910, 437.151], ["M9", 253.910, 467.151], ["M9", 253.910, 497.151], ["M9", 253.910, 527.151], ["M9", 223.910, 17.151], ["M9", 223.910, 47.151], ["M9", 223.910, 77.151], ["M9", 223.910, 107.151], ["M9", 223.910, 137.151], ["M9", 223.910, 167.151], ["M9", 223.910, 197.151], ["M9", 223.910, 227.151], ["M9", 223.910, 257.151], ["M9", 223.910, 287.151], ["M9", 223.910, 317.151], ["M9", 223.910, 347.151], ["M9", 223.910, 377.151], ["M9", 223.910, 407.151], ["M9", 223.910, 437.151], ["M9", 223.910, 467.151], ["M9", 223.910, 497.151], ["M9", 223.910, 527.151], ["M9", 193.910, 17.151], ["M9", 193.910, 47.151], ["M9", 193.910, 77.151], ["M9", 193.910, 107.151], ["M9", 193.910, 137.151], ["M9", 193.910, 167.151], ["M9", 193.910, 197.151], ["M9", 193.910, 227.151], ["M9", 193.910, 257.151], ["M9", 193.910, 287.151], ["M9", 193.910, 317.151], ["M9", 193.910, 347.151], ["M9", 193.910, 377.151], ["M9", 193.910, 407.151], ["M9", 193.910, 437.151], ["M9", 193.910, 467.151], ["M9", 193.910, 497.151], ["M9", 193.910, 527.151], ["M9", 163.910, 17.151], ["M9", 163.910, 47.151], ["M9", 163.910, 77.151], ["M9", 163.910, 107.151], ["M9", 163.910, 137.151], ["M9", 163.910, 167.151], ["M9", 163.910, 197.151], ["M9", 163.910, 227.151], ["M9", 163.910, 257.151], ["M9", 163.910, 287.151], ["M9", 163.910, 317.151], ["M9", 163.910, 347.151], ["M9", 163.910, 377.151], ["M9", 163.910, 407.151], ["M9", 163.910, 437.151], ["M9", 163.910, 467.151], ["M9", 163.910, 497.151], ["M9", 163.910, 527.151], ["M9", 133.910, 17.151], ["M9", 133.910, 47.151], ["M9", 133.910, 77.151], ["M9", 133.910, 107.151], ["M9", 133.910, 137.151], ["M9", 133.910, 167.151], ["M9", 133.910, 197.151], ["M9", 133.910, 227.151], ["M9", 133.910, 257.151], ["M9", 133.910, 287.151], ["M9", 133.910, 317.151], ["M9", 133.910, 347.151], ["M9", 133.910, 377.151], ["M9", 133.910, 407.151], ["M9", 133.910, 437.151], ["M9", 133.910, 467.151], ["M9", 133.910, 497.151], ["M9", 133.910, 527.151], ["M9", 103.910, 17.151], ["M9", 103.910, 47.151], ["M9", 103.910, 77.151], ["M9", 103.910, 107.151], ["M9", 103.910, 137.151], ["M9", 103.910, 167.151], ["M9", 103.910, 197.151], ["M9", 103.910, 227.151], ["M9", 103.910, 257.151], ["M9", 103.910, 287.151], ["M9", 103.910, 317.151], ["M9", 103.910, 347.151], ["M9", 103.910, 377.151], ["M9", 103.910, 407.151], ["M9", 103.910, 437.151], ["M9", 103.910, 467.151], ["M9", 103.910, 497.151], ["M9", 103.910, 527.151], ["M9", 73.910, 17.151], ["M9", 73.910, 47.151], ["M9", 73.910, 77.151], ["M9", 73.910, 107.151], ["M9", 73.910, 137.151], ["M9", 73.910, 167.151], ["M9", 73.910, 197.151], ["M9", 73.910, 227.151], ["M9", 73.910, 257.151], ["M9", 73.910, 287.151], ["M9", 73.910, 317.151], ["M9", 73.910, 347.151], ["M9", 73.910, 377.151], ["M9", 73.910, 407.151], ["M9", 73.910, 437.151], ["M9", 73.910, 467.151], ["M9", 73.910, 497.151], ["M9", 73.910, 527.151], ["M9", 43.910, 17.151], ["M9", 43.910, 47.151], ["M9", 43.910, 77.151], ["M9", 43.910, 107.151], ["M9", 43.910, 137.151], ["M9", 43.910, 167.151], ["M9", 43.910, 197.151], ["M9", 43.910, 227.151], ["M9", 43.910, 257.151], ["M9", 43.910, 287.151], ["M9", 43.910, 317.151], ["M9", 43.910, 347.151], ["M9", 43.910, 377.151], ["M9", 43.910, 407.151], ["M9", 43.910, 437.151], ["M9", 43.910, 467.151], ["M9", 43.910, 497.151], ["M9", 43.910, 527.151], ["M9", 13.910, 17.151], ["M9", 13.910, 47.151], ["M9", 13.910, 77.151], ["M9", 13.910, 107.151], ["M9", 13.910, 137.151], ["M9", 13.910, 167.151], ["M9", 13.910, 197.151], ["M9", 13.910, 227.151], ["M9", 13.910, 257.151], ["M9", 13.910, 287.151], ["M9", 13.910, 317.151], ["M9", 13.910, 347.151], ["M9", 13.910, 377.151], ["M9", 13.910, 407.151], ["M9", 13.910, 437.151], ["M9", 13.910, 467.151], ["M9", 13.910, 497.151], ["M9", 13.910, 527.151]]
 sources.VSS = [["M9", 760.160, 17.151], ["M9", 760.160, 47.151], ["M9", 760.160, 77.151], ["M9", 760.160, 107.151], ["M9", 760.160, 137.151], ["M9", 760.160, 167.151], ["M9", 760.160, 197.151], ["M9", 760.160, 227.151], ["M9", 760.160, 257.151], ["M9", 760.160, 287.151], ["M9", 730.160, 17.151], ["M9", 730.160, 47.151], ["M9", 730.160, 77.151], ["M9", 730.160, 107.151], ["M9", 730.160, 137.151], ["M9", 730.160, 167.151], ["M9", 730.160, 197.151], ["M9", 730.160, 227.151], ["M9", 730.160, 257.151], ["M9", 730.160, 287.151], ["M9", 700.160, 17.151], ["M9", 700.160, 47.151], ["M9", 700.160, 77.151], ["M9", 700.160, 107.151], ["M9", 700.160, 137.151], ["M9", 700.160, 167.151], ["M9", 700.160, 197.151], ["M9", 700.160, 227.151], ["M9", 700.160, 257.151], ["M9", 700.160, 287.151], ["M9", 670.160, 17.151], ["M9", 670.160, 47.151], ["M9", 670.160, 77.151], ["M9", 670.160, 107.151], ["M9", 670.160, 137.151], ["M9", 670.160, 167.151], ["M9", 670.160, 197.151], ["M9", 670.160, 227.151], ["M9", 670.160, 257.151], ["M9", 670.160, 287.151], ["M9", 640.160, 17.151], ["M9", 640.160, 47.151], ["M9", 640.160, 77.151], ["M9", 640.160, 107.151], ["M9", 640.160, 137.151], ["M9", 640.160, 167.151], ["M9", 640.160, 197.151], ["M9", 640.160, 227.151], ["M9", 640.160, 257.151], ["M9", 640.160, 287.151], ["M9", 610.160, 17.151], ["M9", 610.160, 47.151], ["M9", 610.160, 77.151], ["M9", 610.160, 107.151], ["M9", 610.160, 137.151], ["M9", 610.160, 167.151], ["M9", 610.160, 197.151], ["M9", 610.160, 227.151], ["M9", 610.160, 257.151], ["M9", 610.160, 287.151], ["M9", 580.160, 17.151], ["M9", 580.160, 47.151], ["M9", 580.160, 77.151], ["M9", 580.160, 107.151], ["M9", 580.160, 137.151], ["M9", 580.160, 167.151], ["M9", 580.160, 197.151], ["M9", 580.160, 227.151], ["M9", 580.160, 257.151], ["M9", 580.160, 287.151], ["M9", 550.160, 17.151], ["M9", 550.160, 47.151], ["M9", 550.160, 77.151], ["M9", 550.160, 107.151], ["M9", 550.160, 137.151], ["M9", 550.160, 167.151], ["M9", 550.160, 197.151], ["M9", 550.160, 227.151], ["M9", 550.160, 257.151], ["M9", 550.160, 287.151], ["M9", 520.160, 17.151], ["M9", 520.160, 47.151], ["M9", 520.160, 77.151], ["M9", 520.160, 107.151], ["M9", 520.160, 137.151], ["M9", 520.160, 167.151], ["M9", 520.160, 197.151], ["M9", 520.160, 227.151], ["M9", 520.160, 257.151], ["M9", 520.160, 287.151], ["M9", 490.160, 17.151], ["M9", 490.160, 47.151], ["M9", 490.160, 77.151], ["M9", 490.160, 107.151], ["M9", 490.160, 137.151], ["M9", 490.160, 167.151], ["M9", 490.160, 197.151], ["M9", 490.160, 227.151], ["M9", 490.160, 257.151], ["M9", 490.160, 287.151], ["M9", 460.160, 17.151], ["M9", 460.160, 47.151], ["M9", 460.160, 77.151], ["M9", 460.160, 107.151], ["M9", 460.160, 137.151], ["M9", 460.160, 167.151], ["M9", 460.160, 197.151], ["M9", 460.160, 227.151], ["M9", 460.160, 257.151], ["M9", 460.160, 287.151], ["M9", 460.160, 317.151], ["M9", 460.160, 347.151], ["M9", 460.160, 377.151], ["M9", 460.160, 407.151], ["M9", 460.160, 437.151], ["M9", 460.160, 467.151], ["M9", 460.160, 497.151], ["M9", 460.160, 527.151], ["M9", 430.160, 17.151], ["M9", 430.160, 47.151], ["M9", 430.160, 77.151], ["M9", 430.160, 107.151], ["M9", 430.160, 137.151], ["M9", 430.160, 167.151], ["M9", 430.160, 197.151], ["M9", 430.160, 227.151], ["M9", 430.160, 257.151], ["M9", 430.160, 287.151], ["M9", 430.160, 317.151], ["M9", 430.160, 347.151], ["M9", 430.160, 377.151], ["M9", 430.160, 407.151], ["M9", 430.160, 437.151], ["M9", 430.160, 467.151], ["M9", 430.160, 497.151], ["M9", 430.160, 527.151], ["M9", 400.160, 17.151], ["M9", 400.160, 47.151], ["M9", 400.160, 77.151], ["M9", 400.160, 107.151], ["M9", 400.160, 137.151], ["M9", 400.160, 167.151], ["M9", 400.160, 197.151], ["M9", 400.160, 227.151], ["M9", 400.160, 257.151], ["M9", 400.160, 287.151], ["M9", 400.160, 317.151], ["M9", 400.160, 347.151], ["M9", 400.160, 377.151], ["M9", 400.160, 407.151], ["M9", 400.160, 437.151], ["M9", 400.160, 467.151], ["M9", 400.160, 497.151], ["M9", 400.160, 527.151], ["M9", 370.160, 17.151], ["M9", 370.160, 47.151], ["M9", 370.160, 77.151], ["M9", 370.160, 107.151], ["M9", 370.160, 137.151], ["M9", 370.160, 167.151], ["M9", 370.160, 197.151], ["M9", 370.160, 227.151], ["M9", 370.160, 257.151], ["M9", 370.160, 287.151], ["M9", 370.160, 317.151], ["M9", 370.160, 347.151], ["M9", 370.160, 377.151], ["M9", 370.160, 407.151], ["M9", 370.160, 437.151], ["M9", 370.160, 467.151], ["M9", 370.160, 497.151], ["M9", 370.160, 527.151], ["M9", 340.160, 17.151], ["M9", 340.160, 47.151], ["M9", 340.160, 77.151], ["M9", 340.160, 107.151], ["M9", 340.160, 137.151], ["M9", 340.160, 167.151], ["M9", 340.160, 197.151], ["M9", 340.160, 227.151], ["M9", 340.160, 257.151], ["M9", 340.160, 287.151], ["M9", 340.160, 317.151], ["M9", 340.160, 347.151], ["M9", 340.160, 377.151], ["M9", 340.160, 407.151], ["M9", 340.160, 437.151], ["M9", 340.160, 467.151], ["M9", 340.160, 497.151], ["M9", 340.160, 527.151], ["M9", 310.160, 17.151], ["M9", 310.160, 47.151], ["M9", 310.160, 77.151], ["M9", 310.160, 107.151], ["M9", 310.160, 137.151], ["M9", 310.160, 167.151], ["M9", 310.160, 197.151], ["M9", 310.160, 227.151], ["M9", 310.160, 257.151], ["M9", 310.160, 287.151], ["M9", 310.160, 317.151], ["M9", 310.160, 347.151], ["M9", 310.160, 377.151], ["M9", 310.160, 407.151], ["M9", 310.160, 437.151], ["M9", 310.160, 467.151], ["M9", 310.160, 497.151], ["M9", 310.160, 527.151], ["M9", 280.160, 17.151], ["M9", 280.160, 47.151], ["M9", 280.160, 77.151], ["M9", 280.160, 107.151], ["M9", 280.160, 137.151], ["M9", 280.160, 167.151], ["M9", 280.160, 197.151], ["M9", 280.160, 227.151], ["M9", 280.160, 257.151], ["M9", 280.160, 287.151], ["M9", 280.160, 317.151], ["M9", 280.160, 347.151], ["M9", 280.160, 377.151], ["M9", 280.160, 407.151], ["M9", 280.160, 437.151], ["M9", 280.160, 467.151], ["M9", 280.160, 497.151], ["M9", 280.160, 527.151], ["M9", 250.160, 17.151], ["M9", 250.160, 47.151], ["M9", 250.160, 77.151], ["M9", 250.160, 107.151], ["M9", 250.160, 137.151], ["M9", 250.160, 167.151], ["M9", 250.160, 197.151], ["M9", 250.160, 227.151], ["M9", 250.160, 257.151], ["M9", 250.160, 287.151], ["M9", 250.160, 317.151], ["M9", 250.160, 347.151], ["M9", 250.160, 377.151], ["M9", 250.160, 407.151], ["M9", 250.160, 437.151], ["M9", 250.160, 467.151], ["M9", 250.160, 497.151], ["M9", 250.160, 527.151], ["M9", 220.160, 17.151], ["M9", 220.160, 47.151], ["M9", 220.160, 77.151], ["M9", 220.160, 107.151], ["M9", 220.160, 137.151], ["M9", 220.160, 167.151], ["M9", 220.160, 197.151], ["M9", 220.160, 227.151], ["M9", 220.160, 257.151], ["M9", 220.160, 287.151], ["M9", 220.160, 317.151], ["M9", 220.160, 347.151], ["M9", 220.160, 377.151], ["M9", 220.160, 407.151], ["M9", 220.160, 437.151], ["M9", 220.160, 467.151], ["M9", 220.160, 497.151], ["M9", 220.160, 527.151], ["M9", 190.160, 17.151], ["M9", 190.160, 47.151], ["M9", 190.160, 77.151], ["M9", 190.160, 107.151], ["M9", 190.160, 137.151], ["M9", 190.160, 167.151], ["M9", 190.160, 197.151], ["M9", 190.160, 227.151], ["M9", 190.160, 257.151], ["M9", 190.160, 287.151], ["M9", 190.160, 317.151], ["M9", 190.160, 347.151], ["M9", 190.160, 377.151], ["M9", 190.160, 407.151], ["M9", 190.160, 437.151], ["M9", 190.160, 467.151], ["M9", 190.160, 497.151], ["M9", 190.160, 527.151], ["M9", 160.160, 17.151], ["M9", 160.160, 47.151], ["M9", 160.160, 77.151], ["M9", 160.160, 107.151], ["M9", 160.160, 137.151], ["M9", 160.160, 167.151], ["M9", 160.160, 197.151], ["M9", 160.160, 227.151], ["M9", 160.160, 257.151], ["M9", 160.160, 287.151], ["M9", 160.160, 317.151], ["M9", 160.160, 347.151], ["M9", 160.160, 377.151], ["M9", 160.160, 407.151], ["M9", 160.160, 437.151], ["M9", 160.160, 467.151], ["M9", 160.160, 497.151], ["M9", 160.160, 527.151], ["M9", 130.160, 17.151], ["M9", 130.160, 47.151], ["M9", 130.160, 77.151], ["M9", 130.160, 107.151], ["M9", 130.160, 137.151], ["M9", 130.160, 167.151], ["M9", 130.160, 197.151], ["M9", 130.160, 227.151], ["M9", 130.160, 257.151], ["M9", 130.160, 287.151], ["M9", 130.160, 317.151], ["M9", 130.160, 347.151], ["M9", 130.160, 377.151], ["M9", 130.160, 407.151], ["M9", 130.160, 437.151], ["M9", 130.160, 467.151], ["M9", 130.160, 497.151], ["M9", 130.160, 527.151], ["M9", 100.160, 17.151], ["M9", 100.160, 47.151], ["M9", 100.160, 77.151], ["M9", 100.160, 107.151], ["M9", 100.160, 137.151], ["M9", 100.160, 167.151], ["M9", 100.160, 197.151], ["M9", 100.160, 227.151], ["M9", 100.160, 257.151], ["M9", 100.160, 287.151], ["M9", 100.160, 317.151], ["M9", 100.160, 347.151], ["M9", 100.160, 377.151], ["M9", 100.160, 407.151], ["M9", 100.160, 437.151], ["M9", 100.160, 467.151], ["M9", 100.160, 497.151], ["M9", 100.160, 527.151], ["M9", 70.160, 17.151], ["M9", 70.160, 47.151], ["M9", 70.160, 77.151], ["M9", 70.160, 107.151], ["M9", 70.160, 137.151], ["M9", 70.160, 167.151], ["M9", 70.160, 197.151], ["M9", 70.160, 227.151], ["M9", 70.160, 257.151], ["M9", 70.160, 287.151], ["M9", 70.160, 317.151], ["M9", 70.160, 347.151], ["M9", 70.160, 377.151], ["M9", 70.160, 407.151], ["M9", 70.160, 437.151], ["M9", 70.160, 467.151], ["M9", 70.160, 497.151], ["M9", 70.160, 527.151], ["M9", 40.160, 17.151], ["M9", 40.160, 47.151], ["M9", 40.160, 77.151], ["M9", 40.160, 107.151], ["M9", 40.160, 137.151], ["M9", 40.160, 167.151], ["M9", 40.160, 197.151], ["M9", 40.160, 227.151], ["M9", 40.160, 257.151], ["M9", 40.160, 287.151], ["M9", 40.160, 317.151], ["M9", 40.160, 347.151], ["M9", 40.160, 377.151], ["M9", 40.160, 407.151], ["M9", 40.160, 437.151], ["M9", 40.160, 467.151], ["M9", 40.160, 497.151], ["M9", 40.160, 527.151], ["M9", 10.160, 17.151], ["M9", 10.160, 47.151], ["M9", 10.160, 77.151], ["M9", 10.160, 107.151], ["M9", 10.160, 137.151], ["M9", 10.160, 167.151], ["M9", 10.160, 197.151], ["M9", 10.160, 227.151], ["M9", 10.160, 257.151], ["M9", 10.160, 287.151], ["M9", 10.160, 317.151], ["M9", 10.160, 347.151], ["M9", 10.160, 377.151], ["M9", 10.160, 407.151], ["M9", 10.160, 437.151], ["M9", 10.160, 467.151], ["M9", 10.160, 497.151], ["M9", 10.160, 527.151]]
 
 # scan is stitched in the layout

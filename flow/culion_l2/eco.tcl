@@ -185,15 +185,21 @@ read_extraction
 puts "eco: after the first repair"
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
-# Last setup repair
-# The repair above times the nets that it changes on global routes, and a
-# long core response path from the egress registers to the west edge read
-# 20 ps worse once routed (run 139). A second round repairs setup on the
-# extracted wires, and hold again where that round took any.
+# Last repair
+# The repair above times the nets that it changes on global routes. Once
+# routed, a long core response path from the egress registers to the west
+# edge read 20 ps worse (run 139), and 158 pins, most of them north-row
+# inputs and the buffers on their way, broke the slew limit by up to 173 ps
+# (run 142). A second round repairs slew, setup and then hold again on the
+# extracted wires.
 set places [cell_places]
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -51,20 +51,22 @@ lappend keepouts [create_obstruction -layer M6 -region [list 0 0 $pin_clearance 
 # M1 and M2 rails follow the rows. M5 and M6 straps are sparse because the
 # hub band carries the links east on M4 and M6. M7 straps cross the whole
 # die, and over each bank they are the only way down to its M6 supply pins.
-# M8 and M9 form the mesh that the chip grid feeds. With 1.6 um M8 and M9
-# straps at twice this pitch, and M5 to M7 at about half these widths, the
-# top dropped 3.5% (run 133): each bank's 95 mA crossed M9, M8 and M7
-# segments at up to 8 mV each, and in the band 0.7 mA went through two-cut
-# M5-M6 vias under the clock gates' drivers. M8 and M9 take no wider strap
-# than 2 um, so they get more of them.
+# M8 and M9 form the mesh that the chip grid feeds, and carry no signal, so
+# they are dense. With 1.6 um M8 and M9 straps at 15 and 30 um, 0.12 um M5
+# and 0.288 um M6, the top dropped 3.5% (run 133): each bank's 95 mA
+# crossed M9 and M8 segments at up to 7 mV each, and in the band 0.7 mA
+# went through two-cut M5-M6 vias under the clock gates' drivers. M8 and M9
+# take no wider strap than 2 um. M7 stays at 0.544 um: wider straps break
+# the deck's 640 nm limit, and at 1.088 um they crowded the north row's
+# links into detours of up to 380 um, over the slew limit (run 142).
 define_pdn_grid -name top -voltage_domains Core -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.096 -pitch 12.8 -offset 6.4
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.75 -pitch 7.5 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 8.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 12.8 -offset 6.4
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.75 -pitch 7.5 -offset 8.0
 
 # Cut pitches
 # pdngen packs V6 and V7 cuts 34 nm apart where the rules want 45 nm and
@@ -93,8 +95,8 @@ foreach net {VDD VSS} {
 }
 
 # Feed points
-# The chip grid feeds the mesh at bumps about 30 um apart. Every second M9
-# strap of a net, 30 um apart, gets a feed point each 30 um along it,
+# The chip grid feeds the mesh at bumps about 30 um apart. M9 straps of a
+# net 30 um apart get a feed point each 30 um along them,
 # written for the sign-off's power sources. Static IR drop at the top is
 # held to 2% of the supply, the top's share of the 3% per rail.
 set feed_pitch 30.0
@@ -110,11 +112,16 @@ foreach net {VDD VSS} {
       lappend straps [list [expr {([um [$sbox xMin]] + [um [$sbox xMax]]) / 2.0}] [um [$sbox yMin]] [um [$sbox yMax]]]
     }
   }
-  set columns [lsort -real -unique [lmap strap $straps {lindex $strap 0}]]
+  set columns {}
+  foreach x [lsort -real -unique [lmap strap $straps {lindex $strap 0}]] {
+    if {![llength $columns] || $x - [lindex $columns end] > $feed_pitch - 0.1} {
+      lappend columns $x
+    }
+  }
   set points {}
   foreach strap $straps {
     lassign $strap x low high
-    if {[lsearch -real $columns $x] % 2} {
+    if {[lsearch -real $columns $x] < 0} {
       continue
     }
     for {set y [expr {$low + $feed_pitch / 2.0}]} {$y < $high} {set y [expr {$y + $feed_pitch}]} {
