@@ -1,5 +1,6 @@
 # culion_l2 B0: the wake scheduler grants demand wakes before hint wakes
-# (u_wake_sched: candidates = eligible & (class_q | {8{~|(eligible & class_q)}}))
+# (u_wake_sched: demand_pending <= rst_n & |(wake_req & wake_class) beside
+# the input register, candidates = eligible & (class_q | {8{~demand_pending}}))
 
 set ::clock_tree_built 1
 set flow_input $::env(A0_ODB)
@@ -9,6 +10,7 @@ source [file dirname [info script]]/eco.tcl
 set reports $::env(REPORTS_DIR)
 file mkdir $reports $::env(RESULTS_DIR)/final
 set banks 8
+set spare_limit 30
 
 # A0 timing, on A0's own parasitics
 set a0_spef [file rootname $::env(A0_ODB)].spef
@@ -21,173 +23,304 @@ report_worst_slack -min
 
 global_route -start_incremental
 
+# The net that a net copies through buffers and inverters, and 1 where it
+# arrives inverted
+proc eco_source {net} {
+  set inverted 0
+  while {[set driver [eco_driver $net]] ne "NULL"} {
+    if {[eco_is_master $driver INV*]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![eco_is_master $driver BUF*]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $net $inverted]
+}
+
+# A net from the gate FROM to the gate TO that runs further than REACH um
+# passes through spare buffers spaced along the way, so that its slew
+# stays in bounds.
+proc eco_relay {net from to reach} {
+  lassign [eco_centre $from] x0 y0
+  lassign [eco_centre $to] x1 y1
+  set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($reach * double($::eco_dbu))))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set along [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+    set net [eco_gate buf [list A $net] "[$net getName]_$step" $along]
+  }
+  return $net
+}
+
+# The instance and pin that drive a net
+proc eco_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
 # Eligible requests
 # A0 forms eligible[bank] = request_q & ~wake_grant & ~grant_held in one
-# gate, the only functional load of grant_held besides its scan chain. The
-# query takes that gate and checks that wake_grant drives it and that its
-# remaining input is the inverted request flop. In A0 every use of the
-# request passes through it, so its loads take the candidate in its place.
-set eligible {}
-set class {}
-set places {}
+# AND3 on grant_held or a buffered copy of it. The query traces each input
+# of the AND3s there back to its flop: bank 5's wake_grant has come
+# through an inverter pair and every request through one inverter. The
+# request input takes the bank's masked request instead, so that the AND3
+# gives the candidate to every load of eligible and the arbitration gains
+# no gate level.
+set requests {}
+set classes {}
+set gates {}
+set request_pins {}
 for {set bank 0} {$bank < $banks} {incr bank} {
   set request [eco_register u_wake_sched.request_q\[$bank\]]
   set grant [eco_register u_wake_sched.wake_grant\[$bank\]]
   set held [eco_register u_wake_sched.grant_held\[$bank\]]
-  dict set class $bank [eco_register u_wake_sched.class_q\[$bank\]]
-  if {[eco_output_high $request] || [eco_output_high $grant] || [eco_output_high $held] || [eco_output_high [dict get $class $bank]]} {
-    error "eco: the scheduler's flops of bank $bank are expected with QN outputs"
-  }
-  set gates [lmap iterm [eco_loads [eco_output $held]] {$iterm getInst}]
-  if {[llength $gates] != 1 || ![eco_is_master [lindex $gates 0] AND3*]} {
-    error "eco: grant_held\[$bank\] drives [lmap gate $gates {$gate getName}], not one AND3"
-  }
-  set gate [lindex $gates 0]
-  set rest {}
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ni [list [eco_output $held] [eco_output $grant]]} {
-      lappend rest [$iterm getNet]
+  set class [eco_register u_wake_sched.class_q\[$bank\]]
+  foreach flop [list $request $grant $held $class] {
+    if {[eco_output_high $flop]} {
+      error "eco: [$flop getName] is expected with a QN output"
     }
   }
-  set inverter [eco_driver [lindex $rest 0]]
-  if {[llength $rest] != 1 || $inverter eq "NULL" || ![eco_is_master $inverter INV*]
-      || [[$inverter findITerm A] getNet] ne [eco_output $request]} {
-    error "eco: [$gate getName] is not request_q & ~wake_grant & ~grant_held of bank $bank"
+  set found {}
+  foreach copy [eco_copies [eco_output $held]] {
+    foreach load [eco_loads $copy] {
+      set gate [$load getInst]
+      if {![eco_is_master $gate AND3*]} {
+        continue
+      }
+      set inputs {}
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set source [eco_source [$iterm getNet]]
+        if {$source eq [list [eco_output $held] 0]} {
+          dict set inputs held $iterm
+        } elseif {$source eq [list [eco_output $grant] 0]} {
+          dict set inputs grant $iterm
+        } elseif {$source eq [list [eco_output $request] 1]} {
+          dict set inputs request $iterm
+        }
+      }
+      if {[lsort [dict keys $inputs]] eq {grant held request}} {
+        dict set found $gate [dict get $inputs request]
+      }
+    }
   }
-  dict set eligible $bank [eco_output $gate]
-  dict set places $bank [eco_centre $gate]
+  if {[dict size $found] != 1} {
+    error "eco: bank $bank has [dict size $found] AND3s of request_q & ~wake_grant & ~grant_held, not one"
+  }
+  set gate [lindex [dict keys $found] 0]
+  dict set requests $bank $request
+  dict set classes $bank $class
+  dict set gates $bank $gate
+  dict set request_pins $bank [dict get $found $gate]
   puts "eco: eligible\[$bank\] is [[eco_output $gate] getName] from [$gate getName]"
 }
+set eligible [lmap gate [dict values $gates] {[eco_output $gate] getName}]
 
 # Paths through the scheduler before the change
-report_checks -path_delay max -through [get_nets [lmap bank [dict keys $eligible] {[dict get $eligible $bank] getName}]] \
-  -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -through [get_nets $eligible] -fields {fanout cap slew} -digits 1
 
-# Loads of eligible
-# Most banks' eligible drives an inverter besides the arbiter's gates. The
-# first such inverter is kept for the arbiter: fed from ~candidate, it
-# gives the candidate to the gates that took eligible, and the loads of
-# every inverter on eligible take ~candidate directly. A bank without one
-# gets a spare inverter.
-set direct {}
-set inverted {}
-set keeper {}
-for {set bank 0} {$bank < $banks} {incr bank} {
-  dict set direct $bank {}
-  dict set inverted $bank {}
-  dict set keeper $bank NULL
-  foreach iterm [eco_loads [dict get $eligible $bank]] {
-    set inst [$iterm getInst]
-    if {[eco_is_master $inst INV*]} {
-      dict set inverted $bank [concat [dict get $inverted $bank] [eco_loads [eco_output $inst]]]
-      if {[dict get $keeper $bank] eq "NULL"} {
-        dict set keeper $bank $inst
-      }
-      continue
+# Input register
+# A0 folds the synchronous reset into each flop's D logic: one AND2,
+# behind buffers, of the bank's wake_req or wake_class pin and a copy of
+# the reset net. The query checks that every such gate takes the same
+# reset at the same polarity, and keeps each gate's data input.
+set data {}
+set data_gates {}
+set resets {}
+set reset_source ""
+foreach {field pin} {requests wake_req classes wake_class} {
+  for {set bank 0} {$bank < $banks} {incr bank} {
+    set flop [dict get [set $field] $bank]
+    lassign [eco_source [[$flop findITerm D] getNet]] net inverted
+    set gate [eco_driver $net]
+    if {$inverted || $gate eq "NULL" || ![eco_is_master $gate AND2*]} {
+      error "eco: the D logic of [$flop getName] is not one AND2"
     }
-    dict lappend direct $bank $iterm
+    set found {}
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set source [eco_source [$iterm getNet]]
+      if {[eco_driver_pin [lindex $source 0]] eq "u_bank$bank/$pin" && ![lindex $source 1]} {
+        dict set found data [$iterm getNet]
+      } elseif {$reset_source eq "" || $source eq $reset_source} {
+        set reset_source $source
+        dict set found reset [$iterm getNet]
+      }
+    }
+    if {[lsort [dict keys $found]] ne {data reset}} {
+      error "eco: [$gate getName] is not u_bank$bank/$pin and the scheduler's reset"
+    }
+    dict set data $field $bank [dict get $found data]
+    dict set data_gates $field $bank $gate
+    dict set resets $gate [dict get $found reset]
   }
+}
+puts "eco: the input register's reset is [[lindex $reset_source 0] getName], [expr {[lindex $reset_source 1] ? "inverted" : "direct"}]"
+
+# The reset net of the D gate nearest to POINT
+proc eco_reset_near {point} {
+  lassign $point x y
+  set best ""
+  dict for {gate net} $::resets {
+    lassign [eco_centre $gate] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  return $nearest
 }
 
 # Spares
-# The gates nearest to the arbiter go to the masks, the tightest bank's
-# first (A0 slack at its eligible gate), then to the demand tree. Each mask
-# sits by the arbiter gates that it feeds.
-set centres {}
-set slacks {}
+# The wake lines of the far banks reach the scheduler late (bank 5's
+# wake_class at 1.12 ns at SS on run 142), which leaves the tree about
+# 240 ps. The pair with the least A0 slack at its D pins therefore takes
+# its AOI22 before the masks, by the D gate of the least slack, and its
+# NAND2 sits beside it.
+set pair_gates {}
+set pair_order {}
+foreach bank {0 2 4 6} {
+  set members [list $bank [expr {$bank + 1}]]
+  set flops {}
+  foreach member $members {
+    foreach field {requests classes} {
+      dict lappend pair_gates $bank [dict get $data_gates $field $member]
+      lappend flops [dict get [set $field] $member]
+    }
+  }
+  set slacks [lmap flop $flops {get_property [get_pins [string map {\\ {}} [$flop getName]]/D] slack_max}]
+  set latest [lindex [lsort -real -index 0 [lmap slack $slacks gate [dict get $pair_gates $bank] {list $slack $gate}]] 0]
+  lappend pair_order [list {*}$latest $bank]
+}
+lassign [lindex [lsort -real -index 0 $pair_order] 0] slack latest critical
+set pair_spares [dict create $critical [eco_reserve aoi [eco_centre $latest]]]
+
+# Masks, the tightest bank first
+set order {}
 for {set bank 0} {$bank < $banks} {incr bank} {
-  set insts [lmap iterm [concat [dict get $direct $bank] [dict get $inverted $bank]] {$iterm getInst}]
-  dict set centres $bank [eco_mean $insts]
-  set pin [get_pins [string map {\\ {}} [[eco_driver [dict get $eligible $bank]] getName]]/Y]
-  dict set slacks $bank [get_property $pin slack_max]
+  set pin [get_pins [string map {\\ {}} [[dict get $gates $bank] getName]]/Y]
+  lappend order [list [get_property $pin slack_max] $bank]
 }
 set masks {}
-set spare_inverters {}
-foreach bank [lsort -command {apply {{a b} {expr {[dict get $::slacks $a] < [dict get $::slacks $b] ? -1 : 1}}}} [dict keys $slacks]] {
-  dict set masks $bank [eco_reserve oai [dict get $centres $bank]]
-  if {[dict get $keeper $bank] eq "NULL"} {
-    dict set spare_inverters $bank [eco_reserve inv [dict get $centres $bank]]
-  }
-}
-set pairs {}
-for {set bank 0} {$bank < $banks} {incr bank 2} {
-  set next [expr {$bank + 1}]
-  lappend pairs [eco_reserve aoi [eco_mean [list [eco_driver [dict get $eligible $bank]] [eco_driver [dict get $eligible $next]]]]]
-}
-set halves {}
-foreach {first second} $pairs {
-  lappend halves [eco_reserve nand [eco_mean [list $first $second]]]
+foreach pair [lsort -real -index 0 $order] {
+  set bank [lindex $pair 1]
+  dict set masks $bank [eco_reserve aoi [eco_mean [list [dict get $gates $bank] [dict get $requests $bank]]]]
 }
 
-# ~any goes out from two NOR2, each to the four masks on its side.
-set order [lsort -command {apply {{a b} {
-  expr {[lindex [eco_centre [dict get $::masks $a]] 0] < [lindex [eco_centre [dict get $::masks $b]] 0] ? -1 : 1}}}} [dict keys $masks]]
-set sides [list [lrange $order 0 3] [lrange $order 4 7]]
-set nones {}
-foreach side $sides {
-  lappend nones [eco_reserve nor [eco_mean [lmap bank $side {dict get $masks $bank}]]]
+# demand_pending
+# Three spare flops nearest to the request flops hold it, each for at
+# most three masks, the tightest bank's first to the nearest flop. On run 142 one flop for all eight masks drove
+# 37 fF at a slew of 566 ps and missed setup by 173 ps, and two left 4 ps.
+set pending_flops {}
+for {set copy 0} {$copy < 3} {incr copy} {
+  set flop [eco_reserve flop [eco_mean [dict values $requests]]]
+  if {[eco_output_high $flop]} {
+    error "eco: [$flop getName] is expected with a QN output"
+  }
+  lappend pending_flops $flop
 }
 
 # Class
-# A class flop far from its bank's eligible gate reaches the scheduler
-# through a chain of buffers, too late for the arbiter (class_q[0]: 1.12 ns
-# at SS in A0, against 0.87 for eligible). Such a flop is copied by a spare
-# flop beside the gate, which takes the same data input. The copy's clock
-# and scan chain are those that the spare stage gave it.
-set far [expr {30 * $::eco_dbu}]
-set class_high {}
+# A class flop more than 45 um from its bank's mask (class_q[0] and [1]
+# stand about 80 um west of theirs) is copied by a spare flop beside the
+# mask, which takes the same data input. The copy's clock and scan chain
+# are those that the spare stage gave it.
+set far [expr {45 * $::eco_dbu}]
 set class_low {}
 for {set bank 0} {$bank < $banks} {incr bank} {
-  set flop [dict get $class $bank]
-  set point [dict get $places $bank]
+  set flop [dict get $classes $bank]
+  set point [eco_centre [dict get $masks $bank]]
   lassign [eco_centre $flop] x y
-  lassign $point gx gy
+  lassign $point mx my
   set low [eco_output $flop]
-  if {abs($x - $gx) + abs($y - $gy) > $far} {
+  if {abs($x - $mx) + abs($y - $my) > $far} {
     set low [eco_clone $flop $point 80]
   }
   dict set class_low $bank $low
-  set users [list [dict get $masks $bank] [lindex $pairs [expr {$bank / 2}]]]
-  dict set class_high $bank [eco_gate inv [list A $low] eco_class_$bank [eco_mean $users]]
 }
 
 # Demand present
-# AOI22 pairs of eligible & class_q, NAND2 halves, NOR2 to ~any.
+# ~demand_pending's next state = OAI22(NAND2(u01, u23), NAND2(u45, u67), reset, reset),
+# u01 = AOI22(wake_req[0], wake_class[0], wake_req[1], wake_class[1]) and
+# so on, each pair by its four D gates. An AOI22x1 drove 97 um at a slew
+# of 504 ps on run 142, so a pair's output is relayed every 40 um.
+foreach bank {0 2 4 6} {
+  if {![dict exists $pair_spares $bank]} {
+    dict set pair_spares $bank [eco_reserve aoi [eco_mean [dict get $pair_gates $bank]]]
+  }
+}
+set pairs [lmap bank {0 2 4 6} {dict get $pair_spares $bank}]
+set halves {}
+foreach {first second} $pairs {
+  if {[dict get $pair_spares $critical] in [list $first $second]} {
+    lappend halves [eco_reserve nand [eco_centre [dict get $pair_spares $critical]]]
+  } else {
+    lappend halves [eco_reserve nand [eco_mean [list $first $second]]]
+  }
+}
+set none [eco_reserve oai [eco_mean $pending_flops]]
+
 set index 0
 foreach inst $pairs {
   set bank [expr {2 * $index}]
   set next [expr {$bank + 1}]
-  lset pairs $index [eco_wire $inst [list A1 [dict get $eligible $bank] A2 [dict get $class_high $bank] \
-    B1 [dict get $eligible $next] B2 [dict get $class_high $next]] eco_pair_n_$bank$next]
+  set net [eco_wire $inst [list \
+    A1 [dict get $data requests $bank] A2 [dict get $data classes $bank] \
+    B1 [dict get $data requests $next] B2 [dict get $data classes $next]] eco_no_demand_$bank$next]
+  lset pairs $index [eco_relay $net $inst [lindex $halves [expr {$index / 2}]] 40]
   incr index
 }
 lset halves 0 [eco_wire [lindex $halves 0] [list A [lindex $pairs 0] B [lindex $pairs 1]] eco_demand_0123]
 lset halves 1 [eco_wire [lindex $halves 1] [list A [lindex $pairs 2] B [lindex $pairs 3]] eco_demand_4567]
-set none {}
-foreach inst $nones side $sides {
-  set net [eco_wire $inst [list A [lindex $halves 0] B [lindex $halves 1]] eco_no_demand_[join $side {}]]
-  foreach bank $side {
-    dict set none $bank $net
-  }
+set reset [eco_reset_near [eco_centre $none]]
+set none [eco_wire $none [list A1 [lindex $halves 0] A2 [lindex $halves 1] B1 $reset B2 $reset] eco_no_demand]
+foreach flop $pending_flops {
+  eco_connect [$flop findITerm D] $none
+  eco_touch [eco_output $flop]
+}
+set pending {}
+set served [dict create {*}[concat {*}[lmap flop $pending_flops {list $flop {}}]]]
+foreach pair [lsort -real -index 0 $order] {
+  set bank [lindex $pair 1]
+  lassign [eco_centre [dict get $masks $bank]] mx my
+  set nearest [lindex [lsort -real -index 0 [lmap flop $pending_flops {
+    if {[llength [dict get $served $flop]] >= 3} {
+      continue
+    }
+    lassign [eco_centre $flop] x y
+    list [expr {abs($x - $mx) + abs($y - $my)}] $flop}]] 0 1]
+  dict set pending $bank [eco_output $nearest]
+  dict lappend served $nearest $bank
+}
+foreach flop $pending_flops {
+  lassign [eco_centre $flop] x y
+  puts [format "eco: %-22s %-24s at (%.2f, %.2f) is demand_pending for banks %s" [$flop getName] [[$flop getMaster] getName] \
+    [expr {double($x) / $::eco_dbu}] [expr {double($y) / $::eco_dbu}] [join [lsort [dict get $served $flop]] {, }]]
 }
 
 # Candidates
-# ~candidate = OAI22(class_q, ~any, eligible, eligible)
-#            = ~(eligible & (class_q | ~any))
+# masked = AOI22(~class_q, demand_pending, ~request_q, ~request_q)
+#        = request_q & (class_q | ~demand_pending)
+# The inverter that fed the AND3 stays in place with its other loads.
 for {set bank 0} {$bank < $banks} {incr bank} {
-  set candidate_low [eco_wire [dict get $masks $bank] [list A1 [dict get $class_high $bank] A2 [dict get $none $bank] \
-    B1 [dict get $eligible $bank] B2 [dict get $eligible $bank]] eco_candidate_n_$bank]
-  set inverter [dict get $keeper $bank]
-  if {$inverter eq "NULL"} {
-    set candidate [eco_wire [dict get $spare_inverters $bank] [list A $candidate_low] eco_candidate_$bank]
-  } else {
-    eco_connect [$inverter findITerm A] $candidate_low
-    set candidate [eco_output $inverter]
-  }
-  eco_move_loads [dict get $inverted $bank] $candidate_low
-  eco_move_loads [dict get $direct $bank] $candidate
+  set request_low [eco_output [dict get $requests $bank]]
+  set masked [eco_wire [dict get $masks $bank] [list A1 [dict get $class_low $bank] A2 [dict get $pending $bank] \
+    B1 $request_low B2 $request_low] eco_masked_request_$bank]
+  eco_connect [dict get $request_pins $bank] $masked
 }
 eco_report_spares
+if {[llength $::eco_used] > $spare_limit} {
+  error "eco: [llength $::eco_used] spare cells used, above the $spare_limit that a B0 change may take"
+}
 
 eco_route $reports
 
@@ -196,6 +329,6 @@ write_def $::env(RESULTS_DIR)/6_eco.def
 file copy -force $::env(RESULTS_DIR)/6_eco.def $::env(RESULTS_DIR)/final/culion_l2.def
 
 eco_timing "routed B0 top" $::env(RESULTS_DIR)/6_eco.spef
-report_checks -path_delay max -through [get_nets [lmap bank [dict keys $eligible] {[dict get $eligible $bank] getName}]] \
-  -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -through [get_nets $eligible] -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -to [get_pins [lmap flop $pending_flops {string cat [$flop getName] /D}]] -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
