@@ -38,3 +38,13 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 132,culion_l2,eco,0.004,0.000,0.002,0,0,,c61f223,scratch build: north-row nets at twice the M7 spacing and 0.3 of M7 held back; one pin over the slew limit; audit passes with patience 3
 133,culion_l2,eco,0.004,0.000,0.002,0,0,,75867c7,run 132's layout in the project build; whole run
 134,culion_l2,eco,,,,0,0,,6902186,signoff --only clocks sdc constrained exceptions on run 133's layout; stopped at 16:18 before its audit ended
+135,culion_l2,eco,0.038,0.000,0.012,0,0,,c7f3081,scratch build with working-tree scripts: west band cut at 200 um; 20 north-row repeaters; denser grid (IR 1.40% VDD on the placed DEF); chains ordered by the tree stage's arrivals; 12265 hold cells; 79 spare flops on leaves of their own
+136,culion_l2,eco,,,,0,0,,c7f3081,scratch build with working-tree scripts: groups without flops where no free-running register is in reach; ECO orders chains by arrival at FF but two chains cut at inverters; 12421 hold cells
+137,culion_l2,eco,,,,0,0,,c7f3081,scratch build with working-tree scripts: walk through inverters; delay cells allowed in the hold repair; 4604 hold ends; 12402 hold cells
+138,culion_l2,eco,,,,0,0,,c7f3081,scratch build with working-tree scripts: 6 ps hold margin with an added derate that the constraints already carry; 11607 hold cells; dropped
+139,culion_l2,eco,-0.006,,0.011,0,0,,c7f3081,scratch build with working-tree scripts: chains in clock tree order; 239 hold ends; 875 hold cells; setup 20 ps worse once routed; IR 1.40% VDD 1.96% VSS (sign-off analysis by hand)
+140,culion_l2,eco,0.015,0.000,0.013,0,0,,c7f3081,scratch build with working-tree scripts: scan nets routed before repair and a second setup round; 850 hold cells
+141,culion_l2,eco,0.013,0.000,0.012,0,0,,c7f3081,scratch build with working-tree scripts: leaves take up to 16 spares, all 104 spare flops on register leaves; chains 68 and 72 cut at CKINVDC cells (scan shift found 66096 of 66979 flops)
+142,culion_l2,signoff,0.017,0.000,0.012,0,,,9297b8d,whole run of run 141 with the chain fix and the feed points of 2f52691; IR 1.61% VDD 1.93% VSS; slew 233 pins; M7 straps over the deck's 640 nm width; stopped in DRC
+143,culion_l2,signoff,0.039,0.000,0.012,0,,,4b408be,M7 0.544 um with M8 and M9 denser; IR 1.86% VDD 1.83% VSS; slew 6 north-row pins (worst 0.361 ns); 1112 hold cells; all else passed; stopped in DRC after 204 of 854 windows to free the machine
+144,culion_l2,eco,0.015,0.000,0.012,0,0,,4b408be,scratch build with working-tree ECO: 106 north-row nets re-routed on 0.16 um M7; the flow read 30 pins over the slew limit (1 before); dropped
