@@ -48,3 +48,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 142,culion_l2,signoff,0.017,0.000,0.012,0,,,9297b8d,whole run of run 141 with the chain fix and the feed points of 2f52691; IR 1.61% VDD 1.93% VSS; slew 233 pins; M7 straps over the deck's 640 nm width; stopped in DRC
 143,culion_l2,signoff,0.039,0.000,0.012,0,,,4b408be,M7 0.544 um with M8 and M9 denser; IR 1.86% VDD 1.83% VSS; slew 6 north-row pins (worst 0.361 ns); 1112 hold cells; all else passed; stopped in DRC after 204 of 854 windows to free the machine
 144,culion_l2,eco,0.015,0.000,0.012,0,0,,4b408be,scratch build with working-tree ECO: 106 north-row nets re-routed on 0.16 um M7; the flow read 30 pins over the slew limit (1 before); dropped
+016,l2_bank_b0,signoff,0.050,0.000,0.002,0,0,,b7c02db,B0 bank from run 015: 10 spare cells; frozen 0 cells changed and 25 nets routed again; SIGNOFF PASS 29 checks
+145,culion_l2_b0,signoff,0.039,0.000,0.012,0,,,b7c02db,B0 top from run 143: 28 spare cells; partial run (frozen equiv routing timing): all pass but slew on A0's six pins
