@@ -50,3 +50,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 144,culion_l2,eco,0.015,0.000,0.012,0,0,,4b408be,scratch build with working-tree ECO: 106 north-row nets re-routed on 0.16 um M7; the flow read 30 pins over the slew limit (1 before); dropped
 016,l2_bank_b0,signoff,0.050,0.000,0.002,0,0,,b7c02db,B0 bank from run 015: 10 spare cells; frozen 0 cells changed and 25 nets routed again; SIGNOFF PASS 29 checks
 145,culion_l2_b0,signoff,0.039,0.000,0.012,0,,,b7c02db,B0 top from run 143: 28 spare cells; partial run (frozen equiv routing timing): all pass but slew on A0's six pins
+017,l2_bank,signoff,0.050,0.000,0.002,0,0,31671,a695c26,run 015's layout again under the limits with the outline goal; SIGNOFF PASS 28 checks

@@ -38,3 +38,23 @@ l2_bank,setup_slack_ns,0.049909
 l2_bank,synth_cells,24306
 l2_bank,timed_endpoints,28644
 l2_bank,wire_length_um,309453
+l2_bank_b0,bench_beats_per_port_cycle,1
+l2_bank_b0,bench_cycles,6272
+l2_bank_b0,bench_demand_grant_cycles,3
+l2_bank_b0,bench_hit_latency_cycles,8
+l2_bank_b0,bench_steady_end_ns,3455.7
+l2_bank_b0,bench_steady_start_ns,1455.7
+l2_bank_b0,bench_wake_grant_cycles,3
+l2_bank_b0,bench_write_beats_per_port_cycle,1
+l2_bank_b0,cell_area_um2,4666.59
+l2_bank_b0,core_area_um2,30887.5
+l2_bank_b0,die_area_um2,31671
+l2_bank_b0,excepted_endpoints,0
+l2_bank_b0,exceptions,2
+l2_bank_b0,hold_slack_ns,0.001866
+l2_bank_b0,period_ns,1
+l2_bank_b0,power_mw,66.1632
+l2_bank_b0,setup_slack_ns,0.050012
+l2_bank_b0,synth_cells,24402
+l2_bank_b0,timed_endpoints,28644
+l2_bank_b0,wire_length_um,309803
