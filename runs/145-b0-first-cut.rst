@@ -54,7 +54,9 @@ frozen, equivalence, parasitics, corners, routing and slack pass (setup
 +39.4 ps at SS, hold +12.0 ps at FF, as A0's run 143). Electrical fails on
 the same six north-row pins as A0 and adds none. The equivalence check
 proved the three inverted copies of ``demand_pending`` against the
-resynthesized RTL.
+resynthesized RTL. The timing group's clocks, sdc, constrained and
+exceptions checks had not ended when the work was landed (22:05), so run
+145 has no verdict line.
 
 Own checks: ``make b0-spare-use`` counts 10 spare cells in the bank and 28
 at the top, and ``make b0-layers`` compares every layer below M1 and every
