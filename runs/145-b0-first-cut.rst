@@ -55,8 +55,13 @@ frozen, equivalence, parasitics, corners, routing and slack pass (setup
 the same six north-row pins as A0 and adds none. The equivalence check
 proved the three inverted copies of ``demand_pending`` against the
 resynthesized RTL. The timing group's clocks, sdc, constrained and
-exceptions checks had not ended when the work was landed (22:05), so run
-145 has no verdict line.
+exceptions checks pass too. Its last line::
+
+  SIGNOFF FAIL culion_l2_b0 (not signed off): 10 passed; failed: electrical;
+  not applicable: antenna; not run: lock, design, bench, ...
+
+fails on electrical alone, whose pending row was written after the run had
+read the list.
 
 Own checks: ``make b0-spare-use`` counts 10 spare cells in the bank and 28
 at the top, and ``make b0-layers`` compares every layer below M1 and every
