@@ -63,6 +63,11 @@ exceptions checks pass too. Its last line::
 fails on electrical alone, whose pending row was written after the run had
 read the list.
 
+The B0 top's bench on the revised RTL (``--only
+lock,design,bench,coverage,mutants``, 22:14) passes: 16 of 16 bench items,
+lines 100%, branches 99.8%, mutants 93.3% (control 100%), demand grant
+delay 3 cycles.
+
 Own checks: ``make b0-spare-use`` counts 10 spare cells in the bank and 28
 at the top, and ``make b0-layers`` compares every layer below M1 and every
 placement of A0 and B0 at both levels.
