@@ -92,17 +92,35 @@ signoff:
 	echo "signoff: all steps passed"
 
 .PHONY: signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 flat-timing-b0 ir-split-b0
-signoff-bank:
-	signoff run signoff/l2_bank.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/l2_bank
+# A whole run is made again only when a file that its configuration reads
+# has changed (scripts/signoff_inputs.py lists them), so that a make that
+# was stopped goes on from the run it stopped in. Each step exits with the
+# command's own status, kept beside its folder, which the run empties.
+# Runs are judged on SIGNOFF_JOBS jobs; the layouts keep THREADS.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CONFIGS := l2_bank culion_l2 l2_bank_b0 culion_l2_b0
 
-signoff-top:
-	signoff run signoff/culion_l2.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/culion_l2
+define signoff_run
+$(BUILD)/signoff/$(1)/report.json: $(shell python3 scripts/signoff_inputs.py signoff/$(1).toml) scripts/signoff_inputs.py
+	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/$(1).status
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1); \
+	  echo $$$$? > $(BUILD)/signoff/$(1).status
+	test -f $$@
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
-signoff-bank-b0:
-	signoff run signoff/l2_bank_b0.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/l2_bank_b0
+signoff-bank: $(BUILD)/signoff/l2_bank/report.json
+	exit $$(cat $(BUILD)/signoff/l2_bank.status)
 
-signoff-top-b0:
-	signoff run signoff/culion_l2_b0.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/culion_l2_b0
+signoff-top: $(BUILD)/signoff/culion_l2/report.json
+	exit $$(cat $(BUILD)/signoff/culion_l2.status)
+
+signoff-bank-b0: $(BUILD)/signoff/l2_bank_b0/report.json
+	exit $$(cat $(BUILD)/signoff/l2_bank_b0.status)
+
+signoff-top-b0: $(BUILD)/signoff/culion_l2_b0/report.json
+	exit $$(cat $(BUILD)/signoff/culion_l2_b0.status)
 
 ir-split-b0:
 	$(MAKE) --no-print-directory ir-split IR_BANK_REPORT=$(BUILD)/signoff/l2_bank_b0/report.json \
