@@ -5,7 +5,10 @@ No cell can stand over a bank or in a channel, so every input of u_bank5 to
 u_bank7 is driven from the hub band or the west band. A driver must stand
 under the bank's own column (the bank's x extent, widened by the channel on
 each side, and for the westmost bank by the west band), and its routed wire
-must not be longer than the given length.
+must not be longer than the given length. Every net of a north-row pin, in
+or out, climbs past the south row on M7: its wire on the lower layers in the
+channels between the south-row banks (from 5 um above the row's bottom edge
+to its top edge) must stay under a second length.
 """
 
 import argparse
@@ -14,6 +17,7 @@ import sys
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+LOW_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6"}
 
 
 def read_lefs(paths):
@@ -49,8 +53,15 @@ def read_lefs(paths):
     return masters
 
 
-def read_def(path):
-    """Units, components, ports and nets (connections and routed length)."""
+def clipped(start, end, low, high):
+    """Length of the part of [start, end] inside [low, high]."""
+    return max(0, min(max(start, end), high) - max(min(start, end), low))
+
+
+def read_def(path, regions=()):
+    """Units, components, ports and nets (connections, routed length, and
+    routed length below the top signal layer inside the regions, each
+    (x0, y0, x1, y1) in um)."""
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -86,7 +97,9 @@ def read_def(path):
             continue
         head, _, routing = entry.partition("+ ROUTED")
         length = 0
+        low = 0
         for segment in re.split(r"\bNEW\b|\+ ROUTED", routing):
+            layer = segment.split()[0] if segment.split() else ""
             points = POINT.findall(segment)
             last = None
             for x, y in points:
@@ -94,9 +107,16 @@ def read_def(path):
                     last = (int(x), int(y))
                     continue
                 here = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
-                length += abs(here[0] - last[0]) + abs(here[1] - last[1])
+                step = abs(here[0] - last[0]) + abs(here[1] - last[1])
+                length += step
+                if layer in LOW_LAYERS:
+                    for x0, y0, x1, y1 in regions:
+                        if here[0] == last[0] and x0 * units <= here[0] <= x1 * units:
+                            low += clipped(last[1], here[1], y0 * units, y1 * units)
+                        elif here[1] == last[1] and y0 * units <= here[1] <= y1 * units:
+                            low += clipped(last[0], here[0], x0 * units, x1 * units)
                 last = here
-        nets[words[1]] = (PAIR.findall(head), length)
+        nets[words[1]] = (PAIR.findall(head), length, low)
     return units, components, ports, nets
 
 
@@ -111,6 +131,9 @@ def main():
     # In run 133 u_bank6/in_header[39] broke the bank's slew limit with 374
     # um of wire from a west-band driver, most of it along the channel.
     parser.add_argument("--max-length", type=float, default=400.0, help="longest routed wire, um")
+    # Climbs up a channel on M3 or M5 took 120 to 235 um there (run 143),
+    # and the worst of them broke the slew limit at sign-off.
+    parser.add_argument("--max-low", type=float, default=60.0, help="longest wire below M7 in the channels on a north-row net, um")
     parser.add_argument("--show", type=int, default=10, help="worst pins to print")
     args = parser.parse_args()
 
@@ -118,7 +141,15 @@ def main():
     if args.bank not in masters:
         sys.exit(f"check_north_links: no LEF macro {args.bank}")
     units, components, ports, nets = read_def(args.def_file)
-    length_known = any(length for _, length in nets.values())
+    bank_width, bank_height = masters[args.bank]["size"]
+    south_bottom = min(entry[2] for entry in components.values() if entry[0] == args.bank)
+    south = sorted(entry[1] / units for entry in components.values()
+                   if entry[0] == args.bank and entry[2] == south_bottom)
+    bottom = south_bottom / units + 5.0
+    top = south_bottom / units + bank_height
+    regions = [(left + bank_width, bottom, right, top) for left, right in zip(south, south[1:])]
+    units, components, ports, nets = read_def(args.def_file, regions)
+    length_known = any(length for _, length, _ in nets.values())
     banks = {name: entry for name, entry in components.items() if entry[0] == args.bank}
     if not banks:
         sys.exit(f"check_north_links: no instance of {args.bank} in {args.def_file}")
@@ -130,16 +161,20 @@ def main():
 
     # input pin of a north bank for every net
     loads = {}
-    for net, (connections, _) in nets.items():
+    # and every net of a north-row pin
+    touching = {}
+    for net, (connections, _, _) in nets.items():
         for instance, pin in connections:
             if instance in north and pin in masters[args.bank]["inputs"]:
                 loads.setdefault(net, []).append((instance, pin))
+            if instance in north:
+                touching.setdefault(net, []).append(f"{instance}/{pin}")
 
     results = []
     failures = []
     checked = 0
     for net, pins in loads.items():
-        connections, length = nets[net]
+        connections, length, _ = nets[net]
         driver = None
         for instance, pin in connections:
             if instance == "PIN":
@@ -183,17 +218,28 @@ def main():
             if fault:
                 failures.append(line + ": " + ", ".join(fault))
 
+    low_worst = []
+    for net, pins in touching.items():
+        low = nets[net][2] / units
+        low_worst.append((low, net, pins[0]))
+        if low > args.max_low:
+            failures.append(f"{pins[0]}: net {net} has {low:.0f} um below M7 in the channels, over {args.max_low:.0f} um")
+
     if checked == 0:
         sys.exit("check_north_links: no input of the north row is connected")
     print(f"north-row inputs: {checked} on {len(north)} banks ({', '.join(sorted(north))})")
     for _, line in sorted(results, reverse=True)[:args.show]:
         print("  " + line)
+    if length_known:
+        print(f"north-row nets: {len(touching)}, longest wires below M7 in the channels:")
+        for low, net, pin in sorted(low_worst, reverse=True)[:args.show]:
+            print(f"  {pin}: net {net}, {low:.0f} um")
     if failures:
-        print(f"FAIL: {len(failures)} inputs")
+        print(f"FAIL: {len(failures)} pins")
         for line in failures:
             print("  " + line)
         sys.exit(1)
-    print("PASS: every north-row input is driven from its bank's column")
+    print("PASS: every north-row input is driven from its bank's column, and every north-row net climbs on M7")
 
 
 if __name__ == "__main__":

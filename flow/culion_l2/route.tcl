@@ -50,6 +50,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: [dict size $spaced] north-row nets take the wider M7 spacing"
+source [file dirname [info script]]/channels.tcl
+close_link_channels $block
 set congestion $reports/5_route.congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion

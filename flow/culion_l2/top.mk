@@ -114,7 +114,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_spares.odb $(TOP_BANK_FF_LIB) flow/culion_l2/
 
 top-route: $(TOP_DIR)/final/culion_l2.def
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/culion_l2/route.tcl $(TOP_LOAD)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/culion_l2/route.tcl flow/culion_l2/channels.tcl $(TOP_LOAD)
 	$(call layout,flow/culion_l2/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_BACKEND_ENV))
 
 # timing ECO on the routed database
@@ -151,15 +151,17 @@ check-power-sources-fails: $(TOP_DIR)/2_pdn.odb
 	! $(CHECK_SOURCES) $(TOP_DIR)/check/sources_moved.toml > $(TOP_DIR)/check/sources_moved.log
 	grep "FAIL sources .* VDD: 1 generated points missing" $(TOP_DIR)/check/sources_moved.log
 
-# drivers of the north row's inputs against their bank columns, on the final
-# layout unless TOP_NORTH_DEF names another
+# drivers of the north row's inputs against their bank columns, and the north
+# row's wires in the channels, on the final layout unless TOP_NORTH_DEF names another
 TOP_NORTH_DEF ?= $(TOP_DIR)/final/culion_l2.def
 CHECK_NORTH_LINKS = python3 scripts/check_north_links.py --lef $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
 
 check-north-links: $(TOP_NORTH_DEF)
 	$(CHECK_NORTH_LINKS) --def $<
 
-# The same check with one north-row driver moved to the west band must fail.
+# The same check must fail with one north-row driver moved to the west band,
+# and with the first M7 climb of over 150 um moved onto M5 in the channel
+# beside u_bank2.
 check-north-links-fails: $(TOP_NORTH_DEF)
 	mkdir -p $(TOP_DIR)/check
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -168,6 +170,13 @@ check-north-links-fails: $(TOP_NORTH_DEF)
 	! cmp -s $< $(TOP_DIR)/check/north_moved.def
 	! $(CHECK_NORTH_LINKS) --def $(TOP_DIR)/check/north_moved.def > $(TOP_DIR)/check/north_moved.log
 	grep "driver outside the column" $(TOP_DIR)/check/north_moved.log
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  m = next(m for m in re.finditer(r"NEW M7 \( (\d+) (\d+) \) \( \* (\d+) \)", text) if int(m.group(3)) - int(m.group(2)) > 150000); \
+	  moved = text[:m.start()] + f"NEW M5 ( 331000 {m.group(2)} ) ( * {m.group(3)} )" + text[m.end():]; \
+	  open(sys.argv[2], "w").write(moved)' $< $(TOP_DIR)/check/north_channel.def
+	! cmp -s $< $(TOP_DIR)/check/north_channel.def
+	! $(CHECK_NORTH_LINKS) --def $(TOP_DIR)/check/north_channel.def > $(TOP_DIR)/check/north_channel.log
+	grep "below M7 in the channels, over" $(TOP_DIR)/check/north_channel.log
 
 # GDS
 # KLayout streams the final DEF through the layer map of the platform's
