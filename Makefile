@@ -93,15 +93,24 @@ signoff:
 
 .PHONY: signoff-bank signoff-top signoff-bank-b0 signoff-top-b0 flat-timing-b0 ir-split-b0
 # A whole run is made again only when a file that its configuration reads
-# has changed (scripts/signoff_inputs.py lists them), so that a make that
+# has changed (scripts/signoff_inputs.py lists them) or its rows of the
+# pending list have, so that a make that
 # was stopped goes on from the run it stopped in. Each step exits with the
 # command's own status, kept beside its folder, which the run empties.
 # Runs are judged on SIGNOFF_JOBS jobs; the layouts keep THREADS.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CONFIGS := l2_bank culion_l2 l2_bank_b0 culion_l2_b0
 
+# The pending list is shared: each run depends on a content stamp of its
+# own rows, which is rewritten only when they change.
 define signoff_run
-$(BUILD)/signoff/$(1)/report.json: $(shell python3 scripts/signoff_inputs.py signoff/$(1).toml) scripts/signoff_inputs.py
+$(BUILD)/signoff/$(1).pending: signoff/pending
+	mkdir -p $(BUILD)/signoff
+	grep "^$(1):" signoff/pending > $$@.new || true
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/signoff/$(1)/report.json: $(shell python3 scripts/signoff_inputs.py signoff/$(1).toml) \
+  $(BUILD)/signoff/$(1).pending
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/$(1).status
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1); \

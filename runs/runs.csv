@@ -51,3 +51,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 016,l2_bank_b0,signoff,0.050,0.000,0.002,0,0,,b7c02db,B0 bank from run 015: 10 spare cells; frozen 0 cells changed and 25 nets routed again; SIGNOFF PASS 29 checks
 145,culion_l2_b0,signoff,0.039,0.000,0.012,0,,,b7c02db,B0 top from run 143: 28 spare cells; partial run (frozen equiv routing timing): all pass but slew on A0's six pins
 017,l2_bank,signoff,0.050,0.000,0.002,0,0,31671,a695c26,run 015's layout again under the limits with the outline goal; SIGNOFF PASS 28 checks
+146,culion_l2,route,,,,,,,eb26f2f,scratch build from run 143's tree (working tree on eb26f2f): global-route capacity cut on M2 to M6 in the channels; 123 north-row nets still over 60 um below M7 there; stopped in the ECO stage
+147,culion_l2,route,,,,,,,eb26f2f,scratch build (working tree on eb26f2f): obstructions on M2 to M6 in the channels and the west band above its rows; u_bank5's links crowded M7 (80 lost their spacing; one 413 um); stopped
+148,culion_l2,eco,0.042,0.000,0.012,0,0,,b915969,scratch build: obstructions in the four channels only; every north-row net climbs on M7; sign-off slack and electrical pass (worst slew 0.278 ns at SS)

@@ -2,12 +2,14 @@
 """Files that a sign-off configuration reads, for make's prerequisites.
 
 Prints every existing file that the configuration names: itself, its
-included limits, the pending list beside it, the files of its design
+included limits, the files of its design
 description (RTL, bench, include folders, specification, model) and every
 path in its tables ([files], macros' views and models, the SDCs of its
 modes, [frozen] start), with [vars] put in. A whole sign-off run is then
 made again only when one of these changes. Paths that do not exist yet are
 left out, since make builds the layouts in an earlier step of its own.
+The pending list is shared by every configuration, and make reads only a
+configuration's own rows of it (the Makefile's content stamp).
 """
 
 import glob
@@ -48,7 +50,6 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: signoff_inputs.py signoff/NAME.toml")
     found = set()
-    pending = []
     configs = [sys.argv[1]]
     variables = {}
     while configs:
@@ -61,7 +62,6 @@ def main():
         variables.update({name: str(value) for name, value in table.get("vars", {}).items()})
         if "include" in table:
             configs.extend([table["include"]] if isinstance(table["include"], str) else table["include"])
-        pending.append(os.path.join(os.path.dirname(config), "pending"))
         for text in strings({key: value for key, value in table.items() if key not in ("include", "vars")}):
             text = expand(text, variables)
             if "/" in text and not text.startswith("/"):
@@ -72,8 +72,6 @@ def main():
                 for item in strings(design):
                     if "/" in item or os.path.isdir(item):
                         found.update(files_of(item))
-    for path in pending:
-        found.update(files_of(path))
     print(" ".join(sorted(found)))
 
 
