@@ -250,6 +250,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 
 # Demand present
 # ~demand_pending's next state = OAI22(NAND2(u01, u23), NAND2(u45, u67), reset, reset),
+# one OAI22 for each of the three copies, with
 # u01 = AOI22(wake_req[0], wake_class[0], wake_req[1], wake_class[1]) and
 # so on, each pair by its four D gates. An AOI22x1 drove 97 um at a slew
 # of 504 ps on run 142, so a pair's output is relayed every 40 um.
@@ -267,7 +268,6 @@ foreach {first second} $pairs {
     lappend halves [eco_reserve nand [eco_mean [list $first $second]]]
   }
 }
-set none [eco_reserve oai [eco_mean $pending_flops]]
 
 set index 0
 foreach inst $pairs {
@@ -281,11 +281,18 @@ foreach inst $pairs {
 }
 lset halves 0 [eco_wire [lindex $halves 0] [list A [lindex $pairs 0] B [lindex $pairs 1]] eco_demand_0123]
 lset halves 1 [eco_wire [lindex $halves 1] [list A [lindex $pairs 2] B [lindex $pairs 3]] eco_demand_4567]
-set reset [eco_reset_near [eco_centre $none]]
-set none [eco_wire $none [list A1 [lindex $halves 0] A2 [lindex $halves 1] B1 $reset B2 $reset] eco_no_demand]
+# Each copy takes its D from an OAI22 of its own, beside it. One OAI22x1
+# for the three copies drove 10.3 fF at a slew of 127 ps, and with bank
+# 5's wake_class behind five repair buffers of run 148's A0 the copies
+# missed setup by 12 ps in the stage's timing (sign-off read +3.8 ps).
+set copy 0
 foreach flop $pending_flops {
+  set none [eco_reserve oai [eco_centre $flop]]
+  set reset [eco_reset_near [eco_centre $none]]
+  set none [eco_wire $none [list A1 [lindex $halves 0] A2 [lindex $halves 1] B1 $reset B2 $reset] eco_no_demand_$copy]
   eco_connect [$flop findITerm D] $none
   eco_touch [eco_output $flop]
+  incr copy
 }
 set pending {}
 set served [dict create {*}[concat {*}[lmap flop $pending_flops {list $flop {}}]]]
