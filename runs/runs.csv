@@ -54,3 +54,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 146,culion_l2,route,,,,,,,eb26f2f,scratch build from run 143's tree (working tree on eb26f2f): global-route capacity cut on M2 to M6 in the channels; 123 north-row nets still over 60 um below M7 there; stopped in the ECO stage
 147,culion_l2,route,,,,,,,eb26f2f,scratch build (working tree on eb26f2f): obstructions on M2 to M6 in the channels and the west band above its rows; u_bank5's links crowded M7 (80 lost their spacing; one 413 um); stopped
 148,culion_l2,eco,0.042,0.000,0.012,0,0,,b915969,scratch build: obstructions in the four channels only; every north-row net climbs on M7; sign-off slack and electrical pass (worst slew 0.278 ns at SS)
+018,l2_bank,signoff,0.050,0.000,0.002,0,0,31671,eb26f2f,build from empty: run 015's layout byte for byte; SIGNOFF PASS 29 checks
+019,l2_bank_b0,signoff,0.050,0.000,0.002,0,0,31671,eb26f2f,B0 bank from run 018 in the build from empty: 10 spare cells; SIGNOFF PASS 30 checks
+149,culion_l2,signoff,0.042,0.000,0.012,0,0,425893,b915969,build from empty: run 148's layout byte for byte; SIGNOFF PASS 29 checks; slew worst 0.278 ns; IR 1.87%; flat +24.4/+11.9 ps
+150,culion_l2_b0,signoff,0.023,0.000,0.012,0,0,425893,9ffa482,B0 top from run 149 in the build from empty: 30 spare cells; frozen 0 changes; SIGNOFF PASS 30 checks
