@@ -175,8 +175,12 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/,$(2).gds $(2).lef $(2).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc))
 handoff_check_libs = $(HANDOFF_SS_LIBS) $(if $(filter l2_bank,$(2)),$(BANK_MACRO_LIBS),$(HANDOFF_DIR)/$(1)/l2_bank/l2_bank_ss.lib)
-HANDOFF_SIGNED = python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
-  found = [value for key, value in inputs.items() if key.split("/")[-1] == sys.argv[2]]; print(*found)'
+# The report names build files by their path in build/; the file is looked
+# up by its path below $(BUILD), since a B0 report also holds the A0 layout
+# of the same name that its [frozen] table starts from.
+HANDOFF_SIGNED = python3 -c 'import json, os, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+  wanted = os.path.relpath(sys.argv[2], sys.argv[3]); \
+  found = [value for key, value in inputs.items() if key.startswith("build/") and os.path.normpath(key[6:]) == wanted]; print(*found)'
 
 # The top's sign-off also read the bank's views and GDS of its revision.
 handoff_signed_files = $($(1)_$(2)_DEF) $($(1)_$(2)_GDS) $(if $(filter culion_l2,$(2)),$($(1)_l2_bank_GDS) \
@@ -226,12 +230,12 @@ handoff-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(2)/manifest.txt
 endef
 
 # $(call handoff_signed,FILES,REPORT,OUT) lists FILES with their SHA-256,
-# and fails unless the sign-off report REPORT holds each file by its name
+# and fails unless the sign-off report REPORT holds each file by its path
 # with that checksum. OUT keeps its date while its content stays.
 define handoff_signed
 mkdir -p $(dir $(3))
 for file in $(1); do \
-  signed=$$($(HANDOFF_SIGNED) $(2) $$(basename $$file)); \
+  signed=$$($(HANDOFF_SIGNED) $(2) $$file $(BUILD)); \
   actual=$$(sha256sum $$file | cut -d ' ' -f 1); \
   if [ "$$signed" != "$$actual" ]; then \
     echo "$$file ($$actual) is not the file that $(2) records ($${signed:-none})" >&2; exit 1; fi; \
