@@ -111,10 +111,11 @@ recorded in runs/. A check marked planned has not been run yet.
      - About 40 mW a bank and 350 mW in all, about 1 W/mm2, with feed points
        about 30 um apart on M9 and dense straps over the tag macros, keeping
        the 1% and 2% shares of the drop.
-     - the sign-off power and IR checks at both levels: bank run 015
-       passes (0.65% of its 1%); the top's run 133 read 3.53% against its
-       2% with each bank at 66 mW, and the grid was made denser (runs 135
-       to 142, see the top's row in the README); ``make ir-split``
+     - the sign-off power and IR checks at both levels: bank runs 015
+       and 018 pass (0.65% of their 1%); the top's run 133 read 3.53%
+       against its 2% with each bank at 66 mW, the grid was made denser
+       (runs 135 to 142), and run 149 passes at 1.87% (VDD) and 1.84%
+       (VSS); ``make ir-split``: 2.52% of 3% on runs 018 and 149
    * - R9
      - Spare groups on a 28 um grid, one column in a 36 um macro channel,
        leave a cell at the macro pins about 23 um from the nearest group.
@@ -123,9 +124,9 @@ recorded in runs/. A check marked planned has not been run yet.
        wide channel, and a script that measures every placed cell and adds
        groups where needed.
      - ``scripts/check_spares.py`` on both routed levels: every cell
-       within 13.2 um of a group in the bank (run 015) and 13.7 um at the
-       top (runs 133 and 142); ``make bank-spares-fails`` fails on a bank
-       with groups removed
+       within 13.2 um of a group in the bank (runs 015 and 018) and 13.7
+       um at the top (runs 133, 142 and 149); ``make bank-spares-fails``
+       fails on a bank with groups removed
    * - R10
      - A 70 um link spine between the two bank rows is a channel, which may
        be at most 12 um. 12 um holds about 750 tracks against about 1,800 link

@@ -8,15 +8,15 @@ registers. Its outline is an L of 789.48 x 539.46 um with a notch of 298.15 x
 is left for the cluster's power-management block. The ports, registers and
 protocols are defined in the *Culion-L2 interface*.
 
-Unless noted, figures come from the A0 layouts, the top of run 143 with the
-bank of run 015. B0, a metal-only stepping of A0, keeps the outline, the
+Unless noted, figures come from the A0 layouts that were signed off, the
+top of run 149 with the bank of run 018. B0, a metal-only stepping of A0, keeps the outline, the
 pins and the supply hook-up (see The B0 stepping).
 
 Pins
 ----
 
 All signal pins are on the west and south edges, and none is on the north
-or east edge or on the notch. Positions are the pins' centres in run 143's
+or east edge or on the notch. Positions are the pins' centres in run 149's
 layout, in um from the southwest corner.
 
 .. list-table::
@@ -151,17 +151,17 @@ sign-off's 388 feed points on each net did.
      - 66.2
      - 94.5
      - 0.65% (limit 1%)
-     - 015
+     - 018
    * - ``culion_l2`` own logic
-     - 35.0
-     - 50
+     - 34.4
+     - 49
      -
-     - 133
+     - 149
    * - ``culion_l2`` with its eight banks
-     - 564.3
-     - 806
-     - 1.86% VDD, 1.83% VSS (limit 2%)
-     - 143
+     - 563.7
+     - 805
+     - 1.87% VDD, 1.84% VSS (limit 2%)
+     - 149
 
 The power comes from the bench's workload run, four ports streaming READ and
 WRITE hits, with every data macro counted as clocked. That is the case after
@@ -201,8 +201,8 @@ The standalone constraints are the project's own, read on the routed layout
 and written back. Every port budget is a plain number against its clock with
 a reference pin, the clock pin of the register whose clock arrival is
 nearest the mean of the block's registers at SS. The budgets therefore count
-from the block's mean clock arrival, which was 668 ps for ``clk`` and 82 ps
-for ``pclk`` at SS (run 133). A session at FF would pick another register,
+from the block's mean clock arrival, which was 476 ps for ``clk`` and 83 ps
+for ``pclk`` at SS (run 149). A session at FF would pick another register,
 and in the bank the candidates differ by under 0.1 ps.
 
 .. list-table::
@@ -246,8 +246,9 @@ with ``-to``, and those paths lie inside the block. Shift mode has no model,
 so shift timing at the chip uses the netlist, the SPEF and the shift SDC.
 
 The build's read-back of the hand-off gives these slacks with the stock
-libraries. They differ from sign-off's by at most 1.3 ps, since the sign-off
-command times the library's clock-gate cells its own way.
+libraries (``make handoff-a0``). They differ from sign-off's by at most
+1.0 ps, since the sign-off command times the library's clock-gate cells its
+own way.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +260,11 @@ command times the library's clock-gate cells its own way.
    * - ``l2_bank`` func
      - +49.7
      - +13.0
-     - +49.9, +13.3 (run 015)
+     - +49.9, +13.3 (run 018)
    * - ``culion_l2`` func
-     - +4.9
-     - +12.4
-     - +3.6, +12.3 (run 133)
+     - +42.8
+     - +26.6
+     - +41.8, +26.6 (run 149)
 
 Scan and test mode
 ------------------
@@ -286,16 +287,16 @@ SDFH flops, and none mixes the two clocks.
      - all
    * - 64 to 80
      - ``clk``
-     - 894 to 984
+     - 894 to 929
      - 68, 70, 74 and 78
    * - 81
      - ``pclk``
      - 157
      - yes
 
-The 82 chains hold 67,081 flops. The figures come from ``make scan-shift``,
+The 82 chains hold 66,979 flops. The figures come from ``make scan-shift``,
 which shifted a pattern through every chain of the routed netlists of runs
-015 and 133. A reset of both domains must follow every scan test, because
+018 and 149. A reset of both domains must follow every scan test, because
 the tags then hold random values.
 
 Hand-off views
@@ -361,19 +362,19 @@ the top's hub and west bands.
      - 112
      - 840
    * - ``culion_l2``
-     - 206
-     - 2,060 (NAND2, NOR2 and INV x412, AOI22, OAI22, BUF and XOR2 x206)
-     - 206
-     - 2,266
+     - 174
+     - 1,740 (NAND2, NOR2 and INV x348, AOI22, OAI22, BUF and XOR2 x174)
+     - 104
+     - 1,844
 
-**Provisional, to be confirmed on the signed-off B0 layouts:** the B0 ECO
-build uses 29 of the top's spare cells and 10 of each bank's (``make
-b0-spare-use``), which leaves 2,237 at the top and 830 in each bank.
+The top's groups without a flop (70) stand where no free-running register
+lies within 60 um, in the east of the hub band; every spare flop sits on a
+clock leaf that drives registers and on a scan chain (``make
+check-top-spares``). The spare share is 2.02% of the top's cell area and
+2.49% of the bank's, and no placed cell is more than 13.7 um from a group.
 
-Of the top's 206 spare flops, 106 hang on clock leaves of their own in the
-west band, where no register lies within 60 um (runs 130 and 133). A change
-that uses one of them must check its clock arrival against the registers it
-joins.
+The B0 ECO uses 30 of the top's spare cells and 10 of each bank's (``make
+b0-spare-use``), which leaves 1,814 at the top and 830 in each bank.
 
 The B0 stepping
 ---------------
@@ -413,14 +414,11 @@ six minutes on three processes.
 Known limits
 ------------
 
-- The top is not signed off. Six north-row inputs miss the slew limit at
-  SS by up to 41 ps (``u_bank7/in_data[121]``, 0.361 ns against 0.32 ns,
-  run 143). Their wires climb 280 to 330 um of M7 over the south row,
-  where no buffer can stand, and sign-off's extraction reads them up to
-  half again slower than the flow's.
-- The top's run 143 was stopped with DRC at 204 of its 854 windows, so its
-  DRC is not judged; the windows read showed only the rule classes of run
-  133's passing DRC.
+- The north row's links climb about 235 um of M7 over the south row, where
+  no buffer can stand. The channels between the south-row banks carry
+  routing obstructions on M2 to M6, so that no climb takes a thinner layer;
+  the worst of these pins reads 0.278 ns of slew at SS against 0.32 ns
+  (run 149).
 - The abstract blocks the notch, as described under Pins.
 - The SRAM macros have no layout in the GDS, and their views are typical
   only.
