@@ -147,3 +147,21 @@ survived, and none yet has a better test; they are listed as open:
 
 Better tests for these go into ``tb/`` together, since a bench change
 makes every level's run again.
+
+Release runs
+------------
+
+``signoff run --release`` on each configuration, on the same layouts:
+
+=====  ============  =======================================================
+run    level         verdict
+=====  ============  =======================================================
+020    l2_bank       SIGNOFF PASS, 29 checks (release)
+151    culion_l2     SIGNOFF PASS, 30 checks (release; record included)
+021    l2_bank_b0    SIGNOFF PASS, 30 checks (release)
+=====  ============  =======================================================
+
+Two earlier starts of the B0 bank's release run were stopped by a watchdog
+script when free memory fell under 3.5 GB beside two top-level runs, and
+one start of the B0 top's release run was stopped to leave the machine to
+the A0 top's; none of them had ended with a verdict.

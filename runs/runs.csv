@@ -58,3 +58,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 019,l2_bank_b0,signoff,0.050,0.000,0.002,0,0,31671,eb26f2f,B0 bank from run 018 in the build from empty: 10 spare cells; SIGNOFF PASS 30 checks
 149,culion_l2,signoff,0.042,0.000,0.012,0,0,425893,b915969,build from empty: run 148's layout byte for byte; SIGNOFF PASS 29 checks; slew worst 0.278 ns; IR 1.87%; flat +24.4/+11.9 ps
 150,culion_l2_b0,signoff,0.023,0.000,0.012,0,0,425893,9ffa482,B0 top from run 149 in the build from empty: 30 spare cells; frozen 0 changes; SIGNOFF PASS 30 checks
+020,l2_bank,release,0.050,0.000,0.002,0,0,31671,6229db8,signoff run --release on run 018's layout: SIGNOFF PASS 29 checks
+151,culion_l2,release,0.042,0.000,0.012,0,0,425893,4fb92d2,signoff run --release on run 149's layout: SIGNOFF PASS 30 checks (record included)
+021,l2_bank_b0,release,0.050,0.000,0.002,0,0,31671,4ca15c2,signoff run --release on run 019's layout: SIGNOFF PASS 30 checks
