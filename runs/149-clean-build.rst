@@ -159,9 +159,11 @@ run    level         verdict
 020    l2_bank       SIGNOFF PASS, 29 checks (release)
 151    culion_l2     SIGNOFF PASS, 30 checks (release; record included)
 021    l2_bank_b0    SIGNOFF PASS, 30 checks (release)
+152    culion_l2_b0  SIGNOFF PASS, 31 checks (release; record included)
 =====  ============  =======================================================
 
 Two earlier starts of the B0 bank's release run were stopped by a watchdog
 script when free memory fell under 3.5 GB beside two top-level runs, and
 one start of the B0 top's release run was stopped to leave the machine to
-the A0 top's; none of them had ended with a verdict.
+the A0 top's; none of them had ended with a verdict. With all four passing,
+release 1.0 is the commit that records them (tag ``release-1.0``).

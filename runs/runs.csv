@@ -61,3 +61,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 020,l2_bank,release,0.050,0.000,0.002,0,0,31671,6229db8,signoff run --release on run 018's layout: SIGNOFF PASS 29 checks
 151,culion_l2,release,0.042,0.000,0.012,0,0,425893,4fb92d2,signoff run --release on run 149's layout: SIGNOFF PASS 30 checks (record included)
 021,l2_bank_b0,release,0.050,0.000,0.002,0,0,31671,4ca15c2,signoff run --release on run 019's layout: SIGNOFF PASS 30 checks
+152,culion_l2_b0,release,0.023,0.000,0.012,0,0,425893,4ca15c2,signoff run --release on run 150's layout: SIGNOFF PASS 31 checks (record included)
