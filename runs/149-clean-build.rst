@@ -38,9 +38,10 @@ The steps ran in the order of ``make signoff``, but not in one call:
 - The B0 top's first ECO on run 149's routing left sign-off setup at
   +3.8 ps (its stage's own timing read -12.0 ps), so the ECO was changed
   (commit 9ffa482, below) before its whole run.
-- The B0 top's whole run (150) was started by hand beside the end of run
-  149, with 8 jobs, so that both fit the session; a later ``make signoff``
-  found both runs up to date and ran the remaining steps.
+- The B0 top's whole run (150) ran as a step of its own (``make
+  signoff-top-b0`` with 8 jobs) beside the end of run 149, so that both
+  fit the time at hand; a later ``make signoff`` found both runs up to date
+  and ran the remaining steps.
 
 Run 149, A0 top
 ---------------
