@@ -338,18 +338,47 @@ module culion_l2_tb;
     endcase
   endfunction
 
-  // the test and every process it forks draw from this seed
+  // A run may name several tests (+test=latency,demand_first). Each test
+  // after the first takes over the agents of the one before and starts from
+  // a reset of both domains. The sign-off bench allows twelve runs, so
+  // directed tests share runs with the older tests.
+  function automatic void split_names(string names, ref string parts[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        parts.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // the tests and every process they fork draw from this seed
   initial begin
+    string names[$];
     #0;
     void'($urandom(seed));
-    env = make_test(test_name);
-    if (env == null) begin
-      fail($sformatf("no test named %s", test_name));
-      $finish;
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      l2_env test;
+      test = make_test(names[i]);
+      if (test == null) begin
+        fail($sformatf("no test named %s", names[i]));
+        if (env != null)
+          env.finish_run();
+        $finish;
+      end
+      $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", names[i], seed, period_ns, pclk_ns);
+      if (env == null) begin
+        test.attach(ctrl, core0, core1, core2, core3, mem, snp, apb, period_ns, pclk_ns, seed);
+        env = test;
+        env.run();
+      end
+      else begin
+        test.run_after(env);
+        env = test;
+      end
     end
-    env.attach(ctrl, core0, core1, core2, core3, mem, snp, apb, period_ns, pclk_ns, seed);
-    $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name, seed, period_ns, pclk_ns);
-    env.run();
     env.finish_run();
   end
 

@@ -70,6 +70,27 @@ class l2_env;
     wait_quiet();
   endtask
 
+  // A test that follows another in one run keeps its agents, model and
+  // scoreboard, whose processes go on, and starts again from power-on. The
+  // reset falls between two edges of clk, as in assert_core_reset, because
+  // the bench judges the readies at each edge.
+  task run_after(l2_env previous);
+    ctrl = previous.ctrl;
+    period = previous.period;
+    pclk_period = previous.pclk_period;
+    model = previous.model;
+    scoreboard = previous.scoreboard;
+    memory = previous.memory;
+    core = previous.core;
+    snooper = previous.snooper;
+    apb = previous.apb;
+    next_id = previous.next_id;
+    assert_core_reset();
+    power_on();
+    body();
+    wait_quiet();
+  endtask
+
   // One process serves every clk agent. Ports are sampled at the falling
   // edge, where they hold what the next rising edge takes, and inputs change
   // a tenth of a period after the rising edge, as through a hold delay. No

@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -334,22 +334,56 @@
+@@ -334,6 +334,11 @@
          test = new();
          return test;
        end
@@ -12,89 +12,6 @@
        default: return null;
      endcase
    endfunction
- 
--  // the test and every process it forks draw from this seed
-+  // A run may name several tests (+test=latency,demand_first). Each test
-+  // after the first takes over the agents of the one before and starts from
-+  // a reset of both domains. The sign-off bench allows twelve runs, so the
-+  // directed tests of the B0 stepping share runs with the older tests.
-+  function automatic void split_names(string names, ref string parts[$]);
-+    int start;
-+    start = 0;
-+    for (int i = 0; i <= names.len(); i++) begin
-+      if (i == names.len() || names[i] == ",") begin
-+        parts.push_back(names.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+    end
-+  endfunction
-+
-+  // the tests and every process they fork draw from this seed
-   initial begin
-+    string names[$];
-     #0;
-     void'($urandom(seed));
--    env = make_test(test_name);
--    if (env == null) begin
--      fail($sformatf("no test named %s", test_name));
--      $finish;
-+    split_names(test_name, names);
-+    foreach (names[i]) begin
-+      l2_env test;
-+      test = make_test(names[i]);
-+      if (test == null) begin
-+        fail($sformatf("no test named %s", names[i]));
-+        if (env != null)
-+          env.finish_run();
-+        $finish;
-+      end
-+      $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", names[i], seed, period_ns, pclk_ns);
-+      if (env == null) begin
-+        test.attach(ctrl, core0, core1, core2, core3, mem, snp, apb, period_ns, pclk_ns, seed);
-+        env = test;
-+        env.run();
-+      end
-+      else begin
-+        test.run_after(env);
-+        env = test;
-+      end
-     end
--    env.attach(ctrl, core0, core1, core2, core3, mem, snp, apb, period_ns, pclk_ns, seed);
--    $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name, seed, period_ns, pclk_ns);
--    env.run();
-     env.finish_run();
-   end
- 
---- a/tb/l2_env.svh
-+++ b/tb/l2_env.svh
-@@ -70,6 +70,27 @@
-     wait_quiet();
-   endtask
- 
-+  // A test that follows another in one run keeps its agents, model and
-+  // scoreboard, whose processes go on, and starts again from power-on. The
-+  // reset falls between two edges of clk, as in assert_core_reset, because
-+  // the bench judges the readies at each edge.
-+  task run_after(l2_env previous);
-+    ctrl = previous.ctrl;
-+    period = previous.period;
-+    pclk_period = previous.pclk_period;
-+    model = previous.model;
-+    scoreboard = previous.scoreboard;
-+    memory = previous.memory;
-+    core = previous.core;
-+    snooper = previous.snooper;
-+    apb = previous.apb;
-+    next_id = previous.next_id;
-+    assert_core_reset();
-+    power_on();
-+    body();
-+    wait_quiet();
-+  endtask
-+
-   // One process serves every clk agent. Ports are sampled at the falling
-   // edge, where they hold what the next rising edge takes, and inputs change
-   // a tenth of a period after the rising edge, as through a hold delay. No
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
 @@ -39,4 +39,5 @@
