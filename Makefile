@@ -23,7 +23,7 @@ include tests/states.mk
 -include flow/b0/b0.mk
 -include flow/handoff.mk
 
-.PHONY: help bench ci early signoff clean top-synth check-floorplan flat-timing flat-timing-fails flat-timing-bad
+.PHONY: help bench ci early signoff clean cell-classes top-synth check-floorplan flat-timing flat-timing-fails flat-timing-bad
 
 top-synth: $(BUILD)/culion_l2/synth/culion_l2.v
 
@@ -43,6 +43,7 @@ help:
 	@echo "make b0-tests    the B0 directed tests (b0-tests-fail-on-a0: they fail on A0)"
 	@echo "make handoff-a0  hand-off views of A0 (handoff-b0 for B0)"
 	@echo "make b0-spare-use b0-layers   spare cells used by B0, and A0 and B0 compared below M1"
+	@echo "make cell-classes  cells that layout added, by class"
 
 # design and bench, each level in its own folder
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -73,20 +74,77 @@ ci:
 	echo "ci: all steps passed"
 
 # whole sign-off: both levels to GDS, the bank's views from its routed
-# layout, one whole run a level, then the project's own checks on the routed
-# netlists. Every step runs, and the target fails at the end if any failed.
+# layout, one whole run a configuration, then the project's own checks on the
+# routed netlists. Every step runs, and the target fails at the end if any
+# failed.
+#
+# Steps go side by side where their inputs allow. A top run needs its bank's
+# run (levels and power read it), and B0 reads only A0's layouts, so the two
+# bank runs stand beside the top's layout and B0's ECO, and the two top runs
+# beside each other and the own checks. Each step's output goes to
+# $(BUILD)/steps/STEP.log, and its start, end and status to
+# $(BUILD)/steps/times.csv. Two top runs at 6 jobs each and a bank run fit in
+# memory; SIGNOFF_JOBS gives more to a run made alone.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
-SIGNOFF_STEPS := bank-gds bank-views top-gds check-power-sources signoff-bank signoff-top flat-timing ir-split \
-  xcheck states scan-shift check-vt check-floorplan bank-spares-check check-top-spares check-north-links \
-  b0-source b0 signoff-bank-b0 signoff-top-b0 flat-timing-b0 ir-split-b0 b0-spare-use b0-layers \
-  b0-tests-fail-on-a0 handoff-a0 handoff-b0
 SIGNOFF_RECORD ?=
+SIGNOFF_SIDE_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 3
+STEP_DIR := $(BUILD)/steps
+
+# step: the steps that must end before it
+SIGNOFF_GRAPH := \
+  bank-gds: \
+  bank-views:bank-gds \
+  signoff-bank:bank-views \
+  top-gds:bank-views \
+  check-power-sources:top-gds \
+  b0-source: \
+  b0:top-gds,b0-source \
+  signoff-bank-b0:b0 \
+  signoff-top:signoff-bank,check-power-sources \
+  signoff-top-b0:signoff-bank-b0 \
+  xcheck:signoff-bank,top-gds \
+  states:xcheck \
+  scan-shift:states \
+  check-vt:scan-shift \
+  check-floorplan:check-vt \
+  bank-spares-check:check-floorplan \
+  check-top-spares:bank-spares-check \
+  check-north-links:check-top-spares \
+  b0-spare-use:check-north-links,b0 \
+  b0-layers:b0-spare-use \
+  b0-tests-fail-on-a0:b0-layers \
+  flat-timing:signoff-top,signoff-top-b0,b0-tests-fail-on-a0 \
+  ir-split:flat-timing \
+  flat-timing-b0:ir-split \
+  ir-split-b0:flat-timing-b0 \
+  handoff-a0:ir-split-b0 \
+  handoff-b0:handoff-a0
+SIGNOFF_STEPS := $(foreach entry,$(SIGNOFF_GRAPH),$(firstword $(subst :, ,$(entry))))
+step_after = $(subst $(comma), ,$(word 2,$(subst :, ,$(filter $(1):%,$(SIGNOFF_GRAPH)))))
+comma := ,
+
+define signoff_step
+$(STEP_DIR)/$(1).done: $(foreach step,$(call step_after,$(1)),$(STEP_DIR)/$(step).done)
+	@start=$$$$(date +%s); echo "=== signoff: $(1) starts at $$$$(date +%T)"; \
+	$(MAKE) --no-print-directory $(1) $(SIGNOFF_VARS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > $(STEP_DIR)/$(1).log 2>&1; \
+	status=$$$$?; end=$$$$(date +%s); \
+	echo "$(1),$$$$(date -d @$$$$start +%T),$$$$(date -d @$$$$end +%T),$$$$((end - start)),$$$$status" >> $(STEP_DIR)/times.csv; \
+	echo "=== signoff: $(1) ends at $$$$(date +%T) after $$$$(((end - start) / 60)) min, status $$$$status"; \
+	if [ $$$$status -ne 0 ]; then tail -15 $(STEP_DIR)/$(1).log; fi; \
+	echo $$$$status > $$@
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(step))))
 
 signoff:
+	rm -rf $(STEP_DIR)
+	mkdir -p $(STEP_DIR)
+	echo "step,start,end,seconds,status" > $(STEP_DIR)/times.csv
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).done)
+	cat $(STEP_DIR)/times.csv
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_VARS) || failed="$$failed [$$step]"; \
+	  [ "$$(cat $(STEP_DIR)/$$step.done)" = 0 ] || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"
@@ -98,7 +156,7 @@ signoff:
 # was stopped goes on from the run it stopped in. Each step exits with the
 # command's own status, kept beside its folder, which the run empties.
 # Runs are judged on SIGNOFF_JOBS jobs; the layouts keep THREADS.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 12
 SIGNOFF_CONFIGS := l2_bank culion_l2 l2_bank_b0 culion_l2_b0
 
 # The pending list is shared: each run depends on a content stamp of its
@@ -173,6 +231,11 @@ flat-timing-bad:
 	  FLAT_MODE=func FLAT_CHECK=setup FLAT_CORNER=SS FLAT_SDC=$(FLAT_DIR)/bad/culion_l2.func.sdc \
 	  FLAT_REPORT=$(FLAT_DIR)/bad/func-setup-SS.rpt \
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/SS.spef BANK_SPEF=$(FLAT_BANK_RUN)/parasitics/SS.spef)
+
+# cells that layout added to each level's synthesized netlist, by class
+cell-classes: $(BUILD)/l2_bank/6_final.def $(BUILD)/culion_l2/6_eco.def
+	python3 scripts/cell_classes.py --title l2_bank --synth $(BUILD)/l2_bank/synth/l2_bank.v --def $(BUILD)/l2_bank/6_final.def
+	python3 scripts/cell_classes.py --title culion_l2 --synth $(BUILD)/culion_l2/synth/culion_l2.v --def $(BUILD)/culion_l2/6_eco.def
 
 clean:
 	rm -rf $(BUILD)/*

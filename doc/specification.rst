@@ -829,16 +829,23 @@ and the hint-pending flag of each subarray, which BANK_STATUS reports.
 =================================  ============  =============================
 B0 change                          Where         Spare cells
 =================================  ============  =============================
-The scheduler grants demand wakes  top           about 16. A spare flop
-before hint wakes, replacing                     registers the demand-present
-strict round-robin between them                  term of the incoming requests
-                                                 (4 AOI22, 2 NAND2, 1 OAI22),
-                                                 and an AOI22 a bank takes the
-                                                 place of the inverter in
-                                                 front of its eligible gate.
-A subarray whose hint-pending      bank master,  10 a bank: a NOR2 a
-flag is set may not sleep          all eight     subarray on its sleep entry,
-                                   instances     an inverter and a buffer
+The scheduler grants demand wakes  top           30 (run 150). Three spare
+before hint wakes, replacing                     flops register the
+strict round-robin between them                  demand-present term of the
+                                                 incoming requests, each with
+                                                 an OAI22 of its own behind 4
+                                                 AOI22 and 2 NAND2, and an
+                                                 AOI22 a bank takes the place
+                                                 of the inverter in front of
+                                                 its eligible gate. Four spare
+                                                 flops copy the class
+                                                 registers that stand far from
+                                                 their masks, and 6 buffers
+                                                 relay the long wires.
+A subarray whose hint-pending      bank master,  10 a bank (run 019): a NOR2
+flag is set may not sleep          all eight     a subarray on its sleep
+                                   instances     entry, an inverter and a
+                                                 buffer
 =================================  ============  =============================
 
 In B0, hint requests compete only while no bank's registered request is a
@@ -977,14 +984,15 @@ Sizes
 
 The first estimates were 22,000 cells a bank and 15,000 for the top's own
 logic. Synthesis gave the following, and the planned sizes are corrected to
-match. Nothing was padded or cut.
+match. Nothing was padded or cut. The measured sizes are those of the signed
+netlists (runs 018 and 149).
 
 ===================  ========  ===============================================
 Item                 Planned   Measured at synthesis
 ===================  ========  ===============================================
-Bank                 24,300    24,265 cells, 6,328 registers (run 011)
-Top, own logic       37,000    36,954 cells, 15,361 registers (run 124)
-8 banks and the top  231,400   231,074 cells
+Bank                 24,300    24,306 cells, 6,328 registers (run 018)
+Top, own logic       37,000    36,422 cells, 15,361 registers (run 149)
+8 banks and the top  231,400   230,870 cells
 ===================  ========  ===============================================
 
 ``HOLD_DEPTH`` moves the bank's size most. At depths 3 and 4 trial synthesis
@@ -998,4 +1006,38 @@ the memory and snoop buffers of the outbound classes about 4,300 more
 registers, the core ingress skid buffers about 5,200 cells, the crossbars about
 7,800, and the output skid buffers on the core, memory and snoop outputs about
 6,500. The sign-off size check allows one and a half times the locked 30,000
-cells at synthesis (45,000), and the top takes 36,946 of them.
+cells at synthesis (45,000), and the top takes 36,422 of them (run 149).
+
+Layout adds cells to both netlists. ``make cell-classes`` counts them on the
+routed layouts by class, from the names that the flow and the repair
+commands give new cells. Layouts repeat exactly, so the counts below are
+those of the layouts judged by runs 018 and 149 as long as the flow and the
+netlists stay as they are.
+
+=========================  ======  =======  ==================================
+Class                      Bank    Top      Made by
+=========================  ======  =======  ==================================
+Synthesized                24,306  36,422
+Timing and slew repair     2,936   15,213   setup repair (rebuffer), slew and
+                                            load repair, gate remapping
+Port buffers               224     1,759    buffers on every port, and the
+                                            top's budget buffers
+Spares                     915     2,018    spare groups, their ties and the
+                                            repeaters of their clock
+Clock tree                 175     1,364    tree builder, and the top's own
+                                            bank clock drivers and delays
+Hold                       456     1,119    hold repair
+North-row drivers          0       113      drivers and repeaters of the
+                                            north-row bank links
+Tie                        0       14       async set and reset ties
+Removed by repair          -394    -396
+Routed                     28,618  57,626   without fill, taps and macros
+=========================  ======  =======  ==================================
+
+Most of the top's growth is repair on the long wires between the hub band
+and the banks: 9,732 of its 15,213 repair cells are setup rebuffers and
+5,034 are slew and load buffers. A recovery pass could take some of this
+back. Power recovery in setup repair and the removal of buffers on paths
+with ample slack would trim the rebuffers, and port buffers could go where
+a pin's budget leaves room. How much would come back was not measured, and
+no recovery is applied, since A0 and B0 are signed off on these layouts.

@@ -380,7 +380,8 @@ def check_scan(report, level, design, lef, bank_chains=None):
         counts[port] = count
     if counts:
         report.note(level, f"{len(counts)} chains, longest {max(counts.values())} flops, "
-                           f"{own} of this level's {len(flops)} flops on chains")
+                           f"{own} of this level's {len(flops)} flops on chains, in {os.path.basename(design.path)} "
+                           f"(the spares stage adds its flops to the chains later)")
     return counts
 
 

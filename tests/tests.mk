@@ -86,6 +86,7 @@ TOP_SCAN_FLOPS = $$(( $$(grep -c '^ *SDFH' $(TOP_TEST_NETLIST)) + $$(grep -c '^ 
 scan-shift: $(SIM_CELLS) $(BANK_TEST_NETLIST) $(TOP_TEST_NETLIST)
 	$(call run_bench,scan_bank,$(BANK_SIM_FILES) tests/scan_tb.sv,scan_bank_tb,+flops=$(BANK_SCAN_FLOPS))
 	$(call run_bench,scan_top,$(TOP_SIM_FILES) tests/scan_tb.sv,scan_top_tb,+flops=$(TOP_SCAN_FLOPS))
+	@echo "scan-shift: chains traced on $(BANK_TEST_NETLIST) and $(TOP_TEST_NETLIST)"
 
 # The same shift on a copy of the bank whose hundredth scan flop takes 0 at
 # its scan input, which cuts one chain in two.
