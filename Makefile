@@ -86,7 +86,7 @@ ci:
 # $(BUILD)/steps/times.csv. Two top runs at 6 jobs each and a bank run fit in
 # memory; SIGNOFF_JOBS gives more to a run made alone.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
-SIGNOFF_RECORD ?=
+SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 3
 STEP_DIR := $(BUILD)/steps
@@ -160,18 +160,25 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_CONFIGS := l2_bank culion_l2 l2_bank_b0 culion_l2_b0
 
 # The pending list is shared: each run depends on a content stamp of its
-# own rows, which is rewritten only when they change.
+# own rows, which is rewritten only when they change. A release run has
+# other bars, so --release in SIGNOFF_FLAGS (with --record it can't stand)
+# has a stamp of its own.
 define signoff_run
 $(BUILD)/signoff/$(1).pending: signoff/pending
 	mkdir -p $(BUILD)/signoff
 	grep "^$(1):" signoff/pending > $$@.new || true
 	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
+$(BUILD)/signoff/$(1).release: FORCE
+	mkdir -p $(BUILD)/signoff
+	echo "$(filter --release,$(SIGNOFF_FLAGS))" > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
 $(BUILD)/signoff/$(1)/report.json: $(shell python3 scripts/signoff_inputs.py signoff/$(1).toml) \
-  $(BUILD)/signoff/$(1).pending
+  $(BUILD)/signoff/$(1).pending $(BUILD)/signoff/$(1).release
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/$(1).status
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1); \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1); \
 	  echo $$$$? > $(BUILD)/signoff/$(1).status
 	test -f $$@
 endef
