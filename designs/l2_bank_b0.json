@@ -76,7 +76,7 @@
       "+test=sleep,hint_sleep",
       "+test=hold",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,status_reset",
       "+test=apb",
       "+test=parity",
       "+test=random +seed=1",

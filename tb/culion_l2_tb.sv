@@ -334,6 +334,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "status_reset": begin
+        l2_test_status_reset test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction
