@@ -86,7 +86,7 @@
       "+test=snoop",
       "+test=sleep,hint_sleep",
       "+test=hold",
-      "+test=reset_core",
+      "+test=reset_core,clear_reset",
       "+test=reset_apb,status_reset",
       "+test=apb",
       "+test=parity",

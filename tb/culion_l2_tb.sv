@@ -339,6 +339,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "clear_reset": begin
+        l2_test_clear_reset test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction

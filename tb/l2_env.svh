@@ -180,13 +180,16 @@ class l2_env;
   endfunction
 
   // Release rst_n between two edges and count the edges until the readies
-  // rise, which covers the synchronizer and the tag clear.
-  task release_core_reset();
+  // rise, which covers the synchronizer and the tag clear. A test that has
+  // released it itself passes released.
+  task release_core_reset(bit released = 0);
     bit all_high;
     int edges;
-    @(posedge ctrl.clk);
-    #(period * 0.35);
-    ctrl.rst_n = 1;
+    if (!released) begin
+      @(posedge ctrl.clk);
+      #(period * 0.35);
+      ctrl.rst_n = 1;
+    end
     edges = 0;
     forever begin
       @(posedge ctrl.clk);

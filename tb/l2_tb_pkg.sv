@@ -40,4 +40,5 @@ package l2_tb_pkg;
   `include "l2_test_parity.svh"
   `include "l2_test_random.svh"
   `include "l2_test_status_reset.svh"
+  `include "l2_test_clear_reset.svh"
 endpackage
