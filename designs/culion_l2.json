@@ -84,7 +84,7 @@
       "+test=latency",
       "+test=miss",
       "+test=snoop",
-      "+test=sleep",
+      "+test=sleep,first_decay",
       "+test=hold",
       "+test=reset_core,clear_reset",
       "+test=reset_apb,status_reset",

@@ -344,6 +344,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "first_decay": begin
+        l2_test_first_decay test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction
