@@ -67,6 +67,11 @@ Wake-token scheduler   grants wake tokens to the banks (see Sleep and wake)
 APB registers          configuration, its crossing to ``clk``, status reads
 =====================  =======================================================
 
+Each request crossbar's round-robin starts from port 0 after ``rst_n``. The
+lowest port that asks wins the first contest, and after each grant the ports
+after the winner come first, so of two ports that ask in the same cycle
+after a reset, the lower one is served first.
+
 Operations and coherence
 ------------------------
 
