@@ -78,7 +78,7 @@
       "+test=reset_core,clear_reset",
       "+test=reset_apb,status_reset",
       "+test=apb",
-      "+test=parity",
+      "+test=parity,parity_wait",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

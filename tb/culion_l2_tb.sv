@@ -349,6 +349,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "parity_wait": begin
+        l2_test_parity_wait test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction

@@ -42,4 +42,5 @@ package l2_tb_pkg;
   `include "l2_test_status_reset.svh"
   `include "l2_test_clear_reset.svh"
   `include "l2_test_first_decay.svh"
+  `include "l2_test_parity_wait.svh"
 endpackage
