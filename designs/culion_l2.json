@@ -84,7 +84,7 @@
       "+test=latency",
       "+test=miss",
       "+test=snoop",
-      "+test=sleep,first_decay",
+      "+test=sleep,first_decay,pending_victims",
       "+test=hold",
       "+test=reset_core,clear_reset",
       "+test=reset_apb,status_reset",

@@ -73,7 +73,7 @@
       "+test=latency,demand_first",
       "+test=miss",
       "+test=snoop",
-      "+test=sleep,hint_sleep,first_decay",
+      "+test=sleep,hint_sleep,first_decay,pending_victims",
       "+test=hold",
       "+test=reset_core,clear_reset",
       "+test=reset_apb,status_reset",

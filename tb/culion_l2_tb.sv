@@ -354,6 +354,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "pending_victims": begin
+        l2_test_pending_victims test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction

@@ -43,4 +43,5 @@ package l2_tb_pkg;
   `include "l2_test_clear_reset.svh"
   `include "l2_test_first_decay.svh"
   `include "l2_test_parity_wait.svh"
+  `include "l2_test_pending_victims.svh"
 endpackage
