@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -334,6 +334,11 @@
+@@ -364,6 +364,11 @@
          test = new();
          return test;
        end
@@ -14,10 +14,10 @@
    endfunction
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
-@@ -39,4 +39,5 @@
-   `include "l2_test_apb.svh"
-   `include "l2_test_parity.svh"
-   `include "l2_test_random.svh"
+@@ -45,4 +45,5 @@
+   `include "l2_test_parity_wait.svh"
+   `include "l2_test_pending_victims.svh"
+   `include "l2_test_status_behind_writeback.svh"
 +  `include "l2_test_demand_first.svh"
  endpackage
 --- /dev/null
@@ -174,4 +174,4 @@
 ++test=latency,demand_first
  +test=miss
  +test=snoop
- +test=sleep
+ +test=sleep,first_decay,pending_victims

@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -339,6 +339,11 @@
+@@ -369,6 +369,11 @@
          test = new();
          return test;
        end
@@ -14,9 +14,9 @@
    endfunction
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
-@@ -40,4 +40,5 @@
-   `include "l2_test_parity.svh"
-   `include "l2_test_random.svh"
+@@ -46,4 +46,5 @@
+   `include "l2_test_pending_victims.svh"
+   `include "l2_test_status_behind_writeback.svh"
    `include "l2_test_demand_first.svh"
 +  `include "l2_test_hint_sleep.svh"
  endpackage
@@ -160,8 +160,8 @@
  +test=latency,demand_first
  +test=miss
  +test=snoop
--+test=sleep
-++test=sleep,hint_sleep
+-+test=sleep,first_decay,pending_victims
+++test=sleep,hint_sleep,first_decay,pending_victims
  +test=hold
- +test=reset_core
- +test=reset_apb
+ +test=reset_core,clear_reset
+ +test=reset_apb,status_reset
