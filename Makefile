@@ -44,6 +44,8 @@ help:
 	@echo "make handoff-a0  hand-off views of A0 (handoff-b0 for B0)"
 	@echo "make b0-spare-use b0-layers   spare cells used by B0, and A0 and B0 compared below M1"
 	@echo "make cell-classes  cells that layout added, by class"
+	@echo "make check-macro-clocks   every memory macro on the rising edge of clk"
+	@echo "make design-misses  tests that fail on A0, kept out of the sign-off runs"
 
 # design and bench, each level in its own folder
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -111,7 +113,8 @@ SIGNOFF_GRAPH := \
   bank-spares-check:check-floorplan \
   check-top-spares:bank-spares-check \
   check-north-links:check-top-spares \
-  b0-spare-use:check-north-links,b0 \
+  check-macro-clocks:check-north-links \
+  b0-spare-use:check-macro-clocks,b0 \
   b0-layers:b0-spare-use \
   b0-tests-fail-on-a0:b0-layers \
   flat-timing:signoff-top,signoff-top-b0,b0-tests-fail-on-a0 \

@@ -944,9 +944,9 @@ Bench run              Covers
 
 The sign-off command runs the bench on the synthesized and final netlists as
 well. Our own netlist runs are a four-state check that no control output is
-unknown after reset (``make xcheck``) and a scan shift through each chain
-(``make scan-shift``). Gate-level runs from random and all-ones states are
-not written yet.
+unknown after reset (``make xcheck``), runs of both levels from all-ones and
+random states (``make states``) and a scan shift through each chain (``make
+scan-shift``).
 
 The RTL is frozen at commit 2c0501a, the last change to ``rtl/``, after the
 link change of design review R12 to R15 and its bench runs. A later change to

@@ -146,3 +146,24 @@ design-misses:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "design-misses: still failing:$$failed"; exit 1; fi
+
+# memory macro clocks
+# Every tag and data macro of the bank takes the rising edge of clk, in the
+# synthesized and the checked netlist. A zero-delay run can't tell a macro on
+# the falling edge, since its inputs are steady across it.
+MACRO_CLOCK_NETLISTS = $(BANK_DIR)/synth/l2_bank.v $(BANK_TEST_NETLIST)
+
+.PHONY: check-macro-clocks check-macro-clocks-fails
+check-macro-clocks: $(MACRO_CLOCK_NETLISTS)
+	python3 scripts/check_macro_clocks.py $(MACRO_CLOCK_NETLISTS)
+
+# seen to fail: way 2's tag macro of the synthesized bank behind an inverter
+check-macro-clocks-fails: $(BANK_DIR)/synth/l2_bank.v
+	mkdir -p $(TEST_DIR)/broken
+	sed -e '/^ *fakeram7_64x28 \\g_tag\[2\]\.u_tag_ram\.u_ram /,/);/s/\.clk(clk)/.clk(clk_inverted)/' \
+	  -e 's/^endmodule/  wire clk_inverted;\n  INVx1_ASAP7_75t_R clk_inverter (.A(clk), .Y(clk_inverted));\nendmodule/' \
+	  $< > $(TEST_DIR)/broken/macro_clock.v
+	grep -q "clk(clk_inverted)" $(TEST_DIR)/broken/macro_clock.v
+	! python3 scripts/check_macro_clocks.py $(TEST_DIR)/broken/macro_clock.v > $(TEST_DIR)/broken/macro_clock.log
+	grep "MISS .*g_tag\[2\]\.u_tag_ram\.u_ram is clocked from clk through 1 inversions" $(TEST_DIR)/broken/macro_clock.log
+	@echo "check-macro-clocks-fails: the check found the tag macro on the falling edge, as it must"
