@@ -81,7 +81,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,first_grant",
       "+test=miss",
       "+test=snoop",
       "+test=sleep,first_decay,pending_victims",

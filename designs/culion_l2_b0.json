@@ -81,7 +81,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,demand_first",
+      "+test=latency,demand_first,first_grant",
       "+test=miss",
       "+test=snoop",
       "+test=sleep,hint_sleep,first_decay,pending_victims",

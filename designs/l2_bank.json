@@ -70,7 +70,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,first_grant",
       "+test=miss",
       "+test=snoop",
       "+test=sleep,first_decay,pending_victims",

@@ -70,7 +70,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency,demand_first",
+      "+test=latency,demand_first,first_grant",
       "+test=miss",
       "+test=snoop",
       "+test=sleep,hint_sleep,first_decay,pending_victims",

@@ -359,6 +359,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "first_grant": begin
+        l2_test_first_grant test;
+        test = new();
+        return test;
+      end
       "status_behind_writeback": begin
         l2_test_status_behind_writeback test;
         test = new();

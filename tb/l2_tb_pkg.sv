@@ -44,5 +44,6 @@ package l2_tb_pkg;
   `include "l2_test_first_decay.svh"
   `include "l2_test_parity_wait.svh"
   `include "l2_test_pending_victims.svh"
+  `include "l2_test_first_grant.svh"
   `include "l2_test_status_behind_writeback.svh"
 endpackage
