@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -364,6 +364,11 @@
+@@ -369,6 +369,11 @@
          test = new();
          return test;
        end
@@ -14,9 +14,9 @@
    endfunction
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
-@@ -45,4 +45,5 @@
-   `include "l2_test_parity_wait.svh"
+@@ -46,4 +46,5 @@
    `include "l2_test_pending_victims.svh"
+   `include "l2_test_first_grant.svh"
    `include "l2_test_status_behind_writeback.svh"
 +  `include "l2_test_demand_first.svh"
  endpackage
@@ -170,8 +170,8 @@
 +++ b/tb/runs.txt
 @@ -1,5 +1,5 @@
  +test=workload
--+test=latency
-++test=latency,demand_first
+-+test=latency,first_grant
+++test=latency,demand_first,first_grant
  +test=miss
  +test=snoop
  +test=sleep,first_decay,pending_victims
