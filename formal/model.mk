@@ -46,3 +46,39 @@ $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 
 $(MODEL_BINARIES): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Proof that an unread eviction buffer never names a way that no fill buffer
+# names, so the eviction term of named_ways changes nothing (make
+# prove-named-ways). The cover task shows that a waiting victim and an
+# install right behind its read are both reachable under the assumptions.
+FORMAL_DIR := $(BUILD)/formal
+SBY ?= sby
+
+.PHONY: prove-named-ways prove-named-ways-fails
+
+prove-named-ways:
+	mkdir -p $(FORMAL_DIR)
+	$(SBY) -f -d $(FORMAL_DIR)/named_ways formal/named_ways.sby prove
+	grep -q '^PASS' $(FORMAL_DIR)/named_ways/status
+	$(SBY) -f -d $(FORMAL_DIR)/named_ways_cover formal/named_ways.sby cover
+	grep -q '^PASS' $(FORMAL_DIR)/named_ways_cover/status
+	grep 'reached cover' $(FORMAL_DIR)/named_ways_cover/logfile.txt | sed 's/.*check_flatten_u_named_ways_check_\(.*\)__cover.* step /\1 at step /'
+	@echo "prove-named-ways: passed"
+
+# The same check on a copy of the line buffers whose fill buffer is not taken
+# along with an eviction buffer. It must end in a counterexample from reset.
+NAMED_WAYS_BROKEN := $(FORMAL_DIR)/broken
+
+prove-named-ways-fails:
+	mkdir -p $(NAMED_WAYS_BROKEN)
+	sed 's/assign take = fill_alloc & (fill_alloc_index == buffer);/assign take = fill_alloc \& ~evict_alloc \& (fill_alloc_index == buffer);/' \
+	  rtl/l2_line_buffers.sv > $(NAMED_WAYS_BROKEN)/l2_line_buffers.sv
+	diff rtl/l2_line_buffers.sv $(NAMED_WAYS_BROKEN)/l2_line_buffers.sv || true
+	! cmp -s rtl/l2_line_buffers.sv $(NAMED_WAYS_BROKEN)/l2_line_buffers.sv
+	sed 's|^rtl/l2_line_buffers.sv$$|$(NAMED_WAYS_BROKEN)/l2_line_buffers.sv|' formal/named_ways.sby > $(NAMED_WAYS_BROKEN)/named_ways.sby
+	grep -q '^$(NAMED_WAYS_BROKEN)/l2_line_buffers.sv$$' $(NAMED_WAYS_BROKEN)/named_ways.sby
+	! $(SBY) -f -d $(NAMED_WAYS_BROKEN)/named_ways $(NAMED_WAYS_BROKEN)/named_ways.sby bmc
+	grep -q '^FAIL' $(NAMED_WAYS_BROKEN)/named_ways/status
+	grep 'failed assertion' $(NAMED_WAYS_BROKEN)/named_ways/logfile.txt | sed 's/.*check_flatten_u_named_ways_check_\(.*\)__assert.* step /\1 at step /'
+	grep -q 'u_covered__assert' $(NAMED_WAYS_BROKEN)/named_ways/logfile.txt
+	@echo "prove-named-ways-fails: the broken copy gave a counterexample, as it must"
