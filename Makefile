@@ -34,6 +34,7 @@ help:
 	@echo "make ci          checks run on every landing (see .ci/run)"
 	@echo "make bench       design and bench checks of both levels"
 	@echo "make model       Murphi models of the protocol and the bank pipeline"
+	@echo "make prove-named-ways  proof that named_ways needs only its fill term (-fails: broken copy)"
 	@echo "make bank-place  bank partition through placement"
 	@echo "make top-groute  top level through global route"
 	@echo "make early       early sign-off of both levels"
