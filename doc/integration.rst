@@ -425,10 +425,10 @@ Known limits
 - A bank's status answer waits behind a WRITE_BACK that the memory port
   holds, since the bank sends memory requests and status answers from one
   register. While ``mem_req_ready`` stays low with a write-back waiting, an
-  APB read of that bank's BANK_STATUS or BANK_PARITY does not complete
+  APB read of that bank's BANK_STATUS or BANK_PARITY holds ``apb_pready``
+  low, and so the APB bus, until the write-back is taken
   (``test=status_behind_writeback``: still unanswered after 402 ns, against
-  about 10 ``pclk`` cycles). Other banks' status reads and all core traffic
-  are not affected. The specification asks that a class held back never
+  about 10 ``pclk`` cycles). Core traffic is not affected. The specification asks that a class held back never
   stop the others, so this is a design miss, listed in ``signoff/pending``.
   A memory side that waits for such a status read before taking the
   write-back would deadlock, so none may.
