@@ -83,8 +83,8 @@ ci:
 #
 # Steps go side by side where their inputs allow. A top run needs its bank's
 # run (levels and power read it), and B0 reads only A0's layouts, so the two
-# bank runs stand beside the top's layout and B0's ECO, and the two top runs
-# beside each other and the own checks. Each step's output goes to
+# bank runs stand beside the top's layout and B0's top ECO, and the two top
+# runs beside each other and the own checks. Each step's output goes to
 # $(BUILD)/steps/STEP.log, and its start, end and status to
 # $(BUILD)/steps/times.csv. Two top runs at 6 jobs each and a bank run fit in
 # memory; SIGNOFF_JOBS gives more to a run made alone.
@@ -102,10 +102,11 @@ SIGNOFF_GRAPH := \
   top-gds:bank-views \
   check-power-sources:top-gds \
   b0-source: \
-  b0:top-gds,b0-source \
-  signoff-bank-b0:b0 \
+  b0-bank:bank-views,b0-source \
+  signoff-bank-b0:b0-bank \
+  b0:top-gds,b0-bank \
   signoff-top:signoff-bank,check-power-sources \
-  signoff-top-b0:signoff-bank-b0 \
+  signoff-top-b0:signoff-bank-b0,b0 \
   xcheck:signoff-bank,top-gds \
   states:xcheck \
   scan-shift:states \

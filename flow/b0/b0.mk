@@ -8,10 +8,13 @@ A0_BANK_ODB ?= $(BUILD)/l2_bank/6_final.odb
 A0_TOP_ODB ?= $(BUILD)/culion_l2/6_eco.odb
 B0_PATCHES := eco/demand_first/rtl.patch eco/hint_sleep/rtl.patch
 
-.PHONY: b0 b0-rtl b0-synth b0-bank-eco b0-bank-views b0-bank-gds b0-top-eco b0-top-gds b0-gds \
+.PHONY: b0 b0-bank b0-rtl b0-synth b0-bank-eco b0-bank-views b0-bank-gds b0-top-eco b0-top-gds b0-gds \
   b0-netlists b0-bank-partial b0-top-partial
 
 b0: b0-synth b0-bank-views b0-gds b0-netlists
+
+# the bank's part alone, which reads only the A0 bank
+b0-bank: $(B0_BANK_DIR)/synth/l2_bank.v b0-bank-views b0-bank-gds
 
 # Content stamps
 # A stage is redone when the content of an input changes, not its date:
