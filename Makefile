@@ -166,8 +166,9 @@ SIGNOFF_CONFIGS := l2_bank culion_l2 l2_bank_b0 culion_l2_b0
 
 # The pending list is shared: each run depends on a content stamp of its
 # own rows, which is rewritten only when they change. A release run has
-# other bars, so --release in SIGNOFF_FLAGS (with --record it can't stand)
-# has a stamp of its own.
+# other bars, so a stamp says whether the run was one. A call with
+# --release in SIGNOFF_FLAGS (with --record it can't stand) makes a plain
+# run again, and any call takes a release run as it is.
 define signoff_run
 $(BUILD)/signoff/$(1).pending: signoff/pending
 	mkdir -p $(BUILD)/signoff
@@ -176,8 +177,8 @@ $(BUILD)/signoff/$(1).pending: signoff/pending
 
 $(BUILD)/signoff/$(1).release: FORCE
 	mkdir -p $(BUILD)/signoff
-	echo "$(filter --release,$(SIGNOFF_FLAGS))" > $$@.new
-	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	test -f $$@ || touch $$@
+	if [ -n "$(filter --release,$(SIGNOFF_FLAGS))" ] && [ "$$$$(cat $$@)" != "--release" ]; then echo --release > $$@; fi
 
 $(BUILD)/signoff/$(1)/report.json: $(shell python3 scripts/signoff_inputs.py signoff/$(1).toml) \
   $(BUILD)/signoff/$(1).pending $(BUILD)/signoff/$(1).release
@@ -186,6 +187,8 @@ $(BUILD)/signoff/$(1)/report.json: $(shell python3 scripts/signoff_inputs.py sig
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1); \
 	  echo $$$$? > $(BUILD)/signoff/$(1).status
 	test -f $$@
+	echo "$(filter --release,$(SIGNOFF_FLAGS))" > $(BUILD)/signoff/$(1).release
+	touch -r $$@ $(BUILD)/signoff/$(1).release
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
