@@ -62,5 +62,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 151,culion_l2,release,0.042,0.000,0.012,0,0,425893,4fb92d2,signoff run --release on run 149's layout: SIGNOFF PASS 30 checks (record included)
 021,l2_bank_b0,release,0.050,0.000,0.002,0,0,31671,4ca15c2,signoff run --release on run 019's layout: SIGNOFF PASS 30 checks
 152,culion_l2_b0,release,0.023,0.000,0.012,0,0,425893,4ca15c2,signoff run --release on run 150's layout: SIGNOFF PASS 31 checks (record included)
-022,l2_bank,release,0.050,0.000,0.002,0,0,31671,f4a890f,release 1.1 build from empty (layout as run 018 byte for byte): signoff run --release; SIGNOFF PASS 29 checks; mutants 28 of 30 (2 proved equivalent by make prove-named-ways; 12 caught by make check-macro-clocks) and control 20 of 20
+022,l2_bank,release,0.050,0.000,0.002,0,0,31671,f4a890f,release 1.1 build from empty (layout as run 018): signoff run --release; SIGNOFF PASS 29 checks (its report was emptied later by a mistaken make call; run 024 repeats it); mutants 28 of 30 (2 proved equivalent by make prove-named-ways; 12 caught by make check-macro-clocks) and control 20 of 20
 023,l2_bank_b0,release,0.050,0.000,0.002,0,0,31671,f4a890f,B0 bank ECO on run 022's layout in the release 1.1 build: signoff run --release; SIGNOFF PASS 30 checks; frozen 0 changes; mutants 29 of 30 and control 20 of 20
+153,culion_l2,release,0.042,0.000,0.012,0,0,425893,f4a890f,release 1.1 build from empty (layout as run 149, DEF byte for byte as another build of the same flow): signoff run --release; SIGNOFF PASS 30 checks; mutants 30 of 30 and control 20 of 20; slew worst 0.278 ns; IR 1.87%; DRC ended at 12414 s
+154,culion_l2_b0,release,0.023,0.000,0.012,0,0,425893,f4a890f,B0 top ECO on run 153's layout in the release 1.1 build: signoff run --release; SIGNOFF PASS 31 checks; frozen 0 changes; mutants 30 of 30 and control 20 of 20; DRC ended at 12573 s
+024,l2_bank,release,0.050,0.000,0.002,0,0,31671,f4a890f,run 022 made again on the same layout and inputs in the release 1.1 build (9 jobs, beside run 154): signoff run --release; SIGNOFF PASS 29 checks; mutants 28 of 30 and control 20 of 20
