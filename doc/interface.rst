@@ -542,7 +542,13 @@ Where requests meet
        READ_UNIQUE, so the snoop answers miss. The WRITE completes when its
        fill arrives.
    * - Snoop to a line whose fill has its first beat in the bank
-     - Waits until the fill is installed, then answers from the new state.
+     - Ordered after the fill, and answered without waiting for its later
+       beats: hit, one beat, not dirty, or miss if an earlier snoop of that
+       fill was SNP_INVALID. The fill then installs the line in S after
+       SNP_SHARED and in I after SNP_INVALID. The requests held for the fill
+       come after the snoop: a held WRITE finds the line S or I and sends a
+       new READ_UNIQUE, a held READ that finds I sends a new READ_SHARED, and
+       neither carries the first fill's ``mem_rsp_err`` if that fill ended I.
    * - Snoop to a line whose fill request is outstanding with no beat yet
      - Answers from the tags (normally a miss).
    * - Snoop to a line in an eviction buffer

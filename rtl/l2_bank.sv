@@ -245,6 +245,7 @@ module l2_bank
   logic [FILL_BUFFERS-1:0][LINE_ADDR_W-1:0]  fill_line;
   logic [FILL_BUFFERS-1:0][WAYS-1:0]         fill_way;
   logic [FILL_BUFFERS-1:0]                   fill_exclusive;
+  logic [FILL_BUFFERS-1:0]                   fill_dropped;
   logic [FILL_BUFFERS-1:0]                   fill_error;
   logic                                      fill_free;
   logic                                      evict_free;
@@ -256,6 +257,8 @@ module l2_bank
   logic [LINE_ADDR_W-1:0]                    evict_alloc_line;
   logic [WAYS-1:0]                           evict_alloc_way;
   logic                                      install_accept;
+  logic [FILL_BUFFERS-1:0]                   fill_snooped;
+  logic                                      fill_snoop_invalid;
   logic                                      evict_read_start;
   logic                                      evict_answer_start;
   logic                                      buffer_index;
@@ -303,6 +306,7 @@ module l2_bank
     .fill_line          (fill_line),
     .fill_way           (fill_way),
     .fill_exclusive     (fill_exclusive),
+    .fill_dropped       (fill_dropped),
     .fill_error         (fill_error),
     .fill_free          (fill_free),
     .evict_free         (evict_free),
@@ -314,6 +318,8 @@ module l2_bank
     .evict_alloc_line   (evict_alloc_line),
     .evict_alloc_way    (evict_alloc_way),
     .install_accept     (install_accept),
+    .fill_snooped       (fill_snooped),
+    .fill_snoop_invalid (fill_snoop_invalid),
     .evict_read_start   (evict_read_start),
     .evict_answer_start (evict_answer_start),
     .buffer_index       (buffer_index),
@@ -420,6 +426,7 @@ module l2_bank
     .fill_line          (fill_line),
     .fill_way           (fill_way),
     .fill_exclusive     (fill_exclusive),
+    .fill_dropped       (fill_dropped),
     .fill_error         (fill_error),
     .replay_valid       (replay_valid),
     .replay_select      (replay_select),
@@ -502,6 +509,8 @@ module l2_bank
     .evict_alloc_line   (evict_alloc_line),
     .evict_alloc_way    (evict_alloc_way),
     .install_accept     (install_accept),
+    .fill_snooped       (fill_snooped),
+    .fill_snoop_invalid (fill_snoop_invalid),
     .evict_read_start   (evict_read_start),
     .evict_answer_start (evict_answer_start),
     .buffer_index       (buffer_index),

@@ -38,6 +38,7 @@ module l2_line_buffers
   output logic [FILL_BUFFERS-1:0][LINE_ADDR_W-1:0]  fill_line,
   output logic [FILL_BUFFERS-1:0][WAYS-1:0]         fill_way,
   output logic [FILL_BUFFERS-1:0]                   fill_exclusive,
+  output logic [FILL_BUFFERS-1:0]                   fill_dropped,
   output logic [FILL_BUFFERS-1:0]                   fill_error,
 
   // T1
@@ -51,6 +52,8 @@ module l2_line_buffers
   input  logic [LINE_ADDR_W-1:0]                    evict_alloc_line,
   input  logic [WAYS-1:0]                           evict_alloc_way,
   input  logic                                      install_accept,
+  input  logic [FILL_BUFFERS-1:0]                   fill_snooped,
+  input  logic                                      fill_snoop_invalid,
   input  logic                                      evict_read_start,
   input  logic                                      evict_answer_start,
   input  logic                                      buffer_index,
@@ -146,6 +149,16 @@ module l2_line_buffers
         fill_exclusive[buffer] <= stage_info[1];
         fill_error[buffer] <= stage_info[0];
       end
+      if (fill_snooped[buffer])
+        fill_exclusive[buffer] <= 1'b0;
+    end
+
+    // a snoop answered from a started fill leaves the line S or I
+    always_ff @(posedge clk) begin
+      if (~fill_valid[buffer])
+        fill_dropped[buffer] <= 1'b0;
+      else if (fill_snooped[buffer] & fill_snoop_invalid)
+        fill_dropped[buffer] <= 1'b1;
     end
 
     for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat

@@ -2,9 +2,9 @@
 // The link carries three classes, each with its own credits: core responses
 // with status answers, memory requests, and snoop responses. Data-stage beats
 // own the output register whenever they come. Memory requests and status
-// answers are sent from registers in the cycles that the data stage leaves
-// free, and a waiting one with a credit claims the link, which stops T1 from
-// starting jobs until it has gone.
+// answers are sent in the cycles that the data stage leaves free, and a
+// waiting one with a credit claims the link, which stops T1 from starting
+// jobs until it has gone. A status answer never waits for a memory request.
 module l2_out_arb
   import l2_pkg::*;
 #(
@@ -75,11 +75,11 @@ module l2_out_arb
   logic [2:0][2:0] credits_kept;
   logic [2:0]      credit_ok;
   logic [2:0]      take;
-  logic            go;
-  logic            source_status;
+  logic            mem_go;
+  logic            status_go;
 
-  assign take[CLASS_CORE] = core_credit_take | (go & source_status);
-  assign take[CLASS_MEM] = go & ~source_status;
+  assign take[CLASS_CORE] = core_credit_take | status_go;
+  assign take[CLASS_MEM] = mem_go;
   assign take[CLASS_SNOOP] = snoop_credit_take;
 
   for (genvar class_index = 0; class_index < 3; class_index++) begin : g_credit
@@ -111,10 +111,10 @@ module l2_out_arb
   assign core_credit_ok = credit_ok[CLASS_CORE];
   assign snoop_credit_ok = credit_ok[CLASS_SNOOP];
 
-  // one message at a time, fills first
-  logic [4:0] pending;
-  logic [4:0] choice;
-  logic [4:0] source;
+  // one memory message at a time, fills first
+  logic [3:0] pending;
+  logic [3:0] choice;
+  logic [3:0] source;
   logic [2:0] beat;
   logic       active;
   logic       just_done;
@@ -123,24 +123,27 @@ module l2_out_arb
   logic       fill_index;
   logic       evict_index;
   logic       message_last;
-  logic       class_ok;
+  logic       mem_claim;
+  logic       status_claim;
 
-  assign pending = {status_request, evict_request, fill_request};
-  assign choice = pending & ~(pending - 5'd1);
+  assign pending = {evict_request, fill_request};
+  assign choice = pending & ~(pending - 4'd1);
   assign claim_set = (|pending) & ~active & ~just_done;
 
   assign source_evict = |source[3:2];
-  assign source_status = source[4];
   assign fill_index = source[1];
   assign evict_index = source[3];
   assign message_last = ~source_evict | (beat == 3'd4);
 
   // A claim without a credit is dropped, so that a memory side that holds
   // its ready low never stops the pipeline. A status answer shares the core
-  // credits with the data stage and waits until the stage is quiet.
-  assign class_ok = source_status ? credit_ok[CLASS_CORE] : credit_ok[CLASS_MEM];
-  assign out_claim = active & class_ok;
-  assign go = out_claim & ~beat_valid & ~(source_status & data_busy);
+  // credits with the data stage and waits until the stage is quiet. It may
+  // go between the beats of a write-back, since the top sorts beats by kind.
+  assign mem_claim = active & credit_ok[CLASS_MEM];
+  assign status_claim = status_request & credit_ok[CLASS_CORE];
+  assign out_claim = mem_claim | status_claim;
+  assign status_go = status_claim & ~beat_valid & ~data_busy;
+  assign mem_go = mem_claim & ~beat_valid & ~status_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,21 +152,21 @@ module l2_out_arb
       source <= '0;
       beat <= '0;
     end else begin
-      just_done <= go & message_last;
+      just_done <= mem_go & message_last;
       if (claim_set) begin
         active <= 1'b1;
         source <= choice;
         beat <= '0;
-      end else if (go) begin
+      end else if (mem_go) begin
         active <= ~message_last;
         beat <= beat + 3'd1;
       end
     end
   end
 
-  assign fill_sent = source[1:0] & {FILL_BUFFERS{go}};
-  assign evict_sent = source[3:2] & {EVICT_BUFFERS{go & message_last}};
-  assign status_sent = source_status & go;
+  assign fill_sent = source[1:0] & {FILL_BUFFERS{mem_go}};
+  assign evict_sent = source[3:2] & {EVICT_BUFFERS{mem_go & message_last}};
+  assign status_sent = status_go;
   assign evict_data_index = evict_index;
   assign evict_data_beat = beat[1:0] - 2'd1;
 
@@ -194,9 +197,16 @@ module l2_out_arb
       out_port <= beat_port;
       out_id <= beat_id;
       out_flags <= beat_flags;
-    end else if (go) begin
+    end else if (status_go) begin
       out_valid <= 1'b1;
-      out_kind <= source_status ? OUT_STATUS : OUT_MEM_REQ;
+      out_kind <= OUT_STATUS;
+      out_last <= 1'b1;
+      out_port <= 2'd0;
+      out_id <= 4'd0;
+      out_flags <= 3'd0;
+    end else if (mem_go) begin
+      out_valid <= 1'b1;
+      out_kind <= OUT_MEM_REQ;
       out_last <= message_last;
       out_port <= 2'd0;
       out_id <= 4'd0;
@@ -206,12 +216,12 @@ module l2_out_arb
     end
   end
 
-  // data mux from registers only, qualified by out_valid
+  // data mux, qualified by out_valid
   logic [DATA_W-1:0] message_data;
   logic [DATA_W-1:0] beat_data;
 
   always_comb begin
-    if (source_status)
+    if (status_go)
       message_data = {88'd0, status_word};
     else if (source_evict & (beat != 3'd0))
       message_data = evict_beat_data;
@@ -238,13 +248,13 @@ module l2_out_arb
   // message order on the link
   always_ff @(posedge clk) begin
     if (rst_n & reset_seen) begin
-      assert (!(go & source_status & core_credit_take));
+      assert (!(status_go & core_credit_take));
       assert (!(claim_set & active));
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    active & ~(go & message_last) |=> source == $past(source));
+    active & ~(mem_go & message_last) |=> source == $past(source));
 
   // beats of one class in successive cycles belong to one message until its
   // last beat

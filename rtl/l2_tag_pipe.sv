@@ -31,6 +31,7 @@ module l2_tag_pipe
   input  logic [FILL_BUFFERS-1:0][LINE_ADDR_W-1:0]  fill_line,
   input  logic [FILL_BUFFERS-1:0][WAYS-1:0]         fill_way,
   input  logic [FILL_BUFFERS-1:0]                   fill_exclusive,
+  input  logic [FILL_BUFFERS-1:0]                   fill_dropped,
   input  logic [FILL_BUFFERS-1:0]                   fill_error,
 
   // oldest ready held request
@@ -129,6 +130,8 @@ module l2_tag_pipe
   output logic [LINE_ADDR_W-1:0]                    evict_alloc_line,
   output logic [WAYS-1:0]                           evict_alloc_way,
   output logic                                      install_accept,
+  output logic [FILL_BUFFERS-1:0]                   fill_snooped,
+  output logic                                      fill_snoop_invalid,
   output logic                                      evict_read_start,
   output logic                                      evict_answer_start,
   output logic                                      buffer_index,
@@ -186,6 +189,7 @@ module l2_tag_pipe
   logic                           t1_error;
   logic [WAYS-1:0]                t1_way;
   logic                           t1_exclusive;
+  logic                           t1_dropped;
   logic                           t1_fill_error;
   logic [HOLD_DEPTH-1:0]          t1_hold_equal;
   logic [FILL_BUFFERS-1:0]        t1_fill_equal;
@@ -301,6 +305,7 @@ module l2_tag_pipe
       t1_error <= t0_error;
       t1_way <= t0_way;
       t1_exclusive <= fill_exclusive[fill_index];
+      t1_dropped <= fill_dropped[fill_index];
       t1_fill_error <= fill_error[fill_index];
       t1_hold_equal <= hold_equal;
       t1_fill_equal <= fill_equal;
@@ -344,12 +349,22 @@ module l2_tag_pipe
   logic            evict_answer;
   logic            t1_wait;
   logic [WAYS-1:0] t1_reserved;
+  logic [FILL_BUFFERS-1:0] fill_after;
+  logic            fill_hit;
 
   assign hold_wait = t1_core & (|(t1_hold_equal & hold_valid))
                    | t1_replay & (|(t1_hold_equal & hold_valid & hold_older));
-  assign fill_wait = |(t1_fill_equal & fill_open & ({FILL_BUFFERS{~t1_snoop}} | fill_started));
+  assign fill_wait = |(t1_fill_equal & fill_open);
   assign evict_wait = |(t1_evict_equal & evict_valid);
-  assign t1_wait = hold_wait | (t1_core | t1_replay) & (fill_wait | evict_wait) | t1_snoop & (fill_wait | evict_unread);
+  assign t1_wait = hold_wait | (t1_core | t1_replay) & (fill_wait | evict_wait) | t1_snoop & evict_unread;
+
+  // A snoop of a line whose fill has its first beat in is ordered after the
+  // fill, but it must not wait for the later beats, which the memory side may
+  // hold until it has the answer. It answers at once from the state that the
+  // fill will install (clean, so one beat), and the install then takes the
+  // snoop's downgrade or invalidation.
+  assign fill_after = t1_fill_equal & fill_open & fill_started;
+  assign fill_hit = |(fill_after & ~fill_dropped);
 
   // A snoop waits only for the victim read of an eviction buffer that holds
   // its line, and is then answered from the buffer without waiting for the
@@ -494,7 +509,7 @@ module l2_tag_pipe
   assign hold_serve = t1_replay & job_go;
   assign hold_unready = t1_done & t1_replay & (wait_line | fetch) & ~recheck;
   assign hold_mark_error = t1_replay & fix;
-  assign hold_fill_error = t1_hold_equal & hold_valid & {HOLD_DEPTH{install_accept & t1_fill_error}};
+  assign hold_fill_error = t1_hold_equal & hold_valid & {HOLD_DEPTH{install_accept & t1_fill_error & ~t1_dropped}};
 
   // T1's own events reach the queue and the input buffers one cycle later,
   // which is before the next request can reach T1
@@ -518,6 +533,8 @@ module l2_tag_pipe
   assign evict_alloc_line = {victim_tag, t1_set, t1_line[LINE_SET_LSB-1:0]};
   assign evict_alloc_way = victim;
   assign install_accept = t1_install & job_go;
+  assign fill_snooped = fill_after & {FILL_BUFFERS{snoop_place}};
+  assign fill_snoop_invalid = ~snoop_downgrade;
   assign evict_read_start = t1_evict & job_go;
   assign evict_answer_start = buffer_job & job_go;
   assign buffer_index = t1_snoop ? (t1_evict_equal[1] & evict_valid[1]) : t1_buffer;
@@ -533,7 +550,7 @@ module l2_tag_pipe
   assign job_from_buffer = buffer_job;
   assign job_port = t1_port;
   assign job_id = t1_id;
-  assign job_flags = t1_snoop ? {hit_modified | evict_answer, any_hit | evict_answer, t1_error} : {2'b00, t1_error};
+  assign job_flags = t1_snoop ? {hit_modified | evict_answer, any_hit | evict_answer | fill_hit, t1_error} : {2'b00, t1_error};
   assign job_capture = t1_evict;
   assign job_source_core = t1_core;
   assign job_source_hold = t1_replay;
@@ -554,7 +571,12 @@ module l2_tag_pipe
       t2_next_ways = parity_error;
     end else if (t1_install) begin
       t2_next_ways = t1_way;
-      t2_next_state = t1_exclusive ? MESI_E : MESI_S;
+      if (t1_dropped)
+        t2_next_state = MESI_I;
+      else if (t1_exclusive)
+        t2_next_state = MESI_E;
+      else
+        t2_next_state = MESI_S;
     end else if (op_write & ~fetch) begin
       t2_next_ways = hit;
       t2_next_state = MESI_M;
