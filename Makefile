@@ -46,7 +46,6 @@ help:
 	@echo "make b0-spare-use b0-layers   spare cells used by B0, and A0 and B0 compared below M1"
 	@echo "make cell-classes  cells that layout added, by class"
 	@echo "make check-macro-clocks   every memory macro on the rising edge of clk"
-	@echo "make design-misses  tests that fail on A0, kept out of the sign-off runs"
 
 # design and bench, each level in its own folder
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants

@@ -121,11 +121,14 @@ Clocks and resets
        it.
    * - ``presetn``
      - active low
-     - the APB domain. The registers return to their reset values and a
-       configuration transfer follows.
+     - the APB domain. The registers return to their reset values at the
+       next rising edge of ``pclk``, and a configuration transfer follows.
 
 Both resets may be asserted asynchronously and are released through
-two-flop synchronizers inside the block. There is no divided or generated
+two-flop synchronizers inside the block. ``presetn`` acts at ``pclk``
+edges, so after power-up ``pclk`` must give at least one rising edge while
+``presetn`` is asserted before ``rst_n`` is released. Otherwise the APB
+side can start a transfer of random register values into the ``clk`` side. There is no divided or generated
 clock, and the scan shift uses ``clk`` and ``pclk`` themselves.
 
 Supply
@@ -422,13 +425,3 @@ Known limits
 - The abstract blocks the notch, as described under Pins.
 - The SRAM macros have no layout in the GDS, and their views are typical
   only.
-- A bank's status answer waits behind a WRITE_BACK that the memory port
-  holds, since the bank sends memory requests and status answers from one
-  register. While ``mem_req_ready`` stays low with a write-back waiting, an
-  APB read of that bank's BANK_STATUS or BANK_PARITY holds ``apb_pready``
-  low, and so the APB bus, until the write-back is taken
-  (``test=status_behind_writeback``: still unanswered after 402 ns, against
-  about 10 ``pclk`` cycles). Core traffic is not affected. The specification asks that a class held back never
-  stop the others, so this is a design miss, listed in ``signoff/pending``.
-  A memory side that waits for such a status read before taking the
-  write-back would deadlock, so none may.

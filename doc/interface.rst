@@ -31,7 +31,9 @@ Clocks, resets and test
    * - ``presetn``
      - in
      - Active low, resets the APB domain. Asserted asynchronously, released
-       through a synchronizer.
+       through a synchronizer. It acts at ``pclk`` edges: after power-up,
+       ``pclk`` must give at least one rising edge while ``presetn`` is
+       asserted before ``rst_n`` is released.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional operation.
@@ -225,9 +227,10 @@ Each bank has at most two reads (one a fill buffer) and two write-backs
 (one an eviction buffer) outstanding, so at most 32 ids are live and an id
 is never reused before its response has ended. Responses may return in any
 order and may interleave between ids, but the beats of one fill arrive in
-order. A READ that ends with ``mem_rsp_err`` installs its line as usual,
-and every core response served from that fill, and only those, carries
-``coreN_rsp_err``.
+order. A READ_SHARED or READ_UNIQUE that ends with ``mem_rsp_err`` installs
+its line as usual, and every core response served from that fill, WRITE
+acknowledges included, and only those, carries ``coreN_rsp_err``. The beats
+of one WRITE_BACK are never interleaved with another request.
 
 The memory side must meet these rules, on which the coherence of the
 cache depends:
@@ -318,8 +321,9 @@ Snoop port
 The snoop side must accept snoop responses without waiting for any other
 transfer of this cache. Several snoops may be outstanding, to one bank or many. Responses from
 different banks may return in any order, so the snoop side must not reuse
-an id while a snoop with that id is outstanding. Snoops to one bank are answered
-in the order in which they reach it.
+an id while a snoop with that id is outstanding. Snoops to one bank reach it
+in the order of the snoop port and are answered in that order. The beats of
+one snoop response are never interleaved with another.
 
 APB slave
 ---------
@@ -327,7 +331,8 @@ APB slave
 An AMBA APB slave on ``pclk`` with 12-bit addresses and 32-bit data.
 ``apb_pready`` may be held low to add wait states. Its value outside the
 access phase has no meaning. ``pclk`` may be stopped while no APB transfer
-is in flight; a configuration transfer then waits until it runs again. An access to an address
+is in flight. A configuration transfer then waits until it runs again, and
+so does a reset of ``presetn``. An access to an address
 not in the table below, or a write to a read-only register, completes with
 ``apb_pslverr`` = 1, writes nothing and reads 0.
 
@@ -386,10 +391,12 @@ Registers
      - RW
      - 0
      - [7:0] one bit a bank. Writing 1 arms the bank: the next tag write
-       of that bank stores an inverted parity bit. Writing 0 leaves a bit
-       unchanged. The tag clear after ``rst_n`` does not use an armed
-       injection. A bit reads 1 until the configuration transfer that
-       carries it has been acknowledged.
+       of that bank, one that clears a found error included, stores an
+       inverted parity bit. Writing 0 leaves a bit unchanged. ``rst_n``
+       drops an arming that no tag write has used, and a bit that still
+       reads 1 is carried by the transfer after the reset. A bit reads 1
+       until the configuration transfer that carries it has been
+       acknowledged.
    * - 0x014
      - CFG_STATUS
      - RO
@@ -438,7 +445,9 @@ WAKE_DEMAND, WAKE_HINT, BANK_STATUS and BANK_PARITY live in the ``clk``
 domain. A read of one of them holds ``apb_pready`` low while the value is
 fetched across the crossing (and over the bank link for a bank register),
 about 10 ``pclk`` cycles. While ``rst_n`` is asserted or the tag clear runs,
-the read waits until it ends, and then returns the value after reset.
+the read waits until it ends, and then returns the value after reset. A
+read whose value was fetched before ``rst_n`` was asserted returns that
+value.
 
 Reset
 -----
@@ -451,7 +460,8 @@ Reset
    * - ``rst_n`` asserted
      - Every ready on the core, memory-side and snoop ports falls at once
        (asynchronously) and every valid on them falls at the next edge of
-       ``clk``. Requests and responses in flight are dropped. Tag contents,
+       ``clk``. A beat still valid at that edge belongs to a dropped response
+       and is not a transfer. Requests and responses in flight are dropped. Tag contents,
        data and replacement state are lost. APB registers keep their values.
    * - ``rst_n`` released
      - After the synchronizer (two edges) each bank writes I with correct
@@ -460,8 +470,9 @@ Reset
        awake. A configuration transfer follows; until it lands sleep stays
        disabled.
    * - ``presetn`` asserted
-     - ``apb_pready`` falls at once, the APB registers return to their reset
-       values. The ``clk`` side keeps running with its last configuration.
+     - ``apb_pready`` falls at once, and the APB registers return to their
+       reset values at the next rising edge of ``pclk``. The ``clk`` side
+       keeps running with its last configuration.
    * - ``presetn`` released
      - A configuration transfer copies the reset values to the ``clk`` side,
        so a reset of ``presetn`` alone returns the cache to the reset
@@ -492,6 +503,11 @@ subarray waits for that wake and raises no new request.
 Wake requests go to one scheduler at the top. It grants at most two banks a
 cycle, in strict round-robin order over the banks regardless of class.
 A subarray is awake WAKE_TIME cycles after its grant reaches the bank.
+
+B0 changes two of these rules. Only demand requests compete while any
+bank's registered request is a demand, in round-robin order among them, so
+a hint wake waits while demands keep coming, and ``G`` is at most 6 for
+demand wakes. A subarray whose hint-pending flag is set does not sleep.
 
 Timing seen at the ports
 ------------------------
@@ -576,7 +592,8 @@ Where requests meet
      - The READ waits for the hint wake already started (no new request,
        the class becomes demand).
    * - Two banks' wake requests in one cycle, or more than two
-     - At most two are granted a cycle, in round-robin order.
+     - At most two are granted a cycle, in round-robin order. In B0 demand
+       requests go first (see Sleep and wake).
    * - Misses when the hold queue is full
      - The request stays in the bank's input buffer and is retried. Fills,
        replays and snoops go ahead of new core requests.
@@ -596,7 +613,8 @@ parity error, that way is written I with correct parity, the bank's
 BANK_PARITY count grows by one, and the request is looked up again. Its
 response carries ``coreN_rsp_err`` or ``snp_rsp_err``. If that way held the
 line in M, its data is lost and the cache does not report which line it
-was.
+was. Fill installs and victim reads do not check parity, so an error in the
+way that an install overwrites is never found or counted.
 
 Bank link
 ---------
@@ -660,7 +678,8 @@ interleave, and idle cycles may occur between beats.
      - Core response and snoop response data beats; memory request header
        ``{buffer[43:42], op[41:40], addr[39:0]}`` followed by four data
        beats for a WRITE_BACK; status ``{parity[39:24],
-       hint_pending[23:16], waking[15:8], sleeping[7:0]}``.
+       hint_pending[23:16], waking[15:8], sleeping[7:0]}``. 0 on a WRITE
+       acknowledge.
    * - ``out_credit[2:0]``
      - From the top: a one-cycle pulse when one beat slot of a class's
        buffer at the top is freed. Bit 0 core responses and status answers,

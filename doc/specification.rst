@@ -32,7 +32,10 @@ Tag macro          one ``fakeram7_64x28`` a way, one word a set (25-bit tag,
                    2-bit MESI state, even parity bit)
 Data subarray      one ``fakeram_256x128`` a way, word address
                    ``set * 4 + beat``
-Replacement        tree pseudo-LRU, 7 bits a set in flip-flops
+Replacement        tree pseudo-LRU, 7 bits a set in flip-flops, updated by
+                   READ and WRITE hits that start their data job (replays
+                   included) and by fill installs, not by snoops, HINTs,
+                   misses or victim reads
 Macros             64 tag and 64 data, 128 in all
 =================  ===========================================================
 
@@ -220,12 +223,14 @@ for an M victim, or a full hold queue) stays in its input buffer and retries,
 and a replay in the same case keeps its entry. Fills, replays and snoops go
 ahead of new core requests in T0, so the queue always drains.
 
-The victim is the first invalid way that no open fill of the set has reserved,
+The victim is the lowest-numbered invalid way that no open fill of the set has reserved,
 else the pseudo-LRU tree's way, whose walk turns away from a side with every
 way reserved. A dirty victim is read into its eviction buffer in a separate
 pass through T0 and T1, and its WRITE_BACK goes out from there. Fill beats go
 straight into their buffer, and after the last beat the install goes through
-T0 and T1 like any other access to the victim way. A core request to a line
+T0 and T1 like any other access to the victim way. Installs and victim reads
+do not check parity, so an error in the way that an install overwrites is
+never found or counted. A core request to a line
 in an eviction buffer waits until the write-back is acknowledged.
 
 Snoops are not compared with the hold queue. A snoop waits in its input entry
@@ -271,6 +276,12 @@ idle count of each awake subarray grows by one if the subarray was not
 accessed since the previous tick, and any access clears it. The count
 saturates at 15. With the reset values (DECAY_TICK 1024, DECAY_LIMIT 8) a
 subarray sleeps after 8,192 to 9,216 idle cycles.
+
+The count differs from section 3.3 in one point. There a block's counter
+grows at every tick and an access clears it, so with limit L and tick
+interval T the block turns off (L-1)T to LT cycles after its last access.
+Our count grows only at a tick with no access since the previous tick, so a
+subarray sleeps LT to (L+1)T cycles after its last access.
 
 The reference schemes switch the supply of a decayed block off, which loses
 its data. The ASAP7 library has no header switches, so we deselect the macro
@@ -566,7 +577,8 @@ M           the modified data. The request that found the error misses and
 A fill that ends with ``mem_rsp_err`` installs its line as usual, and only
 the core responses served from that fill carry the error bit. For test,
 ``cfg_inject`` arms the bank, and its next T2 tag write stores an inverted
-parity bit. The tag clear after ``rst_n`` is not a T2 write and never uses it.
+parity bit, a write that clears a found error included. ``rst_n`` drops an
+arming that no T2 write has used.
 
 Clocking
 --------
@@ -937,12 +949,15 @@ Bench run                                   Covers
                                             ``mem_rsp_err``, and a memory side
                                             that holds ``mem_req_ready`` low
                                             while a snoop is unanswered
-``test=snoop``                              both snoops in each state, an M
+``test=snoop,held_fill_beats``              both snoops in each state, an M
                                             line in a sleeping way, snoops
                                             against fills, eviction buffers
                                             (with the WRITE_BACK held, and a
                                             second snoop of the line) and held
-                                            requests
+                                            requests, then snoops after a
+                                            fill's first beat while the memory
+                                            side holds the later beats until
+                                            it has the answer
 ``test=sleep,first_decay,pending_victims``  decay timing and what blocks it,
                                             HINT then a demand to another
                                             sleeping way, HINT then READ of the
@@ -972,9 +987,11 @@ Bench run                                   Covers
                                             access in the first cycle after it
                                             ends, then ``presetn`` during a
                                             status fetch that outlasts it
-``test=apb``                                all registers, errors on bad
+``test=apb,status_behind_writeback``        all registers, errors on bad
                                             addresses, transfers and status
-                                            reads
+                                            reads, then a status read while
+                                            write-backs wait at a memory port
+                                            that holds them
 ``test=parity,parity_wait``                 an injected error under an M line,
                                             then a READ and a snoop of it, then
                                             an error found by a request that
@@ -983,19 +1000,14 @@ Bench run                                   Covers
                                             all ports, seeds 1 and 2
 ==========================================  ==================================
 
-``test=status_behind_writeback`` is no sign-off run. It reads a bank's
-status while two WRITE_BACKs wait at a memory port that holds them, and
-fails on A0, because the bank sends memory requests and status answers from
-one register (``make design-misses``).
-
 The sign-off command runs the bench on the synthesized and final netlists as
 well. Our own netlist runs are a four-state check that no control output is
 unknown after reset (``make xcheck``), runs of both levels from all-ones and
 random states (``make states``) and a scan shift through each chain (``make
 scan-shift``).
 
-The RTL is frozen at commit 2c0501a, the last change to ``rtl/``, after the
-link change of design review R12 to R15 and its bench runs. A later change to
+The RTL was frozen at commit 2c0501a, after the link change of design
+review R12 to R15 and its bench runs. A later change to
 the RTL names its reason in the commit message: a sign-off report, a review
 finding or a failing test. From the freeze on, CI runs coverage (90% of lines
 and branches) with the bench and the mutants.
@@ -1017,6 +1029,14 @@ eeed478     the bank's assertions judge the design once a reset has acted: the
             equivalence with the RTL stayed undecided in CI, sign-off's design
             check refused an ifdef on the synthesis tool, and its coverage
             build failed test=miss with the index function of eeed478
+2149d8a     a snoop after a fill's first beat is answered at once from the
+            state that the fill will install, and status answers leave beside
+            a held memory request (design review R16 and R17): with the
+            memory side holding the fill's later beats until the snoop's
+            answer, the snoop, the fill and the READ behind it never
+            completed, and test=status_behind_writeback found
+            ``apb_pready`` low for 155 ``pclk`` cycles behind a held
+            WRITE_BACK
 ==========  ===================================================================
 
 The protocol is model-checked in Murphi at the smallest size where requests

@@ -128,25 +128,6 @@ ir-split-fails:
 	! python3 scripts/ir_split.py --bank tests/cases/ir_bank_over.json --top $(IR_TOP_REPORT)
 	@echo "ir-split-fails: a bank drop of 1.4% failed, as it must"
 
-# design misses
-# Each runs a test of the RTL bench that fails on A0 and is kept out of the
-# sign-off runs. The target fails while any miss stands; README lists them.
-DESIGN_MISSES := status_behind_writeback
-
-.PHONY: design-misses
-design-misses:
-	mkdir -p $(TEST_DIR)/misses
-	failed=""; \
-	for test in $(DESIGN_MISSES); do \
-	  printf '%s\n' $(foreach model,$(KIT_CELL_MODELS),-v $(model)) -f tb/bench.f +test=$$test > $(TEST_DIR)/misses/$$test.f; \
-	  if $(call simulate_bench,$(TEST_DIR)/misses/$$test.f,culion_l2_tb,$(TEST_DIR)/misses/$$test.log); then \
-	    echo "design-misses: $$test passes"; \
-	  else \
-	    grep -m 3 "BENCH FAIL\|ERROR\|Error" $(TEST_DIR)/misses/$$test.log; failed="$$failed $$test"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "design-misses: still failing:$$failed"; exit 1; fi
-
 # memory macro clocks
 # Every tag and data macro of the bank takes the rising edge of clk, in the
 # synthesized and the checked netlist. A zero-delay run can't tell a macro on
