@@ -83,12 +83,12 @@
       "+test=workload",
       "+test=latency,demand_first,first_grant",
       "+test=miss",
-      "+test=snoop",
+      "+test=snoop,held_fill_beats",
       "+test=sleep,hint_sleep,first_decay,pending_victims",
       "+test=hold",
       "+test=reset_core,clear_reset",
       "+test=reset_apb,status_reset",
-      "+test=apb",
+      "+test=apb,status_behind_writeback",
       "+test=parity,parity_wait",
       "+test=random +seed=1",
       "+test=random +seed=2"

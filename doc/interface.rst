@@ -558,13 +558,19 @@ Where requests meet
        READ_UNIQUE, so the snoop answers miss. The WRITE completes when its
        fill arrives.
    * - Snoop to a line whose fill has its first beat in the bank
-     - Ordered after the fill, and answered without waiting for its later
-       beats: hit, one beat, not dirty, or miss if an earlier snoop of that
-       fill was SNP_INVALID. The fill then installs the line in S after
-       SNP_SHARED and in I after SNP_INVALID. The requests held for the fill
-       come after the snoop: a held WRITE finds the line S or I and sends a
-       new READ_UNIQUE, a held READ that finds I sends a new READ_SHARED, and
-       neither carries the first fill's ``mem_rsp_err`` if that fill ended I.
+     - Ordered after the fill. If the fill still waits for a beat when the
+       bank takes the snoop, the snoop is answered without waiting for it:
+       hit, one beat, not dirty, or miss if an earlier snoop of that fill was
+       SNP_INVALID. The fill then installs the line in S after SNP_SHARED
+       and in I after SNP_INVALID, and the requests held for the fill come
+       after the snoop. A held WRITE finds the line S or I and sends a new
+       READ_UNIQUE, a held READ that finds I sends a new READ_SHARED, and
+       neither carries the first fill's ``mem_rsp_err`` if that fill ended
+       I. If the last beat is in first, the install and the requests that it
+       releases go ahead of the snoop, which answers from the result (after
+       a held WRITE, hit and dirty with the written line). Which case applies
+       depends on when the beats reach the bank, so the memory side must
+       accept either outcome.
    * - Snoop to a line whose fill request is outstanding with no beat yet
      - Answers from the tags (normally a miss).
    * - Snoop to a line in an eviction buffer

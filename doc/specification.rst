@@ -238,18 +238,20 @@ only for the victim read of an eviction buffer that holds its line, which
 ends without help from outside the bank. A snoop of a line whose fill has
 its first beat in the bank is ordered after that fill, but it does not wait
 for the install, because the memory side may hold the later beats until it
-has the answer. It is answered at once from the state that the fill will
-install, hit and clean in one beat, or miss if an earlier snoop of the same
-fill was SNP_INVALID. The fill buffer keeps the outcome: SNP_SHARED clears
-its E grant and SNP_INVALID marks it dropped, so the install writes S or I.
-The requests held for the fill replay after the install as usual, which
-orders them after the snoop. One that then finds the line S (a WRITE) or I
-fetches it again, and a dropped fill's ``mem_rsp_err`` is not passed to
-them. Any other snoop answers from the tags, even while a core request to
-the line is held, because the memory side orders such a snoop before the
-fill. Every snoop answer goes through the data stage in order. An M line is
-read in four beats, and any other answer is a one-beat job without a macro
-access.
+has the answer. While the fill still waits for a beat, the snoop is answered
+at once from the state that the fill will install, hit and clean in one
+beat, or miss if an earlier snoop of the same fill was SNP_INVALID. The fill
+buffer keeps the outcome: SNP_SHARED clears its E grant and SNP_INVALID
+marks it dropped, so the install writes S or I. The requests held for the
+fill replay after the install as usual, which orders them after the snoop.
+One that then finds the line S (a WRITE) or I fetches it again, and a
+dropped fill's ``mem_rsp_err`` is not passed to them. Once the last beat is
+in, T0 takes the install ahead of the snoop, which then answers from the
+tags, normally after the replays that the install releases. Any other snoop
+answers from the tags, even while a core request to the line is held,
+because the memory side orders such a snoop before the fill. Every snoop
+answer goes through the data stage in order. An M line is read in four
+beats, and any other answer is a one-beat job without a macro access.
 
 A snoop to a line in an eviction buffer whose victim read is done is answered
 from the buffer, hit and dirty with its four beats, whether or not the

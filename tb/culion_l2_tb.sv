@@ -369,6 +369,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "held_fill_beats": begin
+        l2_test_held_fill_beats test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction

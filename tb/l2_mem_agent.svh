@@ -24,6 +24,10 @@ class l2_mem_agent;
   bit line_err[line_t];
   int line_beat_gap[line_t];
 
+  // The next fill of the line sends beats 1 to 3 only once this many snoops
+  // of the line, sent after its beat 0, have been answered.
+  int line_snoop_hold[line_t];
+
   // lines of which the other agent holds a copy, after a snoop
   bit other_copy[line_t];
 
@@ -286,8 +290,10 @@ class l2_mem_agent;
       presented.done_time = $realtime;
       presented.done_cycle = cycle;
       live[presented.id] = null;
-      if (presented.is_read())
+      if (presented.is_read()) begin
+        line_snoop_hold.delete(presented.line());
         scoreboard.fill_done(presented);
+      end
       else
         scoreboard.writeback_ack(presented);
       if (active == presented)
@@ -312,6 +318,9 @@ class l2_mem_agent;
       if (scoreboard.snoop_busy.exists(request.line()) && scoreboard.snoop_busy[request.line()] > 0)
         return 0;
     end
+    if (request.is_read() && request.beats_out > 0 && line_snoop_hold.exists(request.line())
+        && scoreboard.fill_snoops_answered(request.line()) < line_snoop_hold[request.line()])
+      return 0;
     return 1;
   endfunction
 

@@ -25,6 +25,14 @@ class l2_scoreboard;
   real grant_time[line_t];
   real snooped_time[line_t];
 
+  // snoops answered between the first and last beat of an open fill
+  int fill_snoops[line_t];
+  bit fill_dropped[line_t];
+
+  // the last fill whose E grant such a snoop took
+  real lost_request_time[line_t];
+  real lost_done_time[line_t];
+
   int serial;
   longint transfers;
   int core_count;
@@ -257,6 +265,13 @@ class l2_scoreboard;
         && snooped_time[line] < txn.issue_time)
       fail($sformatf("%s was acknowledged after a snoop gave the line away and before a new fill: two owners",
                      txn.describe()));
+
+    // A snoop took the E grant of a fill, and the line was I from that
+    // fill's request on. A WRITE issued later needs a later grant.
+    if (lost_done_time.exists(line) && txn.issue_time > lost_request_time[line]
+        && grant_time[line] < lost_done_time[line])
+      fail($sformatf("%s was acknowledged on a fill whose E grant a snoop had taken, with no new READ_UNIQUE",
+                     txn.describe()));
   endfunction
 
   // memory side
@@ -301,23 +316,49 @@ class l2_scoreboard;
   function void fill_first(l2_mem_txn request);
     request.first_time = now();
     fill_presented.delete(request.line());
+    fill_snoops.delete(request.line());
+    fill_dropped.delete(request.line());
     touch(request.line());
   endfunction
 
+  // snoops of the line answered since the first beat of its open fill
+  function int fill_snoops_answered(line_t line);
+    return fill_snoops.exists(line) ? fill_snoops[line] : 0;
+  endfunction
+
+  // A snoop answered during the fill leaves it S, or I after SNP_INVALID.
+  // Requests served from a fill that ended I do not carry its error.
   function void fill_done(l2_mem_txn request);
     line_t line;
     int key;
+    bit snooped;
+    bit dropped;
+    logic [1:0] installed;
     line = request.line();
     key = entry(line).set_key();
+    snooped = fill_snoops_answered(line) > 0;
+    dropped = fill_dropped.exists(line);
     open_fills.delete(line);
+    fill_snoops.delete(line);
+    fill_dropped.delete(line);
     set_fills[key]--;
-    if (request.err)
+    if (request.err && !dropped)
       err_fill_time[line] = now();
-    if (request.excl || request.op == MEM_READ_UNIQUE)
+    if (snooped) begin
+      lost_request_time[line] = request.request_time;
+      lost_done_time[line] = now();
+    end
+    else if (request.excl || request.op == MEM_READ_UNIQUE)
       grant_time[line] = now();
+    if (dropped)
+      installed = MESI_I;
+    else if (snooped)
+      installed = MESI_S;
+    else
+      installed = (request.excl || request.op == MEM_READ_UNIQUE) ? MESI_E : MESI_S;
     check_overflow(line);
     if (track_state)
-      set_state(line, (request.excl || request.op == MEM_READ_UNIQUE) ? MESI_E : MESI_S, 1);
+      set_state(line, installed, 1);
     touch(line);
   endfunction
 
@@ -443,10 +484,20 @@ class l2_scoreboard;
       check_buffer_snoop(snoop, 0);
     end
 
-    // a fill whose first beat is in the bank is installed first
-    if (open_fills.exists(line) && open_fills[line].started
-        && open_fills[line].first_time + 4.0 * period <= snoop.issue_time)
-      fail($sformatf("%s was answered before the fill it followed was installed", snoop.describe()));
+    // A snoop sent after the first beat of a fill and answered before its
+    // last beat cannot have seen the install. It answers clean in one beat,
+    // a hit unless an earlier such snoop was SNP_INVALID.
+    if (open_fills.exists(line) && open_fills[line].started && snoop.issue_time > open_fills[line].first_time) begin
+      if (!snoop.err) begin
+        hit = !fill_dropped.exists(line);
+        if (snoop.hit != hit || snoop.dirty)
+          fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d before the last beat, want hit %0d dirty 0",
+                         snoop.describe(), open_fills[line].describe(), snoop.hit, snoop.dirty, hit));
+      end
+      fill_snoops[line] = fill_snoops_answered(line) + 1;
+      if (snoop.invalidates())
+        fill_dropped[line] = 1;
+    end
 
     if (snoop.dirty && !target.allowed(snoop.data, snoop.issue_time, snoop.first_time, -1)) begin
       void'(target.settled_value(snoop.issue_time, expected));
@@ -553,6 +604,10 @@ class l2_scoreboard;
     overflow_time.delete();
     grant_time.delete();
     snooped_time.delete();
+    fill_snoops.delete();
+    fill_dropped.delete();
+    lost_request_time.delete();
+    lost_done_time.delete();
     foreach (model.lines[line])
       model.lines[line].restart(memory.read_line(line), now());
   endfunction

@@ -11,17 +11,24 @@ class l2_test_snoop extends l2_env;
     endcase
   endtask
 
-  // A snoop sent in the cycle after the first beat of a READ_UNIQUE fill
-  // waits for the install and the WRITE, and takes the written line.
+  // A snoop sent in the cycle after the first beat of a READ_UNIQUE fill is
+  // ordered after the fill. Found in the bank before the install, it answers
+  // hit and clean, the fill installs I and the WRITE fetches the line again.
+  // Beats with no gap can all reach the bank ahead of the snoop. Then the
+  // WRITE may go first and the snoop take the written line, as after any
+  // install.
   task snoop_after_fill_beat(logic [39:0] addr, int beat_gap);
     l2_core_txn write_txn;
     l2_core_txn txn;
     l2_snoop_txn snoop_txn;
     l2_mem_txn fill;
     line_data_t written;
+    int fills;
+    bit took_line;
     written = random_line();
     if (beat_gap > 0)
       memory.line_beat_gap[line_of(addr)] = beat_gap;
+    fills = fills_of(line_of(addr));
     write_txn = send(0, OP_WRITE, addr, written);
     while (!(scoreboard.open_fills.exists(line_of(addr)) && scoreboard.open_fills[line_of(addr)].started))
       cycles(1);
@@ -31,15 +38,32 @@ class l2_test_snoop extends l2_env;
     while (!snoop_txn.done)
       cycles(1);
     memory.line_beat_gap.delete(line_of(addr));
+    fills = fills_of(line_of(addr)) - fills;
     if (fill.op != MEM_READ_UNIQUE || snoop_txn.present_cycle != fill.first_cycle)
       fail($sformatf("bench: %s was not sent in the cycle after the first beat of %s", snoop_txn.describe(),
                      fill.describe()));
-    if (!snoop_txn.hit || !snoop_txn.dirty || snoop_txn.data !== written)
-      fail($sformatf("%s sent after the first beat of a READ_UNIQUE fill answered hit %0d dirty %0d, want the written line",
-                     snoop_txn.describe(), snoop_txn.hit, snoop_txn.dirty));
+    $display("%s, %0d cycles after the first beat of %s with gaps of %0d, answered hit %0d dirty %0d; %0d reads",
+             snoop_txn.describe(), snoop_txn.issue_cycle - fill.first_cycle, fill.describe(), beat_gap, snoop_txn.hit,
+             snoop_txn.dirty, fills);
+    took_line = beat_gap == 0 && snoop_txn.hit && snoop_txn.dirty;
+    if (took_line) begin
+      if (snoop_txn.data !== written || fills != 1)
+        fail($sformatf("%s after the install of %s took other data than the WRITE's, or the WRITE fetched again",
+                       snoop_txn.describe(), fill.describe()));
+    end
+    else if (!snoop_txn.hit || snoop_txn.dirty || snoop_txn.beats != 1)
+      fail($sformatf("%s sent after the first beat of %s answered hit %0d dirty %0d, want a clean hit",
+                     snoop_txn.describe(), fill.describe(), snoop_txn.hit, snoop_txn.dirty));
+    else if (fills != 2 || memory.fills_seen[$].op != MEM_READ_UNIQUE
+             || memory.fills_seen[$].request_time <= fill.done_time)
+      fail($sformatf("%s behind %s sent %0d reads, want a new READ_UNIQUE after %s",
+                     write_txn.describe(), snoop_txn.describe(), fills, fill.describe()));
+
+    // the written line, fetched again only if the snoop took it
     read(1, addr, txn);
-    if (!txn.fetch_seen || txn.read_data !== written)
-      fail($sformatf("%s after the snoop took the line did not fetch the written data", txn.describe()));
+    if (txn.read_data !== written || txn.fetch_seen != took_line)
+      fail($sformatf("%s after the WRITE returned other data, or fetch %0d against a snoop that took the line %0d",
+                     txn.describe(), txn.fetch_seen, took_line));
   endtask
 
   // A READ that misses while a snoop response of its line is held at the
@@ -284,18 +308,20 @@ class l2_test_snoop extends l2_env;
   endtask
 
   // A snoop sent after the first beat of a fill, whose beats come with gaps,
-  // waits for the install and answers from the new state: SNP_SHARED after
-  // a READ filled in E answers clean and leaves S, SNP_INVALID after a
-  // WRITE's READ_UNIQUE takes the written line.
+  // is answered hit and clean before the last beat. SNP_SHARED after a READ
+  // filled in E leaves the line S. SNP_INVALID after a WRITE's READ_UNIQUE
+  // drops the fill, and the WRITE fetches the line again.
   task snoop_during_fill(logic [39:0] addr, bit by_write);
     l2_core_txn first;
     l2_core_txn txn;
     l2_snoop_txn snoop_txn;
     l2_mem_txn fill;
     line_data_t written;
+    int fills;
     written = random_line();
     memory.line_beat_gap[line_of(addr)] = 12;
     memory.line_excl[line_of(addr)] = 1;
+    fills = fills_of(line_of(addr));
     first = send(0, by_write ? OP_WRITE : OP_READ, addr, written);
     while (!(scoreboard.open_fills.exists(line_of(addr)) && scoreboard.open_fills[line_of(addr)].started))
       cycles(1);
@@ -304,16 +330,20 @@ class l2_test_snoop extends l2_env;
     wait_done(first);
     memory.line_beat_gap.delete(line_of(addr));
     memory.line_excl.delete(line_of(addr));
-    if (!fill.done || fill.done_time >= snoop_txn.first_time)
-      fail($sformatf("%s behind the first beat of %s was answered before the fill ended", snoop_txn.describe(),
+    fills = fills_of(line_of(addr)) - fills;
+    if (fill.done && fill.done_time < snoop_txn.first_time)
+      fail($sformatf("%s behind the first beat of %s waited for the fill's last beat", snoop_txn.describe(),
                      fill.describe()));
-    if (!snoop_txn.hit || snoop_txn.dirty != by_write || (by_write && snoop_txn.data !== written))
-      fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d, want hit 1 dirty %0d",
-                     snoop_txn.describe(), fill.describe(), snoop_txn.hit, snoop_txn.dirty, by_write));
+    if (!snoop_txn.hit || snoop_txn.dirty)
+      fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d, want hit 1 dirty 0",
+                     snoop_txn.describe(), fill.describe(), snoop_txn.hit, snoop_txn.dirty));
+    if (fills != (by_write ? 2 : 1))
+      fail($sformatf("%s behind %s sent %0d reads, want %0d", first.describe(), snoop_txn.describe(), fills,
+                     by_write ? 2 : 1));
     if (by_write) begin
       read(2, addr, txn);
-      if (!txn.fetch_seen)
-        fail($sformatf("%s hit a line that the snoop had invalidated", txn.describe()));
+      if (txn.fetch_seen || txn.read_data !== written)
+        fail($sformatf("%s did not hit the line that the WRITE fetched again", txn.describe()));
     end
     else begin
       write(2, addr, random_line(), txn);
@@ -445,9 +475,9 @@ class l2_test_snoop extends l2_env;
     end
   endtask
 
-  // A snoop that waits for a slow fill of its line waits in its input
-  // entry, so a READ hit of another line of the bank goes ahead of it and
-  // keeps close to the awake hit latency.
+  // A snoop behind the first beat of a slow fill is answered at once, and a
+  // READ hit of another line of the bank keeps close to the awake hit
+  // latency.
   task parked_snoop_beside_hit(logic [39:0] fill_addr, logic [39:0] hit_addr);
     l2_core_txn miss;
     l2_core_txn hit;
@@ -477,8 +507,8 @@ class l2_test_snoop extends l2_env;
     if (hit.fetch_seen || hit.latency() > 12)
       fail($sformatf("%s took %0d cycles beside %s waiting for a fill, want a hit in at most 12",
                      hit.describe(), hit.latency(), snoop_txn.describe()));
-    if (!snoop_txn.hit || snoop_txn.dirty || fill.done_time >= snoop_txn.first_time)
-      fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d, want a clean hit after the install",
+    if (!snoop_txn.hit || snoop_txn.dirty || fill.done_time <= snoop_txn.first_time)
+      fail($sformatf("%s behind the first beat of %s answered hit %0d dirty %0d, want a clean hit before the last beat",
                      snoop_txn.describe(), fill.describe(), snoop_txn.hit, snoop_txn.dirty));
   endtask
 
@@ -582,7 +612,7 @@ class l2_test_snoop extends l2_env;
     if (snoop_txn.data !== written)
       fail("the upgraded WRITE's line was snooped with other data");
 
-    // a snoop behind the first beat of a fill waits until it is installed
+    // a snoop behind the first beat of a fill does not wait for the install
     memory.line_beat_gap[line_of(addr_of(3, 54, 1))] = 15;
     first = send(0, OP_READ, addr_of(3, 54, 1));
     while (!(scoreboard.open_fills.exists(line_of(addr_of(3, 54, 1)))
@@ -591,8 +621,8 @@ class l2_test_snoop extends l2_env;
     request = scoreboard.open_fills[line_of(addr_of(3, 54, 1))];
     cycles(5);
     expect_snoop(SNP_SHARED, addr_of(3, 54, 1), 1, 0, "line whose fill had begun", snoop_txn);
-    if (!request.done || request.done_time >= snoop_txn.first_time)
-      fail("the snoop behind a fill's first beat was answered before the fill ended");
+    if (request.done && request.done_time < snoop_txn.first_time)
+      fail("the snoop behind a fill's first beat waited for the fill's last beat");
     wait_done(first);
     parked_snoop_beside_hit(addr_of(0, 61, 1), addr_of(0, 60, 2));
 

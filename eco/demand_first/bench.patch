@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -369,6 +369,11 @@
+@@ -374,6 +374,11 @@
          test = new();
          return test;
        end
@@ -14,10 +14,10 @@
    endfunction
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
-@@ -46,4 +46,5 @@
-   `include "l2_test_pending_victims.svh"
+@@ -47,4 +47,5 @@
    `include "l2_test_first_grant.svh"
    `include "l2_test_status_behind_writeback.svh"
+   `include "l2_test_held_fill_beats.svh"
 +  `include "l2_test_demand_first.svh"
  endpackage
 --- /dev/null
@@ -173,5 +173,5 @@
 -+test=latency,first_grant
 ++test=latency,demand_first,first_grant
  +test=miss
- +test=snoop
+ +test=snoop,held_fill_beats
  +test=sleep,first_decay,pending_victims
