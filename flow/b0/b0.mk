@@ -19,10 +19,12 @@ b0-bank: $(B0_BANK_DIR)/synth/l2_bank.v b0-bank-views b0-bank-gds
 # Content stamps
 # A stage is redone when the content of an input changes, not its date:
 # the A0 databases are written again by every A0 run, often unchanged.
+# Steps of make signoff that run side by side may renew one stamp at once,
+# so each writes its own temporary file.
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(dir $$@)
-	@cat $(2) | md5sum > $$@.new && { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
+	@new=$$@.$$$$$$$$; cat $(2) | md5sum > $$$$new && { cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@; }
 endef
 .PHONY: FORCE
 FORCE:
