@@ -200,3 +200,32 @@ recorded in runs/. A check marked planned has not been run yet.
      - The header travels on 42 wires beside beat 0, and a bank has three
        core entries for the twelve-cycle entry loop of a WRITE hit.
      - ``test=workload`` (WRITE-hit phase against the same bound)
+   * - R16
+     - A core READ of line X misses, and the memory side sends beat 0 of
+       the READ_SHARED fill with ``excl``, then SNP_SHARED of X, and holds
+       beats 1 to 3 until it has the snoop's answer, as the interface
+       allows. The snoop waits in the bank for the install, which needs
+       beat 3, so neither completes. Further snoops of the bank fill its two
+       snoop entries and then hold the snoop port for every bank.
+     - high
+     - A snoop of a line whose fill still waits for a beat is answered at
+       once from the state that the fill will install (hit, clean, one
+       beat). The fill buffer keeps the snoop's outcome and installs S or
+       I, and the requests held for the fill come after the snoop.
+     - ``test=held_fill_beats`` (six cases, it failed on the RTL before the
+       fix), ``test=snoop`` (snoops after a fill's first beat), the message
+       and pipeline models
+   * - R17
+     - Eight WRITEs fill one set of bank b with M lines and
+       ``mem_req_ready`` is held low. A READ of a ninth line of the set
+       misses, so its READ_SHARED and the WRITE_BACK of its victim wait.
+       An APB read of BANK_STATUS of bank b then keeps ``apb_pready`` low
+       for as long as the memory side holds its ready, because fills,
+       write-backs and status answers leave the bank from one message
+       register. A memory side that waits for such a read deadlocks.
+     - medium
+     - Status answers leave from their own request and may go between the
+       beats of a write-back. Only memory requests use the message
+       register.
+     - ``test=status_behind_writeback`` (in the apb run; on the RTL before
+       the fix the answer still waited 402 ns after the read began)

@@ -52,11 +52,13 @@ The memory side is a coherence point. From the moment a snoop that it sent
 is unanswered, it may hold ``mem_req_ready`` low, and it raises it again
 when it has taken the response to every snoop. In the models it may drop
 ready at any such moment, and while ready is low it takes no read and no
-WRITE_BACK. It drops the data of a WRITE_BACK that reaches it after a dirty
-snoop response for that line and before the next fill of the line, and
-acknowledges it as usual. The models keep that flag only while such a
-WRITE_BACK is on its way, because no other WRITE_BACK of the line can come
-before the next fill.
+WRITE_BACK. In the same way it may hold back the later beats of a fill whose
+first beat has transferred, until it has the response to every snoop of that
+line, or it may send them at once (finding 13). It drops the data of a
+WRITE_BACK that reaches it after a dirty snoop response for that line and
+before the next fill of the line, and acknowledges it as usual. The models
+keep that flag only while such a WRITE_BACK is on its way, because no other
+WRITE_BACK of the line can come before the next fill.
 
 Message model
 -------------
@@ -81,6 +83,15 @@ but add no dependency. The constant ``SNOOP_RESPONSES_OWN_CLASS`` set false
 puts every snoop response behind the memory requests sent before it, as on
 the earlier link with one shared buffer.
 
+A fill reaches the bank in two steps, its first beat and then the rest, and
+it is installed after the last beat. A snoop of a line whose fill has its
+first beat in the bank is answered at once, hit and clean, or miss if an
+earlier snoop of that fill was SNP_INVALID. SNP_SHARED clears the fill's E
+grant and SNP_INVALID marks it dropped, so the install writes S or I. A
+dropped fill still takes its victim. The requests held for the fill replay
+after the install, and a WRITE that finds S or any request that finds I
+fetches the line again (finding 13).
+
 A snoop of a line in an eviction buffer is answered from the buffer, hit
 and dirty with its data, without waiting for the write-back. The buffer
 answers one snoop only, and a later snoop of its line answers miss
@@ -91,14 +102,14 @@ Pipeline model
 
 The pipeline model has one rule per clock edge. In each cycle T0 picks a
 fill install, else the oldest replay whose line is free, else the first
-snoop unless a line buffer blocks it, else the oldest core request. It
-compares the line with the hold queue and the line buffers and reads the tag
-word. T1 compares, checks the wake state, and then acts or stalls and
-re-reads the tag. T2 writes the tag word. The data stage is a busy count of
-``BEATS`` cycles a line, twice that for an install with a dirty victim, and
-T1 stalls while it is busy. A core input entry is freed only when T1 places
-its request. A request that finds the hold queue full, or no free fill
-buffer, leaves T1 and is picked again later.
+snoop, else the oldest core request. It compares the line with the hold
+queue and the line buffers and reads the tag word. T1 compares, checks the
+wake state, and then acts or stalls and re-reads the tag. T2 writes the tag
+word. The data stage is a busy count of ``BEATS`` cycles a line, twice that
+for an install with a dirty victim, and T1 stalls while it is busy. A core
+input entry is freed only when T1 places its request. A request that finds
+the hold queue full, or no free fill buffer, leaves T1 and is picked again
+later.
 
 The sleep controller may put the idle subarray to sleep at any edge. The
 scheduler may grant in any cycle in which it sees the bank's request, so the
@@ -106,11 +117,13 @@ grant comes three or more cycles after the bank raised it. The model has one
 set of one way, two fill buffers, one eviction buffer, two snoop entries and
 ``WAKE_TIME`` of 1.
 
-A snoop of the line in the eviction buffer answers from it as in the
-message model. Its four beats are a data stage job that needs no awake
-subarray, and because the data stage serves one job at a time, the answer
-always follows the victim read of the install. The memory side is the same
-coherence point, and memory requests reach it without a link in between.
+Snoops meet fills and the eviction buffer as in the message model. A snoop
+of a line whose fill has its first beat in answers clean and leaves the data
+stage alone. A snoop of the line in the eviction buffer answers from it with
+four beats, a data stage job that needs no awake subarray. The data stage
+serves one job at a time, so that answer always follows the victim read of
+the install. The memory side is the same coherence point, and memory
+requests reach it without a link in between.
 
 Sizes and run times
 -------------------
@@ -118,13 +131,14 @@ Sizes and run times
 Each run must end within five minutes on two threads, so the models are cut
 to the smallest sizes at which requests meet. An earlier form of the
 message model with three core requests explored 20.6 million states in 26
-minutes, and it now has two. The pipeline model with two lines and two core requests explored 9.4
-million states in 423 s even without the coherence point, so the two-line
-run has one core request at a time and the one-line run has four. The
-two-line run covers eviction, the snoop answered from the eviction buffer
-and a memory side that holds ``mem_req_ready`` low. The one-line run fills
-both input entries and the hold queue. With the rules below, all three
-runs find no error.
+minutes, and it now has two. The pipeline model with two lines and two core
+requests explored 9.4 million states in 423 s even without the coherence
+point, so the two-line run has one core request at a time and the one-line
+run has four. The two-line run covers eviction, the snoop answered from the
+eviction buffer and a memory side that holds ``mem_req_ready`` low. The
+one-line run fills both input entries and the hold queue. Both runs, like
+the message model, cover snoops that meet a fill whose later beats are
+held. With the rules below, all three runs find no error.
 
 .. list-table::
    :header-rows: 1
@@ -140,27 +154,27 @@ runs find no error.
      - 2
      - 2
      - (none)
-     - 1,874,141
-     - 9,886,881
-     - 122 s
+     - 3,839,651
+     - 20,405,587
+     - 165 s
    * - ``l2_pipeline``
      - 2
      - 1
      - 2
-     - 1,309,598
-     - 5,551,630
-     - 67 s
+     - 1,918,154
+     - 8,239,294
+     - 82 s
    * - ``l2_pipeline_one_line``
      - 1
      - 4
      - 4
-     - 195,620
-     - 647,758
-     - 13 s
+     - 644,322
+     - 2,465,790
+     - 26 s
 
-Times are wall-clock on two threads, with other jobs on the machine, and
-the message model has taken as little as 95 s. Most of each run is the
-liveness proof, which follows the state search.
+Times are wall-clock on two threads, with other jobs on the machine. Most
+of each run is the liveness proof, which follows the state search.
+``make model-fails`` ends within a few seconds.
 
 Findings
 --------
@@ -168,7 +182,11 @@ Findings
 Each finding below gives the trace, the rule that it forced, and a test for
 the top-level testbench. Each of these constants, set false, reproduces a
 finding. The table gives the check that stops the run and the states
-explored until then. A deadlock is a state that no rule can change.
+explored until then, which vary a little from run to run because two
+threads search at once. A deadlock is a state that no rule can change.
+``make model-fails`` builds the message model with
+``SNOOP_ANSWERED_FROM_STARTED_FILL`` false and passes only if it stops in a
+deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -180,31 +198,35 @@ explored until then. A deadlock is a state that no rule can change.
    * - ``l2_messages``
      - ``SNOOP_AFTER_FILL_BEAT``
      - 1
-     - One owner per line, 6,905 states
+     - One owner per line, 27,106 states
    * - ``l2_messages``
      - ``FILL_AFTER_SNOOP_RESPONSE``
      - 2
-     - One owner per line, 1,755 states
+     - One owner per line, 11,068 states
    * - ``l2_messages``, ``l2_pipeline``
      - ``SNOOP_ANSWERED_FROM_EVICTION_BUFFER``
      - 3
-     - Deadlock, 551,222 and 276,956 states
+     - Deadlock, 902,295 and 396,431 states
    * - ``l2_pipeline_one_line``
      - ``ONE_REQUEST_IN_T0_T1``
      - 4, first trace
-     - One fill per line, 893 states
+     - One fill per line, 318 states
    * - ``l2_messages``
      - ``SNOOP_RESPONSES_OWN_CLASS``
      - 10
-     - Deadlock, 1,915 states
+     - Deadlock, 10,661 states
    * - ``l2_messages``
      - ``EVICTION_BUFFER_ANSWERS_ONCE``
      - 11
-     - Stale snoop data, 478,500 states
+     - Stale snoop data, 804,122 states
    * - ``l2_messages``
      - ``STALE_WRITE_BACK_DROPPED``
      - 12
-     - Stale write-back, 200,442 states
+     - Stale write-back, 422,314 states
+   * - ``l2_messages``, ``l2_pipeline``
+     - ``SNOOP_ANSWERED_FROM_STARTED_FILL``
+     - 13
+     - Deadlock, 15,770 and 2,532 states
 
 1. Snoop ahead of a fill
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,11 +242,13 @@ only after the first beat of the fill has transferred. Inside Culion-L2 the
 top delivers memory response beats and snoops to a bank in the order in
 which they transferred at the ports.
 
-*Test.* The memory model answers a WRITE miss with READ_UNIQUE and sends
-SNP_INVALID of the same line in the cycle after the first fill beat. The
-snoop must wait for the install and the replayed WRITE, and return hit and
-dirty with the written data. A later READ of the line must miss and return
-that data from memory.
+*Test.* The memory model answers a WRITE miss with READ_UNIQUE, leaves gaps
+between the fill beats and sends SNP_INVALID of the same line in the cycle
+after the first beat. The snoop must answer hit and clean in one beat, the
+fill must install I, and the WRITE must send a new READ_UNIQUE and complete.
+A later READ of the line must hit and return the written data. Without the
+gaps all beats can reach the bank ahead of the snoop, and then the WRITE
+goes first and the snoop returns hit and dirty with the written data.
 
 2. Fill ahead of a snoop response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +283,7 @@ snoop of a line in an eviction buffer is now answered from the buffer, hit
 and dirty with the line, once the victim read is done. The WRITE_BACK is
 still sent. Findings 11 and 12 follow from this rule. With both this
 constant and ``SNOOP_RESPONSES_OWN_CLASS`` false, as on the earlier bank,
-the first deadlock found is the one of finding 10 (25,268 states). The
+the first deadlock found is the one of finding 10 (21,949 states). The
 pipeline model gives the same trace with one core request at a time, after
 the victim's subarray has gone to sleep.
 
@@ -403,6 +427,33 @@ model holds ``mem_req_ready`` low, and let another agent write the line
 before ready is high. A later READ of the line from a core must return the
 other agent's value.
 
+13. Snoop waiting for the rest of a fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A WRITE to a line misses and memory answers its READ_UNIQUE with ``excl``.
+After the first fill beat the other cache asks to read the line, so memory
+snoops the bank, and it holds the later beats until it has the answer.
+Nothing in the interface makes the rest of a fill independent of snoop
+responses. Under the earlier rule the snoop waited for the install, which
+needs the last beat, and nothing moves. A READ in place of the WRITE gives
+the same deadlock, which the pipeline model finds with one core request. The
+bank now answers such a snoop at once from the state that the fill will
+install (*Culion-L2 specification*, section Bank pipeline). The answer is hit
+and clean in one beat, or miss if an earlier snoop of the same fill was
+SNP_INVALID. The install then writes S after SNP_SHARED and I after
+SNP_INVALID. The requests held for the fill replay after the install, so
+they are ordered after the snoop, and a WRITE that finds S or any request
+that finds I fetches the line again.
+
+*Test.* ``held_fill_beats``. The memory model grants E on a fill and holds
+its later beats until it has the answer to a snoop of the line sent after
+beat 0. Each such snoop must be answered while the fill is still at beat 0,
+hit and clean in one beat, or miss after an earlier SNP_INVALID of the fill.
+After SNP_SHARED the line must be S, so a READ hits and a WRITE sends a new
+READ_UNIQUE. After SNP_INVALID the READs held for the fill must share one
+new READ_SHARED and carry no error of the first fill, and the WRITEs held
+for it must share one new READ_UNIQUE.
+
 Decisions
 ---------
 
@@ -416,14 +467,15 @@ stated.
 - An install whose victim is M waits for a free eviction buffer. T1 drops
   it and T0 picks it again.
 - A WRITE to an S line keeps its hold entry while its READ_UNIQUE is
-  outstanding. If a snoop takes the S copy meanwhile, the fill installs as
-  for a miss. A replay that misses again keeps its hold entry and takes a
-  new fill buffer when one is free.
+  outstanding. If a snoop takes the S copy before the first fill beat, the
+  fill installs as for a miss. A replay that misses again keeps its hold
+  entry and takes a new fill buffer when one is free.
 - A HINT is never held. It probes the tags when T1 places it and may pass a
   held request to its line, whose data it cannot change, so it is left out
   of the order check.
-- A snoop that waits for a line buffer holds back the later snoops, since
-  snoops are answered in order, but no fills, replays or core requests.
+- A snoop that waits for the victim read of an eviction buffer holds back
+  the later snoops, since snoops are answered in order, but no fills,
+  replays or core requests.
 - The data stage serves one request at a time, and T1 stalls while it is
   busy.
 - A HINT that hits a sleeping subarray keeps its wake request until the
@@ -435,25 +487,25 @@ stated.
 What the models leave out
 -------------------------
 
-Both models have one set of one way. The replacement order, the choice
-among eight ways and the choice between two sleeping subarrays at a grant
-are not covered. The port crossbars, request ids and the order of responses
-across banks are not modeled. The message model has the outbound classes
-but not their credits, and in the pipeline model the outbound link always
-has room. Tag parity errors, ``mem_rsp_err``,
-resets, the APB registers and status requests are left out. The wake class
-is not modeled, since the A0 scheduler ignores it, and neither is the B0
-scheduler or the B0 sleep block.
+Both models have one set of one way. The replacement order, the choice among
+eight ways and the choice between two sleeping subarrays at a grant are not
+covered. The port crossbars, request ids and the order of responses across
+banks are not modeled. The message model has the outbound classes but not
+their credits, and in the pipeline model the outbound link always has room.
+Tag parity errors, ``mem_rsp_err`` (so also the rule that a dropped fill
+passes no error on), resets, the APB registers and status requests are left
+out. The wake class is not modeled, since the A0 scheduler ignores it, and
+neither is the B0 scheduler or the B0 sleep block.
 
-The message model has at most two core requests, so a full hold queue and
-a third request beside an eviction are not covered at message level. In the
+The message model has at most two core requests, so a full hold queue and a
+third request beside an eviction are not covered at message level. In the
 pipeline model the data moves at T1, and the data stage only counts its
-cycles. The four beats of a fill arrive as one event. The two-line run has
-one core request at a time, so two fills at once, and a request that meets
-another beside an eviction, are checked only in the message model, without
-cycles. A full hold queue is checked only with one line, where no eviction
-happens. In the pipeline model the other cache writes a line only when it
-gains it and never evicts on its own.
+cycles. The beats of a fill arrive as two events, the first and the rest.
+The two-line run has one core request at a time, so two fills at once, and a
+request that meets another beside an eviction, are checked only in the
+message model, without cycles. A full hold queue is checked only with one
+line, where no eviction happens. In the pipeline model the other cache
+writes a line only when it gains it and never evicts on its own.
 
 The victim is read at the install in both models, and an install whose
 victim is M waits for a free eviction buffer. The specification instead

@@ -9,6 +9,7 @@ const
   -- in the protocol models document.
   SNOOP_AFTER_FILL_BEAT: true;
   FILL_AFTER_SNOOP_RESPONSE: true;
+  SNOOP_ANSWERED_FROM_STARTED_FILL: true;
   SNOOP_ANSWERED_FROM_EVICTION_BUFFER: true;
   EVICTION_BUFFER_ANSWERS_ONCE: true;
   SNOOP_RESPONSES_OWN_CLASS: true;
@@ -28,7 +29,7 @@ type
   CoreOp: enum { READ, WRITE, HINT };
   ReadOp: enum { READ_SHARED, READ_UNIQUE };
   SnoopOp: enum { SNP_SHARED, SNP_INVALID };
-  FillPhase: enum { FILL_FREE, FILL_REQUESTED, FILL_SENT, FILL_ARRIVED };
+  FillPhase: enum { FILL_FREE, FILL_REQUESTED, FILL_SENT, FILL_STARTED, FILL_ARRIVED };
   EvictPhase: enum { EVICT_FREE, EVICT_SENT, EVICT_ACKED };
   HomePhase: enum { HOME_IDLE, HOME_SNOOPING, HOME_ANSWERED };
 
@@ -46,12 +47,15 @@ type
   end;
 
   -- With one outbound class for everything, ahead[l] marks a memory request
-  -- that was queued before the snoop response for line l.
+  -- that was queued before the snoop response for line l. beatsHeld is the
+  -- memory side's choice to keep the later beats back.
   FillBuffer: record
     phase: FillPhase;
     line: Line;
     op: ReadOp;
     excl: boolean;
+    dropped: boolean;
+    beatsHeld: boolean;
     data: Value;
     ahead: array [Line] of boolean;
   end;
@@ -115,9 +119,14 @@ begin
   return exists f: FillIndex do fills[f].phase != FILL_FREE & fills[f].line = l endexists;
 end;
 
-function ArrivedFillNames(l: Line): boolean;
+function Started(f: FillIndex): boolean;
 begin
-  return exists f: FillIndex do fills[f].phase = FILL_ARRIVED & fills[f].line = l endexists;
+  return fills[f].phase = FILL_STARTED | fills[f].phase = FILL_ARRIVED;
+end;
+
+function StartedFillNames(l: Line): boolean;
+begin
+  return exists f: FillIndex do Started(f) & fills[f].line = l endexists;
 end;
 
 function EvictNames(l: Line): boolean;
@@ -262,6 +271,8 @@ ruleset v: Value do
       undefine fills[f].line;
       undefine fills[f].op;
       undefine fills[f].excl;
+      undefine fills[f].dropped;
+      undefine fills[f].beatsHeld;
       undefine fills[f].data;
       undefine fills[f].ahead;
     endfor;
@@ -428,11 +439,37 @@ ruleset f: FillIndex do
     endfor;
   end;
 
-  rule "fill beats arrive"
+  rule "first fill beat arrives"
     fills[f].phase = FILL_SENT
   ==>
   begin
+    if fills[f].op = READ_UNIQUE & !fills[f].excl then
+      error "READ_UNIQUE fill without excl";
+    endif;
+    fills[f].phase := FILL_STARTED;
+    fills[f].dropped := false;
+    fills[f].beatsHeld := false;
+  end;
+
+  -- Nothing makes the rest of a fill independent of snoop responses, so the
+  -- memory side may keep the later beats until it has the answer to every
+  -- snoop of the line.
+  rule "memory holds the later fill beats"
+    fills[f].phase = FILL_STARTED
+    & !fills[f].beatsHeld
+    & home[fills[f].line].phase != HOME_IDLE
+  ==>
+  begin
+    fills[f].beatsHeld := true;
+  end;
+
+  rule "later fill beats arrive"
+    fills[f].phase = FILL_STARTED
+    & !fills[f].beatsHeld
+  ==>
+  begin
     fills[f].phase := FILL_ARRIVED;
+    undefine fills[f].beatsHeld;
   end;
 
   rule "install fill"
@@ -443,10 +480,6 @@ ruleset f: FillIndex do
   var done: boolean;
   begin
     l := fills[f].line;
-    if fills[f].op = READ_UNIQUE & !fills[f].excl then
-      error "READ_UNIQUE fill without excl";
-    endif;
-
     if Hits(l) then
       if way.state != SHARED | fills[f].op != READ_UNIQUE then
         error "fill for a line that the cache already holds";
@@ -469,7 +502,11 @@ ruleset f: FillIndex do
 
     way.line := l;
     way.data := fills[f].data;
-    if fills[f].excl then
+    if fills[f].dropped then
+      way.state := INVALID;
+      undefine way.line;
+      undefine way.data;
+    elsif fills[f].excl then
       way.state := EXCLUSIVE;
     else
       way.state := SHARED;
@@ -479,6 +516,7 @@ ruleset f: FillIndex do
     undefine fills[f].line;
     undefine fills[f].op;
     undefine fills[f].excl;
+    undefine fills[f].dropped;
     undefine fills[f].data;
     undefine fills[f].ahead;
   end;
@@ -567,6 +605,11 @@ ruleset l: Line do
     endif;
     home[l].otherData := home[l].memory;
     home[l].phase := HOME_IDLE;
+    for f: FillIndex do
+      if fills[f].phase = FILL_STARTED & fills[f].line = l then
+        fills[f].beatsHeld := false;
+      endif;
+    endfor;
     undefine home[l].want;
     undefine home[l].hit;
     undefine home[l].dirty;
@@ -603,7 +646,7 @@ endruleset;
 
 rule "answer snoop"
   snoopCount > 0
-  & !ArrivedFillNames(snoops[0].line)
+  & (SNOOP_ANSWERED_FROM_STARTED_FILL | !StartedFillNames(snoops[0].line))
   & (SNOOP_ANSWERED_FROM_EVICTION_BUFFER | !EvictNames(snoops[0].line))
 ==>
 var l: Line;
@@ -627,6 +670,18 @@ begin
       way.state := SHARED;
     endif;
   endif;
+
+  -- A fill with its first beat in answers clean for the line that it will
+  -- install, and the install takes the downgrade or the invalidation.
+  for f: FillIndex do
+    if Started(f) & fills[f].line = l & !fills[f].dropped then
+      home[l].hit := true;
+      fills[f].excl := false;
+      if snoops[0].op = SNP_INVALID then
+        fills[f].dropped := true;
+      endif;
+    endif;
+  endfor;
 
   -- the victim answers from its eviction buffer
   for e: EvictIndex do

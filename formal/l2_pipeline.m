@@ -22,6 +22,10 @@ const
   -- the snoop wait for the write-back's acknowledge.
   SNOOP_ANSWERED_FROM_EVICTION_BUFFER: true;
 
+  -- A snoop of a line whose fill has its first beat in answers at once.
+  -- False makes it wait for the install.
+  SNOOP_ANSWERED_FROM_STARTED_FILL: true;
+
 type
   Line: scalarset(LINES);
   Value: scalarset(2);
@@ -36,7 +40,7 @@ type
   CoreOp: enum { READ, WRITE, HINT };
   ReadOp: enum { READ_SHARED, READ_UNIQUE };
   SnoopOp: enum { SNP_SHARED, SNP_INVALID };
-  FillPhase: enum { FILL_FREE, FILL_REQUESTED, FILL_SENT, FILL_ARRIVED };
+  FillPhase: enum { FILL_FREE, FILL_REQUESTED, FILL_SENT, FILL_STARTED, FILL_ARRIVED };
   EvictPhase: enum { EVICT_FREE, EVICT_SENT, EVICT_ACKED };
   HomePhase: enum { HOME_IDLE, HOME_SNOOPING, HOME_ANSWERED };
   Power: enum { AWAKE, SLEEPING, WAKING };
@@ -59,6 +63,8 @@ type
     line: Line;
     op: ReadOp;
     excl: boolean;
+    dropped: boolean;
+    beatsHeld: boolean;
     data: Value;
   end;
 
@@ -161,9 +167,14 @@ begin
   return exists f: FillIndex do fills[f].phase != FILL_FREE & fills[f].line = l endexists;
 end;
 
+function Started(f: FillIndex): boolean;
+begin
+  return fills[f].phase = FILL_STARTED | fills[f].phase = FILL_ARRIVED;
+end;
+
 function FillHasBeat(l: Line): boolean;
 begin
-  return exists f: FillIndex do fills[f].phase = FILL_ARRIVED & fills[f].line = l endexists;
+  return exists f: FillIndex do Started(f) & fills[f].line = l endexists;
 end;
 
 function EvictNames(l: Line): boolean;
@@ -206,7 +217,7 @@ end;
 function SnoopReady(s: SnoopIndex): boolean;
 begin
   return s < snoopCount
-    & !FillHasBeat(snoops[s].line)
+    & (SNOOP_ANSWERED_FROM_STARTED_FILL | !FillHasBeat(snoops[s].line))
     & (SNOOP_ANSWERED_FROM_EVICTION_BUFFER | !EvictNames(snoops[s].line));
 end;
 
@@ -325,6 +336,7 @@ begin
   undefine fills[f].line;
   undefine fills[f].op;
   undefine fills[f].excl;
+  undefine fills[f].dropped;
   undefine fills[f].data;
 end;
 
@@ -394,10 +406,6 @@ procedure InstallStep(f: FillIndex);
 var l: Line;
 begin
   l := fills[f].line;
-  if fills[f].op = READ_UNIQUE & !fills[f].excl then
-    error "READ_UNIQUE fill without excl";
-  endif;
-
   if TagHits(t1.tag, l) then
     if t1.tag.state != SHARED | fills[f].op != READ_UNIQUE then
       error "fill for a line that the bank already holds";
@@ -415,7 +423,9 @@ begin
   dataFromBuffer := false;
 
   data := fills[f].data;
-  if fills[f].excl then
+  if fills[f].dropped then
+    WriteTag(INVALID, l);
+  elsif fills[f].excl then
     WriteTag(EXCLUSIVE, l);
   else
     WriteTag(SHARED, l);
@@ -445,6 +455,18 @@ begin
       WriteTag(SHARED, l);
     endif;
   endif;
+
+  -- A fill with its first beat in answers clean for the line that it will
+  -- install, and the install takes the downgrade or the invalidation.
+  for f: FillIndex do
+    if Started(f) & fills[f].line = l & !fills[f].dropped then
+      home[l].hit := true;
+      fills[f].excl := false;
+      if snoops[0].op = SNP_INVALID then
+        fills[f].dropped := true;
+      endif;
+    endif;
+  endfor;
 
   -- the victim answers once from the eviction buffer, later snoops miss
   if AnswersFromBuffer(l) then
@@ -478,6 +500,8 @@ ruleset v: Value do
       undefine fills[f].line;
       undefine fills[f].op;
       undefine fills[f].excl;
+      undefine fills[f].dropped;
+      undefine fills[f].beatsHeld;
       undefine fills[f].data;
     endfor;
     evict.phase := EVICT_FREE;
@@ -758,11 +782,36 @@ ruleset f: FillIndex do
     fills[f].phase := FILL_SENT;
   end;
 
-  rule "fill beats arrive"
+  rule "first fill beat arrives"
     fills[f].phase = FILL_SENT
   ==>
   begin
+    if fills[f].op = READ_UNIQUE & !fills[f].excl then
+      error "READ_UNIQUE fill without excl";
+    endif;
+    fills[f].phase := FILL_STARTED;
+    fills[f].dropped := false;
+    fills[f].beatsHeld := false;
+  end;
+
+  -- The later beats may wait until memory has the answer to every snoop of
+  -- the line.
+  rule "memory holds the later fill beats"
+    fills[f].phase = FILL_STARTED
+    & !fills[f].beatsHeld
+    & home[fills[f].line].phase != HOME_IDLE
+  ==>
+  begin
+    fills[f].beatsHeld := true;
+  end;
+
+  rule "later fill beats arrive"
+    fills[f].phase = FILL_STARTED
+    & !fills[f].beatsHeld
+  ==>
+  begin
     fills[f].phase := FILL_ARRIVED;
+    undefine fills[f].beatsHeld;
   end;
 endruleset;
 
@@ -839,6 +888,11 @@ ruleset l: Line; v: Value do
     undefine home[l].hit;
     undefine home[l].dirty;
     undefine home[l].response;
+    for f: FillIndex do
+      if fills[f].phase = FILL_STARTED & fills[f].line = l then
+        fills[f].beatsHeld := false;
+      endif;
+    endfor;
     if forall m: Line do home[m].phase = HOME_IDLE endforall then
       memoryReady := true;
     endif;

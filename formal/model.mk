@@ -38,14 +38,34 @@ $(MODEL_DIR)/l2_pipeline_one_line.m: formal/l2_pipeline.m | $(MODEL_DIR)
 	grep -q '^  REQUESTS: 4;' $@
 	grep -q '^  BEATS: 4;' $@
 
+# The message model with the earlier rule, under which a snoop of a line whose
+# fill has its first beat in waits for the install (make model-fails). It must
+# stop in a deadlock.
+MODEL_FAILS := $(MODEL_DIR)/l2_messages_snoop_waits
+
+$(MODEL_FAILS).m: formal/l2_messages.m | $(MODEL_DIR)
+	sed 's/^  SNOOP_ANSWERED_FROM_STARTED_FILL: true;/  SNOOP_ANSWERED_FROM_STARTED_FILL: false;/' $< > $@
+	grep -q '^  SNOOP_ANSWERED_FROM_STARTED_FILL: false;' $@
+
 $(MODEL_DIR)/%.c: formal/%.m | $(MODEL_DIR)
 	$(RUMUR) --threads $(MODEL_THREADS) --colour off --output $@ $<
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --colour off --output $@ $<
 
-$(MODEL_BINARIES): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+$(MODEL_BINARIES) $(MODEL_FAILS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+.PHONY: model-fails
+model-fails: $(MODEL_FAILS)
+	@log=$(MODEL_FAILS).log; \
+	start=$$(date +%s); \
+	if $(MODEL_FAILS) > $$log 2>&1; then echo "model-fails: no error found, see $$log"; exit 1; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -A2 'error trace for' $$log | tail -1 | grep -qx '[[:space:]]*deadlock' \
+	  || { echo "model-fails: stopped on another error, see $$log"; exit 1; }; \
+	grep '^Rule' $$log | sed -e 's/^Rule /  /' -e 's/ fired\.$$//'; \
+	echo "model-fails: deadlock after $$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' $$log), $$seconds s, as it must"
 
 # Proof that an unread eviction buffer never names a way that no fill buffer
 # names, so the eviction term of named_ways changes nothing (make
