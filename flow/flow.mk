@@ -129,8 +129,9 @@ bank-placed-equivalence-bad:
 # spare cells, clock tree, routing and fill, and the files that sign-off
 # reads: the final DEF and its GDS
 
-# repair margins in ps, at the slow and fast corners together
-BANK_REPAIR_ENV = LIB_CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10
+# repair margins: setup and hold in ps, at the slow and fast corners
+# together, slew and load in percent of each limit
+BANK_REPAIR_ENV = LIB_CORNERS='SS FF' SETUP_MARGIN=10 HOLD_MARGIN=10 SLEW_MARGIN=30
 BANK_CTS_ENV = CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
   CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_ARGS='$(LAYOUT_CTS_ARGS) -sink_clustering_size 48' SPARE_LEAF_LOADS=56 SPARE_LEAF_REACH=20 SPARE_LEAF_SPARES=2 SPARE_CLOCK_REPEATER=BUFx6f_ASAP7_75t_L SPARE_REPEATER_SHARE=0.4
 BANK_FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

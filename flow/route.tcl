@@ -14,8 +14,16 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $reports/5_route.congestion.rpt
 
 # repair on global routes
+# scan_en is freed for the design repair, since a net under case analysis is
+# not repaired, and sign-off judges the slew of the scan enable tree in
+# every mode. Extraction read slews above their global-route estimate (the
+# enable tree at 0.40 ns against the 0.32 ns limit), so SLEW_MARGIN percent
+# of each limit is kept in hand.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
