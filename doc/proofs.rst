@@ -7,8 +7,15 @@ subarray's way. ``l2_line_buffers`` drives this as ``named_ways``, the OR of
 buffers that are valid and not yet read (``evict_read_done`` low). We prove
 with SymbiYosys that the eviction term never adds a way, so ``named_ways``
 always equals the fill term alone. The mutant that sticks bit 2 of the
-eviction term at 0 (``rtl/l2_line_buffers.sv`` line 258, a survivor of the
+eviction term at 0 (``rtl/l2_line_buffers.sv`` line 271, a survivor of the
 bank's mutant check) therefore changes no output.
+
+The same run proves that T1 never parks a snoop (``snoop_park`` in
+``l2_tag_pipe``). Since a snoop no longer waits for a fill, it waits only for
+the victim read of an eviction buffer, and that wait always meets a freed
+buffer in the same cycle (``recheck``), which drops the park. The mutant
+that sticks ``~recheck`` at 0 (``rtl/l2_tag_pipe.sv`` line 496, the bank's
+other survivor besides the clock mutant) is therefore equivalent too.
 
 Why it holds
 ------------
@@ -22,6 +29,12 @@ in the cycle of the victim's last capture, and the read is done one edge
 later, long before the install ends. For example, a READ miss whose victim
 is M in way 2 takes fill buffer 0 and eviction buffer 0, both naming way 2,
 and fill buffer 0 keeps naming way 2 until the victim has been read.
+
+T0 likewise picks every unread eviction buffer before any snoop, and T0 can
+pick again only in the cycle in which the data stage issues the victim's
+last beat. A snoop that finds its line in an unread buffer is therefore in
+T1 at the earliest in the cycle of that beat's capture, which is a line
+buffer event and so raises ``recheck`` in the same cycle.
 
 Set-up
 ------
@@ -81,11 +94,21 @@ Properties
      - The partner of a valid, unread eviction buffer is a valid fill buffer
        that is not installing and names the same way.
 
-The first two are the goal, and the others make it inductive. Two covers
-show that the assumptions leave the interesting cases reachable: a valid,
-unread eviction buffer (``u_victim_waits``), and an install of its partner
-in T1 during the victim's last capture (``u_install_behind_read``), the
-closest that the two can come.
+   * - ``u_no_park``
+     - ``snoop_park`` is never set.
+   * - ``u_started``
+     - While any request other than a victim read is in T1, every valid
+       eviction buffer has started its read.
+   * - ``u_last_capture``
+     - A capture with the data stage idle is the last beat of a line.
+
+``u_covered``, ``u_named`` and ``u_no_park`` are the goals, and the others
+make them inductive. Three covers show that the assumptions leave the
+interesting cases reachable: a valid, unread eviction buffer
+(``u_victim_waits``), an install of its partner in T1 during the victim's
+last capture (``u_install_behind_read``), the closest that the two can come,
+and a snoop in T1 that finds its line in an unread eviction buffer
+(``u_snoop_waits``).
 
 Results
 -------
@@ -94,7 +117,9 @@ Results
 both pass. ``make prove-named-ways-fails`` runs the same checker as a bounded
 check on a copy of the line buffers whose fill buffer is not taken when an
 eviction buffer is, and fails unless that ends in a counterexample from
-reset. Results are in ``build/formal/``. Each run uses Yices 2 through
+reset. ``make prove-snoop-park-fails`` does the same on a copy of the tag
+pipeline whose park ignores ``recheck``, and fails unless ``u_no_park`` is
+broken. Results are in ``build/formal/``. Each run uses Yices 2 through
 ``smtbmc``, and at most two solver processes.
 
 .. list-table::
@@ -107,15 +132,19 @@ reset. Results are in ``build/formal/``. Each run uses Yices 2 through
    * - ``prove-named-ways``
      - k-induction, depth 4
      - pass
-     - 5 s
+     - 2 s
    * - ``prove-named-ways``
      - covers, up to 90 cycles
-     - both reached, at cycles 69 and 75
-     - 223 s
+     - all three reached, at cycles 69, 75 and 75
+     - 117 s
    * - ``prove-named-ways-fails``
      - bounded check of the broken copy, up to 90 cycles
      - ``u_covered``, ``u_named`` and ``u_partner`` fail at cycle 69
-     - 58 s
+     - 30 s
+   * - ``prove-snoop-park-fails``
+     - bounded check of the broken copy, up to 90 cycles
+     - ``u_no_park`` fails at cycle 75
+     - 32 s
 
 Reset and the tag clear take the first 66 cycles, so the covers and the
 counterexample come later.
@@ -123,6 +152,6 @@ counterexample come later.
 What is left out
 ----------------
 
-The proof is about ``named_ways`` alone and says nothing of the data that
+The proof is about ``named_ways`` and the snoop park alone and says nothing of the data that
 the buffers carry. The tag contents are free, so no property of the cache's
 coherence is used or checked here (``doc/models.rst`` covers the protocol).

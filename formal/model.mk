@@ -68,9 +68,10 @@ model-fails: $(MODEL_FAILS)
 	echo "model-fails: deadlock after $$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' $$log), $$seconds s, as it must"
 
 # Proof that an unread eviction buffer never names a way that no fill buffer
-# names, so the eviction term of named_ways changes nothing (make
-# prove-named-ways). The cover task shows that a waiting victim and an
-# install right behind its read are both reachable under the assumptions.
+# names, so the eviction term of named_ways changes nothing, and that T1
+# never parks a snoop (make prove-named-ways). The cover task shows that a
+# waiting victim, an install right behind its read and a snoop that waits
+# for a victim read are all reachable under the assumptions.
 FORMAL_DIR := $(BUILD)/formal
 SBY ?= sby
 
@@ -102,3 +103,20 @@ prove-named-ways-fails:
 	grep 'failed assertion' $(NAMED_WAYS_BROKEN)/named_ways/logfile.txt | sed 's/.*check_flatten_u_named_ways_check_\(.*\)__assert.* step /\1 at step /'
 	grep -q 'u_covered__assert' $(NAMED_WAYS_BROKEN)/named_ways/logfile.txt
 	@echo "prove-named-ways-fails: the broken copy gave a counterexample, as it must"
+
+# The same check on a copy of the tag pipeline whose snoop park ignores the
+# recheck of a freed buffer. It must end in a counterexample from reset.
+SNOOP_PARK_BROKEN := $(FORMAL_DIR)/broken_park
+
+.PHONY: prove-snoop-park-fails
+prove-snoop-park-fails:
+	mkdir -p $(SNOOP_PARK_BROKEN)
+	sed 's/assign snoop_park = t1_done \& t1_snoop \& wait_line \& ~recheck;/assign snoop_park = t1_done \& t1_snoop \& wait_line;/' \
+	  rtl/l2_tag_pipe.sv > $(SNOOP_PARK_BROKEN)/l2_tag_pipe.sv
+	diff rtl/l2_tag_pipe.sv $(SNOOP_PARK_BROKEN)/l2_tag_pipe.sv || true
+	! cmp -s rtl/l2_tag_pipe.sv $(SNOOP_PARK_BROKEN)/l2_tag_pipe.sv
+	sed 's|^rtl/l2_tag_pipe.sv$$|$(SNOOP_PARK_BROKEN)/l2_tag_pipe.sv|' formal/named_ways.sby > $(SNOOP_PARK_BROKEN)/named_ways.sby
+	grep -q '^$(SNOOP_PARK_BROKEN)/l2_tag_pipe.sv$$' $(SNOOP_PARK_BROKEN)/named_ways.sby
+	! $(SBY) -f -d $(SNOOP_PARK_BROKEN)/named_ways $(SNOOP_PARK_BROKEN)/named_ways.sby bmc
+	grep -h 'Assert failed' $(SNOOP_PARK_BROKEN)/named_ways/logfile.txt | grep -q u_no_park
+	@echo "prove-snoop-park-fails: the parked snoop was found, as it must"

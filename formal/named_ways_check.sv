@@ -1,4 +1,5 @@
-// Every way that an unread eviction buffer names is also named by a fill buffer
+// Every way that an unread eviction buffer names is also named by a fill
+// buffer, and a snoop is never parked
 module named_ways_check
   import l2_pkg::*;
 (
@@ -33,7 +34,14 @@ module named_ways_check
   input  logic                               source_fill,
   input  logic                               buffer,
   input  logic                               capture_valid,
-  input  logic                               capture_buffer
+  input  logic                               capture_buffer,
+  input  logic [1:0]                         capture_beat,
+
+  // snoop outcome in T1
+  input  logic                               snoop_park,
+  input  logic                               t1_done,
+  input  logic                               wait_line,
+  input  logic                               recheck
 );
 
   // start from reset
@@ -111,6 +119,22 @@ module named_ways_check
              & (fill_way[partner[index]] == evict_way[index])));
   end
 
+  // second goal: the snoop park never fires
+  formal_assert u_no_park (.enable(armed), .holds(~snoop_park));
+
+  // a request other than a victim read is in T1 only once every valid
+  // eviction buffer has started its read
+  for (genvar index = 0; index < EVICT_BUFFERS; index++) begin : g_started
+    formal_assert u_started (.enable(armed & t1_valid & ~t1_evict & evict_valid[index]),
+      .holds(evict_reading[index]));
+  end
+
+  // a capture with the stage idle is the last beat
+  formal_assert u_last_capture (.enable(armed & ~busy & capture_valid), .holds(capture_beat == 2'd3));
+
+  // reachable: a snoop in T1 finds its line in an unread eviction buffer
+  formal_cover u_snoop_waits (.holds(armed & reset_n & t1_done & t1_snoop & wait_line));
+
   // reachable cases: a victim waits for its read, and an install of its
   // partner reaches T1 in the cycle of the victim's last capture
   formal_cover u_victim_waits (.holds(armed & reset_n & (|unread) & (named_ways != '0)));
@@ -145,5 +169,10 @@ bind l2_bank named_ways_check u_named_ways_check (
   .source_fill     (u_data_stage.source_fill),
   .buffer          (u_data_stage.buffer),
   .capture_valid   (u_data_stage.capture_valid),
-  .capture_buffer  (u_data_stage.capture_buffer)
+  .capture_buffer  (u_data_stage.capture_buffer),
+  .capture_beat    (u_data_stage.capture_beat),
+  .snoop_park      (snoop_park),
+  .t1_done         (u_tag_pipe.t1_done),
+  .wait_line       (u_tag_pipe.wait_line),
+  .recheck         (u_tag_pipe.recheck)
 );
