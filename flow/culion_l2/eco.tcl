@@ -135,6 +135,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_ma
   incr delayed
 }
 puts "eco: $delayed hold endpoints take a delay cell"
+source [file dirname [info script]]/b0_margin.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
