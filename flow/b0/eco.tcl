@@ -172,6 +172,74 @@ proc eco_spare {kind point} {
   return $nearest
 }
 
+# Free spares of KIND for the points of PLACES (key, point), matched one to
+# one so that the longest distance is the least possible. Returns key, spare.
+proc eco_match {places kind} {
+  set free [lmap inst [dict get $::eco_spares $kind] {expr {[eco_is_free $inst] ? $inst : [continue]}}]
+  set edges {}
+  dict for {key point} $places {
+    lassign $point x y
+    foreach inst $free {
+      lassign [eco_centre $inst] cx cy
+      lappend edges [list [expr {abs($cx - $x) + abs($cy - $y)}] $key $inst]
+    }
+  }
+  set edges [lsort -integer -index 0 $edges]
+  set low [expr {[dict size $places] - 1}]
+  set high [expr {[llength $edges] - 1}]
+  set found [eco_match_within $places [lrange $edges 0 $high]]
+  if {[dict size $found] < [dict size $places]} {
+    error "eco: only [dict size $found] of [dict size $places] places find a free $kind spare"
+  }
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    set trial [eco_match_within $places [lrange $edges 0 $middle]]
+    if {[dict size $trial] == [dict size $places]} {
+      set high $middle
+      set found $trial
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  return [eco_match_within $places [lrange $edges 0 $high]]
+}
+
+# A largest one-to-one match of places to spares over EDGES (distance, key,
+# spare), by augmenting paths, the shorter edges tried first
+proc eco_match_within {places edges} {
+  set ::eco_neighbours {}
+  foreach edge $edges {
+    dict lappend ::eco_neighbours [lindex $edge 1] [lindex $edge 2]
+  }
+  set ::eco_owner {}
+  foreach key [dict keys $places] {
+    set ::eco_seen {}
+    eco_augment $key
+  }
+  set match {}
+  dict for {inst key} $::eco_owner {
+    dict set match $key $inst
+  }
+  return $match
+}
+
+proc eco_augment {key} {
+  if {![dict exists $::eco_neighbours $key]} {
+    return 0
+  }
+  foreach inst [dict get $::eco_neighbours $key] {
+    if {[dict exists $::eco_seen $inst]} {
+      continue
+    }
+    dict set ::eco_seen $inst 1
+    if {![dict exists $::eco_owner $inst] || [eco_augment [dict get $::eco_owner $inst]]} {
+      dict set ::eco_owner $inst $key
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
     dict set ::eco_touched [$net getName] $net

@@ -204,16 +204,26 @@ foreach bank {0 2 4 6} {
 lassign [lindex [lsort -real -index 0 $pair_order] 0] slack latest critical
 set pair_spares [dict create $critical [eco_reserve aoi [eco_centre $latest]]]
 
-# Masks, the tightest bank first
+# Masks
+# Each mask stands between its bank's AND3 and request flop. AOI22 spares
+# are one a group, so the masks take them by a bottleneck match: the
+# farthest mask from its place is as near as it can be. Taken nearest
+# first in order of slack, they left one mask 35 um out, and the worst
+# path through a mask read 13 ps of slack in this stage's timing against
+# 55 ps when matched.
 set order {}
 for {set bank 0} {$bank < $banks} {incr bank} {
   set pin [get_pins [string map {\\ {}} [[dict get $gates $bank] getName]]/Y]
   lappend order [list [get_property $pin slack_max] $bank]
 }
+set places {}
+for {set bank 0} {$bank < $banks} {incr bank} {
+  dict set places $bank [eco_mean [list [dict get $gates $bank] [dict get $requests $bank]]]
+}
 set masks {}
-foreach pair [lsort -real -index 0 $order] {
-  set bank [lindex $pair 1]
-  dict set masks $bank [eco_reserve aoi [eco_mean [list [dict get $gates $bank] [dict get $requests $bank]]]]
+dict for {bank inst} [eco_match $places aoi] {
+  lappend ::eco_used $inst
+  dict set masks $bank $inst
 }
 
 # demand_pending
