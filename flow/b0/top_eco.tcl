@@ -270,10 +270,16 @@ foreach bank {0 2 4 6} {
   }
 }
 set pairs [lmap bank {0 2 4 6} {dict get $pair_spares $bank}]
+# The half with the critical pair has a NAND2 for each copy, between the
+# pair's AOI22 and the copy, so that each drives one OAI22. One NAND2x1
+# for the three copies drove 12.1 fF at a slew of 199 ps, and bank 5's
+# wake line then missed the copies' setup by 2 ps at sign-off.
+set critical_half [expr {$critical / 4}]
+set critical_aoi [dict get $pair_spares $critical]
 set halves {}
 foreach {first second} $pairs {
-  if {[dict get $pair_spares $critical] in [list $first $second]} {
-    lappend halves [eco_reserve nand [eco_centre [dict get $pair_spares $critical]]]
+  if {$critical_aoi in [list $first $second]} {
+    lappend halves {}
   } else {
     lappend halves [eco_reserve nand [eco_mean [list $first $second]]]
   }
@@ -286,11 +292,21 @@ foreach inst $pairs {
   set net [eco_wire $inst [list \
     A1 [dict get $data requests $bank] A2 [dict get $data classes $bank] \
     B1 [dict get $data requests $next] B2 [dict get $data classes $next]] eco_no_demand_$bank$next]
-  lset pairs $index [eco_relay $net $inst [lindex $halves [expr {$index / 2}]] 40]
+  set half [expr {$index / 2}]
+  lset pairs $index [eco_relay $net $inst [expr {$half == $critical_half ? $critical_aoi : [lindex $halves $half]}] 40]
   incr index
 }
-lset halves 0 [eco_wire [lindex $halves 0] [list A [lindex $pairs 0] B [lindex $pairs 1]] eco_demand_0123]
-lset halves 1 [eco_wire [lindex $halves 1] [list A [lindex $pairs 2] B [lindex $pairs 3]] eco_demand_4567]
+set half_inputs [list [list A [lindex $pairs 0] B [lindex $pairs 1]] [list A [lindex $pairs 2] B [lindex $pairs 3]]]
+set half_names {eco_demand_0123 eco_demand_4567}
+set other_half [expr {1 - $critical_half}]
+lset halves $other_half [eco_wire [lindex $halves $other_half] [lindex $half_inputs $other_half] [lindex $half_names $other_half]]
+set critical_nets {}
+set copy 0
+foreach flop $pending_flops {
+  lappend critical_nets [eco_gate nand [lindex $half_inputs $critical_half] \
+    [lindex $half_names $critical_half]_$copy [eco_mean [list $critical_aoi $flop]]]
+  incr copy
+}
 # Each copy takes its D from an OAI22 of its own, beside it. One OAI22x1
 # for the three copies drove 10.3 fF at a slew of 127 ps, and with bank
 # 5's wake_class behind five repair buffers of run 148's A0 the copies
@@ -299,7 +315,9 @@ set copy 0
 foreach flop $pending_flops {
   set none [eco_reserve oai [eco_centre $flop]]
   set reset [eco_reset_near [eco_centre $none]]
-  set none [eco_wire $none [list A1 [lindex $halves 0] A2 [lindex $halves 1] B1 $reset B2 $reset] eco_no_demand_$copy]
+  set inputs $halves
+  lset inputs $critical_half [lindex $critical_nets $copy]
+  set none [eco_wire $none [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] B1 $reset B2 $reset] eco_no_demand_$copy]
   eco_connect [$flop findITerm D] $none
   eco_touch [eco_output $flop]
   incr copy
