@@ -83,10 +83,12 @@ ci:
 # Steps go side by side where their inputs allow. A top run needs its bank's
 # run (levels and power read it), and B0 reads only A0's layouts, so the two
 # bank runs stand beside the top's layout and B0's top ECO, and the two top
-# runs beside each other and the own checks. Each step's output goes to
-# $(BUILD)/steps/STEP.log, and its start, end and status to
-# $(BUILD)/steps/times.csv. Two top runs at 6 jobs each and a bank run fit in
-# memory; SIGNOFF_JOBS gives more to a run made alone.
+# runs beside each other and the own checks. The layer comparison of B0
+# flattens both top GDS files and waits for the top runs: on a 47 GB
+# machine the two runs beside it were stopped for want of memory. Each
+# step's output goes to $(BUILD)/steps/STEP.log, and its start, end and
+# status to $(BUILD)/steps/times.csv. SIGNOFF_JOBS gives more jobs to a run
+# made alone.
 SIGNOFF_VARS := BANK_VIEW_STAGE=6_final BANK_TEST_NETLIST=$(BUILD)/signoff/l2_bank/layout/final.v BANK_TEST_DEF=$(BUILD)/l2_bank/6_final.def TOP_TEST_STAGE=6_eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_JOBS ?= 6
@@ -116,7 +118,7 @@ SIGNOFF_GRAPH := \
   check-north-links:check-top-spares \
   check-macro-clocks:check-north-links \
   b0-spare-use:check-macro-clocks,b0 \
-  b0-layers:b0-spare-use \
+  b0-layers:b0-spare-use,signoff-top,signoff-top-b0 \
   b0-tests-fail-on-a0:b0-layers \
   flat-timing:signoff-top,signoff-top-b0,b0-tests-fail-on-a0 \
   ir-split:flat-timing \
