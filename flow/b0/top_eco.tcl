@@ -274,6 +274,9 @@ set pairs [lmap bank {0 2 4 6} {dict get $pair_spares $bank}]
 # pair's AOI22 and the copy, so that each drives one OAI22. One NAND2x1
 # for the three copies drove 12.1 fF at a slew of 199 ps, and bank 5's
 # wake line then missed the copies' setup by 2 ps at sign-off.
+# The other half's NAND2 stands among the copies that it drives, and its
+# pairs' outputs are relayed to it: at the mean of its two AOI22s, 60 um
+# from the copies, it left their OAI22 inputs at a slew of 0.375 ns.
 set critical_half [expr {$critical / 4}]
 set critical_aoi [dict get $pair_spares $critical]
 set halves {}
@@ -281,7 +284,7 @@ foreach {first second} $pairs {
   if {$critical_aoi in [list $first $second]} {
     lappend halves {}
   } else {
-    lappend halves [eco_reserve nand [eco_mean [list $first $second]]]
+    lappend halves [eco_reserve nand [eco_mean $pending_flops]]
   }
 }
 
