@@ -24,18 +24,22 @@ read_verilog $::env(BANK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design culion_l2
 
-# constraints, as after the clock tree
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 # parasitics
+# They are read ahead of the constraints, because the port budgets take
+# their reference register from the clock arrivals when the SDC is read.
+# Read after it, they took a bank register whose wired clock came early,
+# and the worst core output read -43.0 ps at SS against +6.5 ps.
 # Each bank instance takes the bank's own extraction under its path.
 read_spef $::env(TOP_SPEF)
 set banks [get_cells -filter "ref_name == l2_bank" *]
 foreach bank $banks {
   read_spef -path [get_full_name $bank] $::env(BANK_SPEF)
 }
+
+# constraints, as after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 # checks
 set out [open $report w]
