@@ -221,11 +221,18 @@ FLAT_CASES := func-setup-SS func-hold-FF shift-setup-SS shift-hold-FF
 
 flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/$(case).rpt)
 
-$(FLAT_DIR)/%.rpt: constraints/culion_l2.func.sdc constraints/culion_l2.shift.sdc flow/flat_timing.tcl \
-  $(FLAT_BANK_RUN)/report.json $(FLAT_TOP_RUN)/report.json
+# The constraints are those that the top's run applied, as it wrote them
+# (in ns), so that every port budget keeps the reference register that the
+# top's own registers gave it. Read again on the flat design, the project's
+# SDC took the reference from all registers, the banks' included, and B0's
+# core outputs read -23.6 ps where the top's run read +61 ps.
+flat_sdc = $(FLAT_TOP_RUN)/timing/$(word 1,$(subst -, ,$(1)))/$(word 3,$(subst -, ,$(1)))/effective.sdc
+
+$(FLAT_DIR)/%.rpt: flow/flat_timing.tcl $(FLAT_BANK_RUN)/report.json $(FLAT_TOP_RUN)/report.json
+	test -f $(call flat_sdc,$*)
 	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(FLAT_ENV) \
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CHECK=$(word 2,$(subst -, ,$*)) FLAT_CORNER=$(word 3,$(subst -, ,$*)) \
-	  FLAT_SDC=constraints/culion_l2.$(word 1,$(subst -, ,$*)).sdc FLAT_REPORT=$@ \
+	  FLAT_SDC=$(call flat_sdc,$*) FLAT_REPORT=$@ \
 	  TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 3,$(subst -, ,$*)).spef \
 	  BANK_SPEF=$(FLAT_BANK_RUN)/parasitics/$(word 3,$(subst -, ,$*)).spef)
 
@@ -237,8 +244,8 @@ flat-timing-b0:
 # seen to fail: the core clock cut to 800 ps
 flat-timing-fails:
 	mkdir -p $(FLAT_DIR)/bad
-	sed 's/-period 1000/-period 800/' constraints/culion_l2.func.sdc > $(FLAT_DIR)/bad/culion_l2.func.sdc
-	! grep -q -- "-period 1000" $(FLAT_DIR)/bad/culion_l2.func.sdc
+	sed 's/-name clk -period 1.000000/-name clk -period 0.800000/' $(call flat_sdc,func-setup-SS) > $(FLAT_DIR)/bad/culion_l2.func.sdc
+	grep -q -- "-name clk -period 0.800000" $(FLAT_DIR)/bad/culion_l2.func.sdc
 	! $(MAKE) --no-print-directory flat-timing-bad
 	@echo "flat-timing-fails: flat timing failed at an 800 ps clock, as it must"
 

@@ -25,10 +25,6 @@ read_verilog $::env(TOP_NETLIST)
 link_design culion_l2
 
 # parasitics
-# They are read ahead of the constraints, because the port budgets take
-# their reference register from the clock arrivals when the SDC is read.
-# Read after it, they took a bank register whose wired clock came early,
-# and the worst core output read -43.0 ps at SS against +6.5 ps.
 # Each bank instance takes the bank's own extraction under its path.
 read_spef $::env(TOP_SPEF)
 set banks [get_cells -filter "ref_name == l2_bank" *]
@@ -36,10 +32,10 @@ foreach bank $banks {
   read_spef -path [get_full_name $bank] $::env(BANK_SPEF)
 }
 
-# constraints, as after the clock tree
-set ::clock_tree_built 1
+# constraints of the top's run, written in ns, with propagated clocks
+set_cmd_units -time ns
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+set_cmd_units -time ps
 
 # checks
 set out [open $report w]
