@@ -13,6 +13,7 @@ class l2_env;
   int max_age_cycles;
   int last_ready_edges;
   logic [3:0] next_id[PORTS];
+  process deadline_process;
 
   // random traffic
   logic [39:0] pool[$];
@@ -68,6 +69,7 @@ class l2_env;
     power_on();
     body();
     wait_quiet();
+    end_deadline();
   endtask
 
   // A test that follows another in one run keeps its agents, model and
@@ -89,6 +91,14 @@ class l2_env;
     power_on();
     body();
     wait_quiet();
+    end_deadline();
+  endtask
+
+  // The limit of a test ends with it, so that each later test of a run is
+  // timed by its own limit alone.
+  task end_deadline();
+    if (deadline_process != null)
+      deadline_process.kill();
   endtask
 
   // One process serves every clk agent. Ports are sampled at the falling
@@ -276,6 +286,7 @@ class l2_env;
   task deadline(int limit, string what);
     fork
       begin
+        deadline_process = process::self();
         cycles(limit);
         fail($sformatf("time-out: %s did not end within %0d cycles", what, limit));
         finish_run();
