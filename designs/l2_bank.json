@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=latency,first_grant",
       "+test=miss",
-      "+test=snoop,held_fill_beats",
+      "+test=snoop,held_fill_beats,snoop_every_bank",
       "+test=sleep,first_decay,pending_victims",
       "+test=hold",
       "+test=reset_core,clear_reset",

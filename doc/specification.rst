@@ -933,74 +933,78 @@ Line                                   Meaning                                  
 The sign-off bench allows twelve runs, so a run may chain tests
 (``+test=sleep,first_decay``), each starting again from power-on.
 
-==========================================  ==================================
-Bench run                                   Covers
-==========================================  ==================================
-``test=workload``                           the sustained READ and WRITE
-                                            streams above, and the activity
-                                            for power
-``test=latency,first_grant``                the awake and sleeping hit
-                                            latencies, then the first contest
-                                            after ``rst_n`` at each bank's
-                                            request crossbar, port 0 against
-                                            each other port
-``test=miss``                               clean and dirty victims, sleeping
-                                            victims, a victim whose decay
-                                            expires during the fill, eight
-                                            banks filling at once,
-                                            ``mem_rsp_err``, and a memory side
-                                            that holds ``mem_req_ready`` low
-                                            while a snoop is unanswered
-``test=snoop,held_fill_beats``              both snoops in each state, an M
-                                            line in a sleeping way, snoops
-                                            against fills, eviction buffers
-                                            (with the WRITE_BACK held, and a
-                                            second snoop of the line) and held
-                                            requests, then snoops after a
-                                            fill's first beat while the memory
-                                            side holds the later beats until
-                                            it has the answer
-``test=sleep,first_decay,pending_victims``  decay timing and what blocks it,
-                                            HINT then a demand to another
-                                            sleeping way, HINT then READ of the
-                                            same line before the grant,
-                                            back-to-back wake requests, all
-                                            eight banks waking at once, then
-                                            the first sleep after ``rst_n``
-                                            against its decay bounds, then two
-                                            dirty victims pending in each of
-                                            four sets, with the ways they keep
-                                            awake and their write-backs
-``test=hold``                               ``HOLD_DEPTH`` 2 with five misses
-                                            to one bank from four ports while
-                                            fills and snoops complete, WRITE
-                                            then READ of an S line from one
-                                            port and from two, a WRITE hit and
-                                            a snoop of its line in successive
-                                            cycles, two READ misses to one line
-                                            back to back
-``test=reset_core,clear_reset``             ``rst_n`` alone in mid-traffic, and
-                                            an access in the first cycle after
-                                            the readies rise, then ``rst_n``
-                                            pulses shorter than a cycle and a
-                                            reset during the tag clear
-``test=reset_apb,status_reset``             ``presetn`` alone in mid-traffic
-                                            and during a transfer, and an
-                                            access in the first cycle after it
-                                            ends, then ``presetn`` during a
-                                            status fetch that outlasts it
-``test=apb,status_behind_writeback``        all registers, errors on bad
-                                            addresses, transfers and status
-                                            reads, then a status read while
-                                            write-backs wait at a memory port
-                                            that holds them
-``test=parity,parity_wait``                 an injected error under an M line,
-                                            then a READ and a snoop of it, then
-                                            an error found by a request that
-                                            must wait
-``test=random``                             a random mix of all operations on
-                                            all ports, seeds 1 and 2
-==========================================  ==================================
+================================================  ==================================
+Bench run                                         Covers
+================================================  ==================================
+``test=workload``                                 the sustained READ and WRITE
+                                                  streams above, and the activity
+                                                  for power
+``test=latency,first_grant``                      the awake and sleeping hit
+                                                  latencies, then the first contest
+                                                  after ``rst_n`` at each bank's
+                                                  request crossbar, port 0 against
+                                                  each other port
+``test=miss``                                     clean and dirty victims, sleeping
+                                                  victims, a victim whose decay
+                                                  expires during the fill, eight
+                                                  banks filling at once,
+                                                  ``mem_rsp_err``, and a memory side
+                                                  that holds ``mem_req_ready`` low
+                                                  while a snoop is unanswered
+``test=snoop,held_fill_beats,snoop_every_bank``   both snoops in each state, an M
+                                                  line in a sleeping way, snoops
+                                                  against fills, eviction buffers
+                                                  (with the WRITE_BACK held, and a
+                                                  second snoop of the line) and held
+                                                  requests, then snoops after a
+                                                  fill's first beat while the memory
+                                                  side holds the later beats until
+                                                  it has the answer, and in every
+                                                  bank a snoop of each fill buffer
+                                                  before and after beat 0 and of a
+                                                  dirty victim 0 to 15 cycles after
+                                                  the miss that evicts it
+``test=sleep,first_decay,pending_victims``        decay timing and what blocks it,
+                                                  HINT then a demand to another
+                                                  sleeping way, HINT then READ of the
+                                                  same line before the grant,
+                                                  back-to-back wake requests, all
+                                                  eight banks waking at once, then
+                                                  the first sleep after ``rst_n``
+                                                  against its decay bounds, then two
+                                                  dirty victims pending in each of
+                                                  four sets, with the ways they keep
+                                                  awake and their write-backs
+``test=hold``                                     ``HOLD_DEPTH`` 2 with five misses
+                                                  to one bank from four ports while
+                                                  fills and snoops complete, WRITE
+                                                  then READ of an S line from one
+                                                  port and from two, a WRITE hit and
+                                                  a snoop of its line in successive
+                                                  cycles, two READ misses to one line
+                                                  back to back
+``test=reset_core,clear_reset``                   ``rst_n`` alone in mid-traffic, and
+                                                  an access in the first cycle after
+                                                  the readies rise, then ``rst_n``
+                                                  pulses shorter than a cycle and a
+                                                  reset during the tag clear
+``test=reset_apb,status_reset``                   ``presetn`` alone in mid-traffic
+                                                  and during a transfer, and an
+                                                  access in the first cycle after it
+                                                  ends, then ``presetn`` during a
+                                                  status fetch that outlasts it
+``test=apb,status_behind_writeback``              all registers, errors on bad
+                                                  addresses, transfers and status
+                                                  reads, then a status read while
+                                                  write-backs wait at a memory port
+                                                  that holds them
+``test=parity,parity_wait``                       an injected error under an M line,
+                                                  then a READ and a snoop of it, then
+                                                  an error found by a request that
+                                                  must wait
+``test=random``                                   a random mix of all operations on
+                                                  all ports, seeds 1 and 2
+================================================  ==================================
 
 The sign-off command runs the bench on the synthesized and final netlists as
 well. Our own netlist runs are a four-state check that no control output is

@@ -374,6 +374,11 @@ module culion_l2_tb;
         test = new();
         return test;
       end
+      "snoop_every_bank": begin
+        l2_test_snoop_every_bank test;
+        test = new();
+        return test;
+      end
       default: return null;
     endcase
   endfunction

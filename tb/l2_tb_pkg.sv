@@ -47,4 +47,5 @@ package l2_tb_pkg;
   `include "l2_test_first_grant.svh"
   `include "l2_test_status_behind_writeback.svh"
   `include "l2_test_held_fill_beats.svh"
+  `include "l2_test_snoop_every_bank.svh"
 endpackage
