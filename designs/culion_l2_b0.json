@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=latency,demand_first,first_grant",
       "+test=miss",
-      "+test=snoop,held_fill_beats",
+      "+test=snoop,held_fill_beats,snoop_every_bank",
       "+test=sleep,hint_sleep,first_decay,pending_victims",
       "+test=hold",
       "+test=reset_core,clear_reset",

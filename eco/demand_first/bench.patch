@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -374,6 +374,11 @@
+@@ -379,6 +379,11 @@
          test = new();
          return test;
        end
@@ -14,10 +14,10 @@
    endfunction
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
-@@ -47,4 +47,5 @@
-   `include "l2_test_first_grant.svh"
+@@ -48,4 +48,5 @@
    `include "l2_test_status_behind_writeback.svh"
    `include "l2_test_held_fill_beats.svh"
+   `include "l2_test_snoop_every_bank.svh"
 +  `include "l2_test_demand_first.svh"
  endpackage
 --- /dev/null
@@ -173,5 +173,5 @@
 -+test=latency,first_grant
 ++test=latency,demand_first,first_grant
  +test=miss
- +test=snoop,held_fill_beats
+ +test=snoop,held_fill_beats,snoop_every_bank
  +test=sleep,first_decay,pending_victims

@@ -1,6 +1,6 @@
 --- a/tb/culion_l2_tb.sv
 +++ b/tb/culion_l2_tb.sv
-@@ -379,6 +379,11 @@
+@@ -384,6 +384,11 @@
          test = new();
          return test;
        end
@@ -14,9 +14,9 @@
    endfunction
 --- a/tb/l2_tb_pkg.sv
 +++ b/tb/l2_tb_pkg.sv
-@@ -48,4 +48,5 @@
-   `include "l2_test_status_behind_writeback.svh"
+@@ -49,4 +49,5 @@
    `include "l2_test_held_fill_beats.svh"
+   `include "l2_test_snoop_every_bank.svh"
    `include "l2_test_demand_first.svh"
 +  `include "l2_test_hint_sleep.svh"
  endpackage
@@ -159,7 +159,7 @@
 @@ -2,7 +2,7 @@
  +test=latency,demand_first,first_grant
  +test=miss
- +test=snoop,held_fill_beats
+ +test=snoop,held_fill_beats,snoop_every_bank
 -+test=sleep,first_decay,pending_victims
 ++test=sleep,hint_sleep,first_decay,pending_victims
  +test=hold
