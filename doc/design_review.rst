@@ -213,8 +213,9 @@ recorded in runs/. A check marked planned has not been run yet.
        beat). The fill buffer keeps the snoop's outcome and installs S or
        I, and the requests held for the fill come after the snoop.
      - ``test=held_fill_beats`` (six cases, it failed on the RTL before the
-       fix), ``test=snoop`` (snoops after a fill's first beat), the message
-       and pipeline models
+       fix), ``test=snoop`` (snoops after a fill's first beat),
+       ``test=snoop_every_bank`` (both fill buffers and a dirty victim in
+       every bank), the message and pipeline models (finding 13)
    * - R17
      - Eight WRITEs fill one set of bank b with M lines and
        ``mem_req_ready`` is held low. A READ of a ninth line of the set

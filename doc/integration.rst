@@ -9,14 +9,14 @@ is left for the cluster's power-management block. The ports, registers and
 protocols are defined in the *Culion-L2 interface*.
 
 Unless noted, figures come from the A0 layouts that were signed off, the
-top of run 149 with the bank of run 018. B0, a metal-only stepping of A0, keeps the outline, the
+top of run 158 with the bank of run 027. B0, a metal-only stepping of A0, keeps the outline, the
 pins and the supply hook-up (see The B0 stepping).
 
 Pins
 ----
 
 All signal pins are on the west and south edges, and none is on the north
-or east edge or on the notch. Positions are the pins' centres in run 149's
+or east edge or on the notch. Positions are the pins' centres in run 158's
 layout, in um from the southwest corner.
 
 .. list-table::
@@ -153,18 +153,18 @@ sign-off's 388 feed points on each net did.
    * - ``l2_bank``, each
      - 66.2
      - 94.5
-     - 0.65% (limit 1%)
-     - 018
+     - 0.83% (limit 1%)
+     - 027
    * - ``culion_l2`` own logic
-     - 34.4
-     - 49
+     - 35.4
+     - 51
      -
-     - 149
+     - 158
    * - ``culion_l2`` with its eight banks
-     - 563.7
-     - 805
-     - 1.87% VDD, 1.84% VSS (limit 2%)
-     - 149
+     - 564.7
+     - 807
+     - 1.63% VDD, 1.68% VSS (limit 2%)
+     - 158
 
 The power comes from the bench's workload run, four ports streaming READ and
 WRITE hits, with every data macro counted as clocked. That is the case after
@@ -204,8 +204,8 @@ The standalone constraints are the project's own, read on the routed layout
 and written back. Every port budget is a plain number against its clock with
 a reference pin, the clock pin of the register whose clock arrival is
 nearest the mean of the block's registers at SS. The budgets therefore count
-from the block's mean clock arrival, which was 476 ps for ``clk`` and 83 ps
-for ``pclk`` at SS (run 149). A session at FF would pick another register,
+from the block's mean clock arrival, which was 497 ps for ``clk`` and 70 ps
+for ``pclk`` at SS (run 158). A session at FF would pick another register,
 and in the bank the candidates differ by under 0.1 ps.
 
 .. list-table::
@@ -261,13 +261,13 @@ own way.
      - Hold (ps)
      - Sign-off, setup and hold (ps)
    * - ``l2_bank`` func
-     - +49.7
-     - +13.0
-     - +49.9, +13.3 (run 018)
+     - +44.6
+     - +23.0
+     - +44.7, +23.0 (run 027)
    * - ``culion_l2`` func
-     - +42.8
-     - +26.6
-     - +41.8, +26.6 (run 149)
+     - +23.8
+     - +11.2
+     - +23.8, +11.3 (run 158)
 
 Scan and test mode
 ------------------
@@ -286,20 +286,20 @@ SDFH flops, and none mixes the two clocks.
      - Inverting
    * - 0 to 63, eight a bank (bank ``b`` has ``8b`` to ``8b+7``)
      - ``clk``
-     - 795 to 823
-     - all
+     - 794 to 824
+     - none
    * - 64 to 80
      - ``clk``
-     - 894 to 929
-     - 68, 70, 74 and 78
+     - 895 to 940
+     - 64, 65, 66, 70, 74, 77 and 79
    * - 81
      - ``pclk``
      - 157
      - yes
 
-The 82 chains hold 66,979 flops. The figures come from ``make scan-shift``,
+The 82 chains hold 67,014 flops. The figures come from ``make scan-shift``,
 which shifted a pattern through every chain of the routed netlists of runs
-018 and 149. A reset of both domains must follow every scan test, because
+027 and 158. A reset of both domains must follow every scan test, because
 the tags then hold random values.
 
 Hand-off views
@@ -367,17 +367,18 @@ the top's hub and west bands.
    * - ``culion_l2``
      - 174
      - 1,740 (NAND2, NOR2 and INV x348, AOI22, OAI22, BUF and XOR2 x174)
-     - 104
-     - 1,844
+     - 123
+     - 1,863
 
-The top's groups without a flop (70) stand where no free-running register
+The top's groups without a flop (51) stand where no free-running register
 lies within 60 um, in the east of the hub band; every spare flop sits on a
 clock leaf that drives registers and on a scan chain (``make
-check-top-spares``). The spare share is 2.02% of the top's cell area and
-2.49% of the bank's, and no placed cell is more than 13.7 um from a group.
+check-top-spares``). The spare share is 2.08% of the top's cell area and
+2.50% of the bank's, and no placed cell is more than 13.6 um from a group.
 
-The B0 ECO uses 30 of the top's spare cells and 10 of each bank's (``make
-b0-spare-use``), which leaves 1,814 at the top and 830 in each bank.
+The B0 ECO uses 28 of the top's spare cells and 14 of each bank's (``make
+b0-spare-use``). The spare groups hold 2,037 cells at the top and 917 in
+each bank, ties and clock repeaters included (``make cell-classes``).
 
 The B0 stepping
 ---------------
@@ -420,8 +421,8 @@ Known limits
 - The north row's links climb about 235 um of M7 over the south row, where
   no buffer can stand. The channels between the south-row banks carry
   routing obstructions on M2 to M6, so that no climb takes a thinner layer;
-  the worst of these pins reads 0.278 ns of slew at SS against 0.32 ns
-  (run 149).
+  the worst of these pins (``u_bank7/in_data[77]``) reads 0.313 ns of
+  slew at SS against 0.32 ns (run 158).
 - The abstract blocks the notch, as described under Pins.
 - The SRAM macros have no layout in the GDS, and their views are typical
   only.

@@ -857,22 +857,27 @@ and the hint-pending flag of each subarray, which BANK_STATUS reports.
 =================================  ============  =============================
 B0 change                          Where         Spare cells
 =================================  ============  =============================
-The scheduler grants demand wakes  top           30 (run 150). Three spare
+The scheduler grants demand wakes  top           28 (run 159). Three spare
 before hint wakes, replacing                     flops register the
 strict round-robin between them                  demand-present term of the
                                                  incoming requests, each with
                                                  an OAI22 of its own behind 4
-                                                 AOI22 and 2 NAND2, and an
-                                                 AOI22 a bank takes the place
-                                                 of the inverter in front of
-                                                 its eligible gate. Four spare
-                                                 flops copy the class
-                                                 registers that stand far from
-                                                 their masks, and 6 buffers
-                                                 relay the long wires.
-A subarray whose hint-pending      bank master,  10 a bank (run 019): a NOR2
+                                                 AOI22 and 4 NAND2 (the half
+                                                 with the latest wake line
+                                                 has a NAND2 for each copy),
+                                                 and an AOI22 a bank takes
+                                                 the place of the inverter in
+                                                 front of its eligible gate.
+                                                 Two spare flops copy the
+                                                 class registers that stand
+                                                 far from their masks, and 4
+                                                 buffers relay the long
+                                                 wires. A0's ECO stage keeps
+                                                 setup margin on these paths
+                                                 for it.
+A subarray whose hint-pending      bank master,  14 a bank (run 029): a NOR2
 flag is set may not sleep          all eight     a subarray on its sleep
-                                   instances     entry, an inverter and a
+                                   instances     entry, five inverters and a
                                                  buffer
 =================================  ============  =============================
 
@@ -1040,9 +1045,9 @@ eeed478     the bank's assertions judge the design once a reset has acted: the
             a held memory request (design review R16 and R17): with the
             memory side holding the fill's later beats until the snoop's
             answer, the snoop, the fill and the READ behind it never
-            completed, and test=status_behind_writeback found
-            ``apb_pready`` low for 155 ``pclk`` cycles behind a held
-            WRITE_BACK
+            completed, and test=status_behind_writeback found a
+            status answer still waiting 402 ns after its read behind a
+            held WRITE_BACK
 ==========  ===================================================================
 
 The protocol is model-checked in Murphi at the smallest size where requests
@@ -1061,15 +1066,15 @@ Sizes
 
 The first estimates were 22,000 cells a bank and 15,000 for the top's own
 logic. Synthesis gave the following, and the planned sizes are corrected to
-match. Nothing was padded or cut. The measured sizes are those of the signed
-netlists (runs 018 and 149).
+match. Nothing was padded or cut. The measured sizes are those of the
+netlists of runs 027 and 158, after the bank mend of commit 2149d8a.
 
 ===================  ========  ===============================================
 Item                 Planned   Measured at synthesis
 ===================  ========  ===============================================
-Bank                 24,300    24,306 cells, 6,328 registers (run 018)
-Top, own logic       37,000    36,422 cells, 15,361 registers (run 149)
-8 banks and the top  231,400   230,870 cells
+Bank                 24,300    24,284 cells, 6,330 registers (run 027)
+Top, own logic       37,000    36,378 cells, 15,361 registers (run 158)
+8 banks and the top  231,400   230,650 cells
 ===================  ========  ===============================================
 
 ``HOLD_DEPTH`` moves the bank's size most. At depths 3 and 4 trial synthesis
@@ -1083,37 +1088,37 @@ the memory and snoop buffers of the outbound classes about 4,300 more
 registers, the core ingress skid buffers about 5,200 cells, the crossbars about
 7,800, and the output skid buffers on the core, memory and snoop outputs about
 6,500. The sign-off size check allows one and a half times the locked 30,000
-cells at synthesis (45,000), and the top takes 36,422 of them (run 149).
+cells at synthesis (45,000), and the top takes 36,378 of them (run 158).
 
 Layout adds cells to both netlists. ``make cell-classes`` counts them on the
 routed layouts by class, from the names that the flow and the repair
 commands give new cells. Layouts repeat exactly, so the counts below are
-those of the layouts judged by runs 018 and 149 as long as the flow and the
+those of the layouts judged by runs 027 and 158 as long as the flow and the
 netlists stay as they are.
 
 =========================  ======  =======  ==================================
 Class                      Bank    Top      Made by
 =========================  ======  =======  ==================================
-Synthesized                24,306  36,422
-Timing and slew repair     2,936   15,213   setup repair (rebuffer), slew and
+Synthesized                24,284  36,378
+Timing and slew repair     2,723   14,189   setup repair (rebuffer), slew and
                                             load repair, gate remapping
-Port buffers               224     1,759    buffers on every port, and the
+Port buffers               220     1,921    buffers on every port, and the
                                             top's budget buffers
-Spares                     915     2,018    spare groups, their ties and the
+Spares                     917     2,037    spare groups, their ties and the
                                             repeaters of their clock
-Clock tree                 175     1,364    tree builder, and the top's own
+Clock tree                 161     1,399    tree builder, and the top's own
                                             bank clock drivers and delays
-Hold                       456     1,119    hold repair
-North-row drivers          0       113      drivers and repeaters of the
+Hold                       570     1,723    hold repair
+North-row drivers          0       97       drivers and repeaters of the
                                             north-row bank links
 Tie                        0       14       async set and reset ties
-Removed by repair          -394    -396
-Routed                     28,618  57,626   without fill, taps and macros
+Removed by repair          -238    -309
+Routed                     28,637  57,449   without fill, taps and macros
 =========================  ======  =======  ==================================
 
 Most of the top's growth is repair on the long wires between the hub band
-and the banks: 9,732 of its 15,213 repair cells are setup rebuffers and
-5,034 are slew and load buffers. A recovery pass could take some of this
+and the banks: 8,756 of its 14,189 repair cells are setup rebuffers and
+5,075 are slew and load buffers. A recovery pass could take some of this
 back. Power recovery in setup repair and the removal of buffers on paths
 with ample slack would trim the rebuffers, and port buffers could go where
 a pin's budget leaves room. How much would come back was not measured, and

@@ -67,3 +67,13 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 153,culion_l2,release,0.042,0.000,0.012,0,0,425893,f4a890f,release 1.1 build from empty (layout as run 149, DEF byte for byte as another build of the same flow): signoff run --release; SIGNOFF PASS 30 checks; mutants 30 of 30 and control 20 of 20; slew worst 0.278 ns; IR 1.87%; DRC ended at 12414 s
 154,culion_l2_b0,release,0.023,0.000,0.012,0,0,425893,f4a890f,B0 top ECO on run 153's layout in the release 1.1 build: signoff run --release; SIGNOFF PASS 31 checks; frozen 0 changes; mutants 30 of 30 and control 20 of 20; DRC ended at 12573 s
 024,l2_bank,release,0.050,0.000,0.002,0,0,31671,f4a890f,run 022 made again on the same layout and inputs in the release 1.1 build (9 jobs, beside run 154): signoff run --release; SIGNOFF PASS 29 checks; mutants 28 of 30 and control 20 of 20
+025,l2_bank,signoff,,,,0,,31671,f3da348,first whole run of the mended bank (RTL 2149d8a); stopped after electrical failed: 52 pins over 0.32 ns at SS on the scan enable tree (worst 0.403 ns)
+026,l2_bank_b0,signoff,,,,0,,31671,f3da348,B0 bank on run 025's layout; stopped with it (same electrical failure)
+027,l2_bank,signoff,0.045,0.000,0.010,0,0,31671,702b4bf,relaid bank (route repair frees scan_en; 30% slew margin): signoff run --record; SIGNOFF PASS 28 checks; IR 0.83%; mutants 27 of 30 (3 and 19 proved equivalent; 12 caught by make check-macro-clocks) and control 20 of 20
+028,l2_bank_b0,signoff,0.045,0.000,0.010,0,0,31671,702b4bf,B0 bank ECO on run 027's layout: signoff run --record; SIGNOFF PASS 29 checks; frozen 0 changes; 14 spare cells
+029,l2_bank_b0,signoff,0.045,0.000,0.010,0,0,31671,e5ac481,run 028 made again after the shared ECO procedures changed (same ECO result): SIGNOFF PASS 29 checks; frozen 0 changes; mutants 27 of 30 and control 20 of 20
+155,culion_l2,signoff,0.035,0.000,0.008,0,,425893,702b4bf,top on run 027's views; stopped after its slack check passed (scratch slack run: setup +34.6 ps; hold +7.6 ps); B0 ECO on it missed setup by 90 ps in its own timing
+156,culion_l2,signoff,,,,0,,425893,3baeb5e,top with the ECO stage's scheduler margin for B0 (stage worst +10.8 ps against the tightened bounds); stopped twice by the kernel for want of memory
+157,culion_l2_b0,signoff,-0.002,,,0,,425893,e5ac481,B0 top with masks by bottleneck match (28 spare cells; stage -1.1 ps); a scratch slack check read -2.1 ps at SS (u_bank5/wake_class into a demand_pending copy); stopped
+158,culion_l2,signoff,0.024,0.000,0.007,0,0,425893,54642cf,A0 top on runs 027's views with the scheduler margin: signoff run --record; SIGNOFF PASS 29 checks; IR 1.68%; slew worst 0.313 ns; DRC 0; mutants 29 of 30 and control 19 of 20; flat on 027 and 158: setup +6.5 ps; hold +9.2 ps
+159,culion_l2_b0,signoff,,,,0,,425893,54642cf,B0 top with a NAND2 of the critical half for each demand_pending copy (stage +7.4 ps): first start stopped by the kernel for want of memory; second start failed electrical (3 OAI22 inputs at 0.375 ns against 0.32 ns; slack passed) and was stopped
