@@ -75,5 +75,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 155,culion_l2,signoff,0.035,0.000,0.008,0,,425893,702b4bf,top on run 027's views; stopped after its slack check passed (scratch slack run: setup +34.6 ps; hold +7.6 ps); B0 ECO on it missed setup by 90 ps in its own timing
 156,culion_l2,signoff,,,,0,,425893,3baeb5e,top with the ECO stage's scheduler margin for B0 (stage worst +10.8 ps against the tightened bounds); stopped twice by the kernel for want of memory
 157,culion_l2_b0,signoff,-0.002,,,0,,425893,e5ac481,B0 top with masks by bottleneck match (28 spare cells; stage -1.1 ps); a scratch slack check read -2.1 ps at SS (u_bank5/wake_class into a demand_pending copy); stopped
-158,culion_l2,signoff,0.024,0.000,0.007,0,0,425893,54642cf,A0 top on runs 027's views with the scheduler margin: signoff run --record; SIGNOFF PASS 29 checks; IR 1.68%; slew worst 0.313 ns; DRC 0; mutants 29 of 30 and control 19 of 20; flat on 027 and 158: setup +6.5 ps; hold +9.2 ps
+158,culion_l2,signoff,0.024,0.000,0.007,0,0,425893,54642cf,A0 top on runs 027's views with the scheduler margin: signoff run --record; SIGNOFF PASS 29 checks; IR 1.68%; slew worst 0.313 ns; DRC 0; mutants 29 of 30 and control 19 of 20; flat on 027 and 158 (constraints as the top's run applied them): setup +17.4 ps; hold +6.5 ps
 159,culion_l2_b0,signoff,,,,0,,425893,54642cf,B0 top with a NAND2 of the critical half for each demand_pending copy (stage +7.4 ps): first start stopped by the kernel for want of memory; second start failed electrical (3 OAI22 inputs at 0.375 ns against 0.32 ns; slack passed) and was stopped
+160,culion_l2_b0,signoff,0.009,0.000,0.008,0,0,425893,ecfebe2,B0 top ECO on run 158's layout (28 spare cells): signoff run --record; SIGNOFF PASS 30 checks; frozen 0 changes; worst setup bank 5's wake line into a demand-present flop; mutants 29 of 30 and control 19 of 20; flat on 029 and 160: setup +10.0 ps; hold +8.5 ps
